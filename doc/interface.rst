@@ -219,6 +219,8 @@ address  register      type  content
 0x13     PAIRS         R     pairs computed in the step
 0x14     STALL_CYCLES  R     BATCH cycles in which a candidate was due but a
                              tile had no free slot
+0x15     CAND_CYCLES   R     cycles from each batch's first CAND issued to its
+                             last PARTIAL merged, summed over the batches
 =======  ============  ====  ===============================================
 
 The counters are cleared when a step starts and hold their values after it.
