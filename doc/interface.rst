@@ -236,7 +236,11 @@ Step sequence
    halo records wait in the class 0 buffer. The controller enters CLEAR and
    zeroes the force store (256 cycles).
 3. BATCH. The step runs ceil(HOME_COUNT / 128) batches; with no home beads it
-   runs none.
+   runs none. Batch b loads home beads 128b to 128b + 127 (those below
+   HOME_COUNT) and then streams, as candidates, the home beads from 128b + 1
+   to HOME_COUNT - 1 and every halo bead, one every 4 cycles at most. Home
+   beads up to 128b are not streamed in batch b, because the pair-once rule
+   gives them no pair there.
 4. OUTPUT. The home forces go to ``ie_out`` in index order, and then the
    partial forces of the halo beads go to ``nl_tx`` in slot order. OUTPUT ends
    when the last of them has moved.
@@ -315,7 +319,7 @@ ch_in_valid            in    1      chain record in
 ch_in_kind             in    2      0 PARAM, 1 LOAD, 2 CAND, 3 FLUSH
 ch_in_index            in    11     bead index, or tile number for PARAM
 ch_in_bead             in    122    bead record, or parameters for PARAM
-ch_out_*               out          the same record, one cycle later
+ch_out_*               out          the same record, two cycles later
 rt_valid               out   1      return record offered
 rt_ready               in    1      return record taken
 rt_kind                out   1      0 PARTIAL, 1 UNLOAD
@@ -327,8 +331,11 @@ scan_in                in    8      scan chain inputs
 scan_out               out   8      scan chain outputs
 =====================  ====  =====  ======================================
 
-The chain never stalls: every record at ``ch_in`` appears at ``ch_out`` in the
-next cycle, PARAM with its index plus one and every other record unchanged.
+The chain never stalls: every record at ``ch_in`` is taken into the tile's
+input register and appears at ``ch_out`` from its output register two cycles
+later, PARAM with its index plus one and every other record unchanged. Between
+tiles the hop from one tile's output register to the next tile's input
+register takes one cycle.
 
 A PARAM record carries, in its bead field, A_IJ0 to A_IJ9 in bits 79:0 (A_IJk
 in bits 8k+7:8k), GAMMA in 87:80, SIGMA in 95:88 and STEP in 119:96. The

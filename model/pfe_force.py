@@ -1,7 +1,7 @@
 """Bit-exact pair force of the Elvan-PFE force pipeline.
 
 Every integer step below is the one the RTL performs. The RTL matches this
-function bit for bit; doc/plan.rst (Force arithmetic) explains the widths.
+function bit for bit; the plan, section Force arithmetic, explains the widths.
 """
 
 import math
