@@ -1,0 +1,13 @@
+# Elvan-PFE implementation. Run from the repository's root; build/ holds every result.
+
+.DEFAULT_GOAL := help
+
+include flow/common.mk
+include flow/pfe_tile.mk
+-include flow/pfe_top.mk
+
+.PHONY: help
+help:
+	@echo "tile: synth-tile count-tile outline-tile floorplan-tile place-tile reports-tile"
+	@echo "      picture-tile views-tile early-tile equiv-tile ci-tile clean-tile"
+	@echo "top:  the targets of flow/pfe_top.mk"

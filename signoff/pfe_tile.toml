@@ -1,0 +1,52 @@
+# pfe_tile, the hardened tile: its implementation, modes and partition budgets.
+include = "signoff/pfe_tile.limits.toml"
+design = "designs/pfe_tile.json"
+
+[files]
+synth = "build/pfe_tile/synth.v"
+def = "build/pfe_tile/final.def"
+gds = "build/pfe_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pfe_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfe_tile.shift.sdc"]
+
+# Partition budgets: the part of the period outside the tile on each hop that the top
+# times from register to register. The constraints give the derivation.
+[[timing.port]]
+name = ["ch_in_*", "ch_out_*"]     # chain hop to the next tile across a 12 um channel: 60%
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = ["rt_*", "rst_n"]           # return to the merge and reset from the band: 70%
+modes = ["func"]
+input_ns = [0.0, 0.518]
+output_ns = [0.0, 0.518]
+
+[[timing.port]]
+name = ["scan_*"]                  # scan ports, in every mode: a fifth of the clock's period
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]                       # functional ports while scan shifts, against the 100 MHz test clock
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]                       # every port, the clock and the reset too
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
