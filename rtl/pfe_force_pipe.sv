@@ -172,7 +172,7 @@ module pfe_force_pipe
   end
 
   // stage 4: r^2, fine cutoff, dot rounding
-  // r^2 is below 3 * 2^24 for near pairs. |dot| < 2^12 * sqrt(3) * 65535 < 2^29
+  // r^2 is at most 3 * 2^24 for near pairs. |dot| < 2^12 * sqrt(3) * 65535 < 2^29
   // inside the cutoff, so the dot sum is kept modulo 2^30.
   logic [25:0] radius_square;
   logic [29:0] dot_biased;
