@@ -5,9 +5,11 @@
 include flow/common.mk
 include flow/pfe_tile.mk
 -include flow/pfe_top.mk
+include flow/ci.mk
 
 .PHONY: help
 help:
 	@echo "tile: synth-tile count-tile outline-tile floorplan-tile place-tile reports-tile"
 	@echo "      picture-tile views-tile early-tile equiv-tile ci-tile clean-tile"
 	@echo "top:  the targets of flow/pfe_top.mk"
+	@echo "all:  ci (the landing checks), signoff (both levels, whole)"

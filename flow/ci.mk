@@ -1,0 +1,7 @@
+# The landing checks (.ci/run) and the full sign-off of both levels
+
+.PHONY: ci test
+ci:
+	bash tests/ci.sh
+
+test: ci

@@ -1,0 +1,14 @@
+#!/bin/sh
+# Force pipeline check in Verilator, from the project's root: tests/pipe/run.sh [BUILD_DIR]
+set -e
+
+build=${1:-build/pipe/verilator}
+
+verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+  --top-module pipe_tb -f tests/pipe/pipe.f -Mdir "$build" -o pipe_tb
+"$build/pipe_tb" > "$build/run.log" 2>&1 || true
+grep -E "BENCH|FIGURE|pairs checked" "$build/run.log" || true
+if grep -q "BENCH FAIL\|Assertion failed\|%Error" "$build/run.log"; then
+  exit 1
+fi
+tail -n 1 "$build/run.log" | grep -q "^BENCH PASS"
