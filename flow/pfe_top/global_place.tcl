@@ -1,0 +1,22 @@
+# Global placement of pfe_top, timing driven, with the port registers in their edge
+# strips and a buffer at every port, then the scan chains stitched by location
+
+source [file dirname [info script]]/read.tcl
+source [file dirname [info script]]/strips.tcl
+set_dont_use $env(TOP_REPAIR_DONT_USE)
+
+global_placement -timing_driven -density $env(TOP_PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# pins in order beside their registers, then the cells again from there
+source [file dirname [info script]]/pins.tcl
+global_placement -incremental -timing_driven -density $env(TOP_PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Chains before port buffers, so that scan_in[8] and scan_out[8], which the RTL leaves
+# unused, get theirs too. The buffers are placed at their ports.
+source [file dirname [info script]]/scan_stitch.tcl
+buffer_ports -inputs -outputs
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+save_stage global

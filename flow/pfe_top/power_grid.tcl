@@ -1,0 +1,41 @@
+# Power grid of pfe_top. The band and the strips get rails on M1 and M2 and straps on M5
+# and M6 like the tile's; M7 straps run over the whole core, tiles included, and take the
+# tiles' M6 supply pins and the SRAMs' grids. The chip's M8 straps are to feed the M7
+# straps where they cross them (power.sources in the sign-off configuration).
+
+source [file dirname [info script]]/read.tcl
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid. The M7 pitch of 10.8 um takes about a tenth of M7 and leaves the
+# rest to the north and south buses over the tiles.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts at the default pitch break the via spacing rule above M6.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# Tiles: their M6 supply pins meet the M7 straps of the core grid that cross them.
+define_pdn_grid -name tiles -macro -cells {pfe_tile} -grid_over_boundary -voltage_domains CORE -halo 1.08
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: their supply pins run along M4 across each macro; M5 straps cross them and join
+# the core grid's M6 above.
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} -grid_over_boundary -voltage_domains CORE -halo {2.0 1.08}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen
+save_stage grid

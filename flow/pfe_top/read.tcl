@@ -1,0 +1,60 @@
+# Session set-up shared by the top's stages: kit, SRAM and tile views at the slow corner
+
+set_thread_count $env(TOP_THREADS)
+
+read_lef $env(TOP_TECH_LEF)
+foreach lef $env(TOP_LEFS) {
+  read_lef $lef
+}
+
+foreach lib $env(TOP_LIBS) {
+  read_liberty $lib
+}
+
+# the design: the synthesized netlist for the floorplan, the last stage's database after it
+if {[file extension $env(TOP_INPUT)] eq ".v"} {
+  read_verilog $env(TOP_INPUT)
+  link_design pfe_top
+} else {
+  read_db $env(TOP_INPUT)
+}
+
+# functional constraints, scan_en held at 0 as at sign-off
+read_sdc $env(TOP_SDC)
+
+# wire models
+source $env(TOP_PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# instances of one master, in name order (bank 2 before bank 10)
+proc instances_of {master_name} {
+  set by_name {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      dict set by_name [$inst getName] $inst
+    }
+  }
+  set found {}
+  foreach name [lsort -dictionary [dict keys $by_name]] {
+    lappend found [dict get $by_name $name]
+  }
+  return $found
+}
+
+# The scan enable's net gets its buffer tree only while it is free: under case analysis
+# it has no slew to repair. It is freed for the electrical repair alone; its timing is
+# that of the shift mode, at 10 ns, which sign-off checks.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# stage outputs
+proc save_stage {name} {
+  set folder $::env(TOP_STAGE_DIR)
+  file mkdir $folder
+  write_db $folder/$name.odb
+  write_def $folder/$name.def
+}

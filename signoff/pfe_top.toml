@@ -1,0 +1,86 @@
+# Sign-off of pfe_top: the node's block with its eight hardened tiles and sixteen SRAMs
+include = ["signoff/pfe_top.limits.toml", "signoff/pfe_top.sources.toml"]
+design = "$design"
+
+[vars]
+design = "design.json"
+tile_views = "build/pfe_tile/views"
+layout = "build/pfe_top/stages/final.def"
+
+[files]
+synth = "build/pfe_top/synth/synth.v"
+def = "$layout"
+gds = "build/pfe_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pfe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfe_top.shift.sdc"]
+
+# SRAMs of the kit, with models that write plainly (the kit's own ORs writes)
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.sv"]
+
+# the hardened tile, from the tile's own flow
+[[macro]]
+name = "pfe_tile"
+lef = "$tile_views/pfe_tile.lef"
+gds = "$tile_views/pfe_tile.gds"
+lib = { slow = "$tile_views/pfe_tile_ss.lib", typical = "$tile_views/pfe_tile_tt.lib", fast = "$tile_views/pfe_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after placement; the RTL ties the scan outputs low"
+
+# Resets: each pin enters only the first stage of its own synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "reset pins, asserted and released through a two-flop synchronizer in their own domain"
+
+# The cfg_clk-domain reset, seen by the clk side of the register handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.u_cfg_rst_sync.stage2*"]
+modes = ["func"]
+reason = "synchronized cfg_clk-domain reset, synchronized again in clk for the handshake's clk side"
+
+# Register handshake: request into clk, acknowledge back into cfg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request_flag*"]
+modes = ["func"]
+reason = "four-phase request flag into the clk side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.acknowledge_flag*"]
+modes = ["func"]
+reason = "four-phase acknowledge flag into the cfg_clk side's two-flop synchronizer"
+
+# Held data, read only after the synchronized flag
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.request_write*", "u_cfg_port.request_address*", "u_cfg_port.request_data*"]
+modes = ["func"]
+reason = "request fields, held from before the flag rises until the acknowledge, read in clk after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.held_read_data*"]
+modes = ["func"]
+reason = "read data, written before the acknowledge rises and captured in cfg_clk after the synchronized acknowledge"
+
+[power]
+mode = "func"
