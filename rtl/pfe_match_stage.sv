@@ -89,9 +89,15 @@ module pfe_match_stage
   // mask
   logic [NUM_ENTRIES-1:0] mask;
 
+  // A decoded write per nibble, not mask[4*phase +: 4]: the mutant check's
+  // simulator evaluates that variable part-select of its written Verilog as 0.
   always_ff @(posedge clk) begin
     if (active) begin
-      mask[4*phase +: 4] <= hit;
+      for (int nibble = 0; nibble < 4; nibble++) begin
+        if (phase == 2'(nibble)) begin
+          mask[4*nibble +: 4] <= hit;
+        end
+      end
     end
   end
 

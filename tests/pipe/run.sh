@@ -3,6 +3,7 @@
 set -e
 
 build=${1:-build/pipe/verilator}
+mkdir -p "$build"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module pipe_tb -f tests/pipe/pipe.f -Mdir "$build" -o pipe_tb

@@ -3,6 +3,7 @@
 set -e
 
 build=${1:-build/tile/verilator}
+mkdir -p "$build/tile" "$build/accumulate"
 
 python3 tests/tile/gen_vectors.py
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
