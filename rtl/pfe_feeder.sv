@@ -1,6 +1,6 @@
 // Feeder: the batch and candidate sequencer at the head of the chain.
-// Each batch sends PARAM, one LOAD per home bead of the batch, every home and
-// halo bead as a CAND, and FLUSH. A CAND leaves at most every 4 cycles and only
+// Batch b sends PARAM, one LOAD per home bead of the batch, the home beads
+// from 128b + 1 on and every halo bead as CANDs, and FLUSH. A CAND leaves at most every 4 cycles and only
 // while every tile has a slot credit; a PARTIAL accepted into tile t's return
 // FIFO gives count t its credit back. Before the next PARAM, or the end of the
 // batches, the merge must have written all of the batch's UNLOADs.
@@ -77,7 +77,7 @@ module pfe_feeder (
   // batch geometry
   assign batch_base = {1'b0, batch, 7'd0};
   assign batch_remaining = {1'b0, home_count} - {1'b0, batch_base};
-  assign cand_total = {1'b0, home_count} + {1'b0, halo_count};
+  assign cand_total = batch_remaining - 12'd1 + {1'b0, halo_count};
 
   // slot credits
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_credit
@@ -160,11 +160,19 @@ module pfe_feeder (
         FEED_LOAD: begin
           load_index <= load_index + 11'd1;
           if (load_last) begin
-            cand_index <= '0;
-            cand_halo <= 1'b0;
             cand_first <= 1'b1;
             gap <= '0;
-            state <= FEED_CAND;
+            if (batch_remaining > 12'd1) begin
+              cand_index <= batch_base + 11'd1;
+              cand_halo <= 1'b0;
+              state <= FEED_CAND;
+            end else if (halo_count != 11'd0) begin
+              cand_index <= 11'd1024;
+              cand_halo <= 1'b1;
+              state <= FEED_CAND;
+            end else begin
+              state <= FEED_FLUSH;
+            end
           end
         end
         FEED_CAND: begin

@@ -19,9 +19,11 @@ module pfe_flit_buffer #(
   logic [2:0]       write_pointer;
   logic [2:0]       read_pointer;
   logic [3:0]       level;
+  logic [3:0]       level_written;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
 
   assign head_valid = (level != 4'd0);
+  assign level_written = level + {3'd0, write};
   assign head_data = entry[read_pointer];
 
   // pointers
@@ -37,7 +39,12 @@ module pfe_flit_buffer #(
       if (pop) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      level <= level + {3'd0, write} - {3'd0, pop};
+      // pop arrives late, from the ie_out_ready pin, so it only selects
+      if (pop) begin
+        level <= level_written - 4'd1;
+      end else begin
+        level <= level_written;
+      end
     end
   end
 

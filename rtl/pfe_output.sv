@@ -38,6 +38,7 @@ module pfe_output (
   logic [10:0]         moved;
   logic [10:0]         sent;
   logic [1:0]          level;
+  logic [1:0]          level_written;
   logic                write_pointer;
   logic                read_pointer;
   logic [1:0][WIDTH-1:0] entry;
@@ -50,7 +51,7 @@ module pfe_output (
   logic [FORCE3_W-1:0] head_force;
 
   // read sequence: home 0 .. HOME_COUNT-1, then halo 1024 .. 1024+HALO_COUNT-1
-  assign read = active && reads_left && ((level + {1'b0, read_q}) < 2'd2);
+  assign read = active && reads_left && (level_written < 2'd2);
   assign read_last_home = !read_halo && (read_index + 11'd1 == home_count);
 
   always_ff @(posedge clk) begin
@@ -113,6 +114,7 @@ module pfe_output (
 
   // two-entry queue, written in the cycle after each read
   assign take = home_force_take || flit_take;
+  assign level_written = level + {1'b0, read_q};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -126,7 +128,12 @@ module pfe_output (
       if (take) begin
         read_pointer <= !read_pointer;
       end
-      level <= level + {1'b0, read_q} - {1'b0, take};
+      // take arrives late, from the ie_out_ready pin, so it only selects
+      if (take) begin
+        level <= level_written - 2'd1;
+      end else begin
+        level <= level_written;
+      end
     end
   end
 

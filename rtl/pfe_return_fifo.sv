@@ -29,10 +29,11 @@ module pfe_return_fifo (
 
   logic             transfer;
   logic [2:0]       write_pointer;
-  logic [2:0]       read_pointer;
+  logic [DEPTH-1:0] read_select;
   logic [3:0]       level;
   logic [3:0]       level_next;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [WIDTH-1:0]             head;
 
   assign transfer = rt_valid && rt_ready;
   assign level_next = level + {3'd0, transfer} - {3'd0, pop};
@@ -41,7 +42,7 @@ module pfe_return_fifo (
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
       level <= '0;
       rt_ready <= 1'b0;
       credit_return <= 1'b0;
@@ -50,7 +51,7 @@ module pfe_return_fifo (
         write_pointer <= write_pointer + 3'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       level <= level_next;
       rt_ready <= (level_next < 4'(DEPTH));
@@ -77,8 +78,18 @@ module pfe_return_fifo (
     assign entry[e] = value;
   end
 
-  // head
+  // head, selected by a one-hot read pointer: the merge's reduction starts
+  // from it, so it is kept to one AND-OR level
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_select[e]) begin
+        head = head | entry[e];
+      end
+    end
+  end
+
   assign head_valid = (level != 4'd0);
-  assign {head_kind, head_index, head_force, head_pairs} = entry[read_pointer];
+  assign {head_kind, head_index, head_force, head_pairs} = head;
 
 endmodule

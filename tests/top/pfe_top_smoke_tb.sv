@@ -1,7 +1,10 @@
 // Top-level smoke check: steps with home and halo records, a credit-returning
 // link peer and the register port. It checks phases, counts, credits and
-// handshakes, not force values. +test=reset adds rst_n in mid-step and
-// cfg_rst_n in mid-access, each at its minimum length.
+// handshakes, not force values. Runs: +test=step (default), reset (rst_n and
+// cfg_rst_n in mid-traffic at their minimum lengths), link (peer down in
+// OUTPUT), rate (one batch of full matches) and full (1,024 records of each
+// kind). The bench drives and samples on falling edges, away from the
+// design's rising edges.
 module pfe_top_smoke_tb;
 
   localparam int HOME = 150;
@@ -54,17 +57,17 @@ module pfe_top_smoke_tb;
   // register port
   task automatic cfg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
-    @(posedge cfg_clk);
-    cfg_we <= write;
-    cfg_addr <= address;
-    cfg_wdata <= data;
-    cfg_req <= 1'b1;
-    @(posedge cfg_clk);
-    while (!cfg_ack) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    @(negedge cfg_clk);
+    while (!cfg_ack) @(negedge cfg_clk);
     read_data = cfg_rdata;
-    cfg_req <= 1'b0;
-    @(posedge cfg_clk);
-    while (cfg_ack) @(posedge cfg_clk);
+    cfg_req = 1'b0;
+    @(negedge cfg_clk);
+    while (cfg_ack) @(negedge cfg_clk);
   endtask
 
   task automatic cfg_write(input logic [7:0] address, input logic [31:0] data);
@@ -112,7 +115,7 @@ module pfe_top_smoke_tb;
   logic reset_acted;
 
   // peer transmitter: halo records on class 0, remote forces on class 1
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (!(reset_acted && nl_up && nl_peer_up)) begin
       peer_credit[0] = 0;
       peer_credit[1] = 0;
@@ -123,16 +126,16 @@ module pfe_top_smoke_tb;
         if (peer_credit[c] > 8) fail($sformatf("peer holds %0d credits of class %0d", peer_credit[c], c));
       end
     end
-    nl_rx_valid <= 1'b0;
+    nl_rx_valid = 1'b0;
     if (nl_up && nl_peer_up && ($urandom_range(0, 3) != 0)) begin
       if (halo_sent < halo_limit && peer_credit[0] > 0) begin
-        nl_rx_valid <= 1'b1;
-        nl_rx_data <= {2'b01, 4'(halo_sent), bead(1024 + halo_sent, 24'h200000 + halo_sent)};
+        nl_rx_valid = 1'b1;
+        nl_rx_data = {2'b01, 4'(halo_sent), bead(1024 + halo_sent, 24'h200000 + halo_sent)};
         peer_credit[0] = peer_credit[0] - 1;
         halo_sent++;
       end else if (remote_sent < remote_limit && peer_credit[1] > 0) begin
-        nl_rx_valid <= 1'b1;
-        nl_rx_data <= {2'b10, 4'hA, 35'd0, 24'(24'h300000 + remote_sent), 63'(remote_sent + 1)};
+        nl_rx_valid = 1'b1;
+        nl_rx_data = {2'b10, 4'hA, 35'd0, 24'(24'h300000 + remote_sent), 63'(remote_sent + 1)};
         peer_credit[1] = peer_credit[1] - 1;
         remote_sent++;
       end
@@ -140,8 +143,8 @@ module pfe_top_smoke_tb;
   end
 
   // peer receiver: 8 initial credits, then one per flit after a random delay
-  always @(posedge clk) begin
-    nl_tx_credit <= '0;
+  always @(negedge clk) begin
+    nl_tx_credit = '0;
     if (!(reset_acted && nl_up && nl_peer_up)) begin
       peer_owed = 8;
     end else begin
@@ -158,14 +161,16 @@ module pfe_top_smoke_tb;
         peer_owed++;
       end
       if (peer_owed > 0 && $urandom_range(0, 2) == 0) begin
-        nl_tx_credit[1] <= 1'b1;
+        nl_tx_credit[1] = 1'b1;
         peer_owed--;
       end
     end
   end
 
   // integration engine: home forces in index order and passed remote forces
-  always @(posedge clk) begin
+  always @(negedge clk) begin
+    // the word moves at the coming rising edge
+    ie_out_ready = ready_often ? ($urandom_range(0, 3) != 0) : ($urandom_range(0, 3) == 0);
     if (reset_acted && ie_out_valid && ie_out_ready) begin
       if (ie_out_data[127:126] == 2'b11) begin
         if (ie_out_data[97:87] != 11'(home_seen)) fail($sformatf("home force %0d has index %0d", home_seen, ie_out_data[97:87]));
@@ -179,12 +184,11 @@ module pfe_top_smoke_tb;
         fail("ie_out word of unknown kind");
       end
     end
-    ie_out_ready <= ready_often ? ($urandom_range(0, 3) != 0) : ($urandom_range(0, 3) == 0);
   end
 
   // control outputs are known once reset has acted
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (reset_acted && $isunknown({ie_in_ready, ie_out_valid, nl_tx_valid, nl_rx_credit, nl_up})) begin
       fail("clk-domain control output unknown");
     end
@@ -193,11 +197,11 @@ module pfe_top_smoke_tb;
   logic cfg_reset_acted = 1'b0;
 
   initial begin
-    repeat (4) @(posedge cfg_clk);
+    repeat (4) @(negedge cfg_clk);
     cfg_reset_acted = 1'b1;
   end
 
-  always @(posedge cfg_clk) begin
+  always @(negedge cfg_clk) begin
     if (cfg_reset_acted && $isunknown(cfg_ack)) fail("cfg_ack unknown");
   end
 
@@ -205,7 +209,6 @@ module pfe_top_smoke_tb;
   initial begin
     #(400_000_000);
     $display("BENCH FAIL: watchdog (home %0d halo sent %0d, credits %0d %0d)", home_seen, halo_sent, peer_credit[0], peer_credit[1]);
-    $display("DEBUG %0d %0d %0d %0d %0d %0d", sent, dut.home_count, dut.halo_count, ie_in_ready, ie_in_valid, dut.phase);
     $finish;
   end
 
@@ -227,23 +230,23 @@ module pfe_top_smoke_tb;
     halo_limit = halo;
     remote_limit = remote;
     sent = 0;
+    accepted = 1'b0;
     while (sent < home) begin
-      // sample the handshake mid-cycle, away from the edge
       @(negedge clk);
-      accepted = ie_in_valid && ie_in_ready;
-      @(posedge clk);
       if (accepted) sent++;
       if (ie_in_valid && !accepted) begin
       end else if (sent < home && $urandom_range(0, 4) != 0) begin
-        ie_in_valid <= 1'b1;
-        ie_in_data <= {6'h3F, bead(sent, 32'h100000 + sent)};
+        ie_in_valid = 1'b1;
+        ie_in_data = {6'h3F, bead(sent, 32'h100000 + sent)};
       end else begin
-        ie_in_valid <= 1'b0;
+        ie_in_valid = 1'b0;
       end
+      // the transfer at the coming rising edge
+      accepted = ie_in_valid && ie_in_ready;
     end
-    ie_in_valid <= 1'b0;
+    ie_in_valid = 1'b0;
     wait (halo_sent == halo);
-    repeat (40) @(posedge clk);
+    repeat (40) @(negedge clk);
     expect_register(8'h04, home, "HOME_COUNT");
     expect_register(8'h05, (halo > 1024) ? 1024 : halo, "HALO_COUNT");
   endtask
@@ -268,7 +271,7 @@ module pfe_top_smoke_tb;
     if (!value[1]) fail("STATUS.done not set");
     if (home > 100 && (!phases_seen[2] || !phases_seen[3])) fail($sformatf("phases seen in STATUS %b", phases_seen));
     wait (remote_seen == remote);
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     if (home_seen != home) fail($sformatf("%0d home forces", home_seen));
     if (tx_seen + tx_lost != halo) fail($sformatf("%0d halo forces and %0d lost", tx_seen, tx_lost));
     for (int axis = 0; axis < 3; axis++) begin
@@ -330,26 +333,26 @@ module pfe_top_smoke_tb;
     // no port is active in reset, even with the inputs active; the design's
     // assertions are off until the reset has acted on a random start state
     $assertoff(0, dut);
-    ie_in_valid <= 1'b1;
-    repeat (8) @(posedge clk);
+    ie_in_valid = 1'b1;
+    repeat (8) @(negedge clk);
     reset_acted = 1'b1;
     $asserton(0, dut);
     repeat (12) begin
-      @(posedge clk);
+      @(negedge clk);
       if (ie_in_ready || ie_out_valid || nl_tx_valid || nl_up || (nl_rx_credit != 2'd0) || (cfg_reset_acted && cfg_ack)) begin
         fail("a port is active in reset");
       end
     end
-    ie_in_valid <= 1'b0;
-    nl_peer_up <= 1'b0;
-    rst_n <= 1'b1;
-    cfg_rst_n <= 1'b1;
-    repeat (10) @(posedge clk);
+    ie_in_valid = 1'b0;
+    nl_peer_up = 1'b0;
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    repeat (10) @(negedge clk);
     if (!ie_in_ready) fail("ie_in_ready is low in IDLE");
     if (!nl_up) fail("nl_up is low after reset");
     if (nl_rx_credit != 2'd0) fail("credits returned while the peer is down");
-    nl_peer_up <= 1'b1;
-    repeat (20) @(posedge clk);
+    nl_peer_up = 1'b1;
+    repeat (20) @(negedge clk);
 
     program_parameters();
     expect_register(8'h01, 32'h30, "STATUS before the step");
@@ -381,34 +384,37 @@ module pfe_top_smoke_tb;
     if (test == "full") begin
       int accepted;
       clear_counts();
-      load_records(1024, 1025, 0);
+      load_records(0, 1025, 0);
       expect_register(8'h02, 32'h8, "ERROR after a halo overflow");
+      if (peer_credit[0] != 8) fail($sformatf("peer holds %0d class 0 credits after the overflow", peer_credit[0]));
+
+      // home records offered back to back, 1,100 cycles
       accepted = 0;
-      ie_in_valid <= 1'b1;
-      ie_in_data <= {6'h0, bead(1024, 32'h100400)};
-      repeat (50) begin
+      @(negedge clk);
+      ie_in_valid = 1'b1;
+      ie_in_data = {6'h0, bead(0, 32'h100000)};
+      repeat (1100) begin
+        if (ie_in_valid && ie_in_ready) accepted++;
         @(negedge clk);
-        if (ie_in_ready) accepted++;
       end
-      ie_in_valid <= 1'b0;
-      if (accepted != 0) fail("ie_in_ready with 1,024 home records stored");
+      ie_in_valid = 1'b0;
+      if (accepted != 1024) fail($sformatf("%0d home records accepted", accepted));
       expect_register(8'h04, 1024, "HOME_COUNT when full");
       expect_register(8'h05, 1024, "HALO_COUNT when full");
-      if (peer_credit[0] != 8) fail($sformatf("peer holds %0d class 0 credits after the overflow", peer_credit[0]));
-      rst_n <= 1'b0;
-      repeat (8) @(posedge clk);
-      rst_n <= 1'b1;
-      repeat (40) @(posedge clk);
+      rst_n = 1'b0;
+      repeat (8) @(negedge clk);
+      rst_n = 1'b1;
+      repeat (40) @(negedge clk);
       expect_register(8'h04, 0, "HOME_COUNT after rst_n");
       expect_register(8'h05, 0, "HALO_COUNT after rst_n");
     end
 
     // the peer goes down in OUTPUT with force flits outstanding
     if (test == "link") begin
-      nl_peer_up <= 1'b0;
-      repeat (20) @(posedge clk);
-      nl_peer_up <= 1'b1;
-      repeat (40) @(posedge clk);
+      nl_peer_up = 1'b0;
+      repeat (20) @(negedge clk);
+      nl_peer_up = 1'b1;
+      repeat (40) @(negedge clk);
       expect_register(8'h02, 0, "ERROR after an idle link drop");
       clear_counts();
       load_records(20, 100, 0);
@@ -417,10 +423,10 @@ module pfe_top_smoke_tb;
         run_step(20, 100, 0, 32'h4);
         begin
           wait (tx_seen == 30);
-          nl_peer_up <= 1'b0;
-          repeat (30) @(posedge clk);
+          nl_peer_up = 1'b0;
+          repeat (30) @(negedge clk);
           if (nl_tx_valid) fail("nl_tx_valid while the peer is down");
-          nl_peer_up <= 1'b1;
+          nl_peer_up = 1'b1;
         end
       join
     end
@@ -433,33 +439,46 @@ module pfe_top_smoke_tb;
       do cfg_read(8'h01, value); while (value[3:2] != 2'd2);
       fork
         begin
-          @(posedge clk);
-          rst_n <= 1'b0;
-          repeat (8) @(posedge clk);
-          rst_n <= 1'b1;
+          @(negedge clk);
+          rst_n = 1'b0;
+          repeat (8) @(negedge clk);
+          rst_n = 1'b1;
         end
         begin
-          repeat (3) @(posedge clk);
+          repeat (3) @(negedge clk);
           cfg_read(8'h04, value);
           if (value != 0) fail($sformatf("HOME_COUNT %0d read across rst_n", value));
         end
       join
       expect_register(8'h01, 32'h30, "STATUS after rst_n");
       expect_register(8'h06, 32'd0, "GAMMA after rst_n");
-      repeat (40) @(posedge clk);
+
+      // a write that meets rst_n is performed once after it
+      fork
+        cfg_write(8'h06, 32'd77);
+        begin
+          wait (cfg_req);
+          rst_n = 1'b0;
+          repeat (40) @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      expect_register(8'h06, 32'd77, "GAMMA written across rst_n");
+      repeat (40) @(negedge clk);
+      repeat (40) @(negedge clk);
       if (peer_credit[0] != 8 || peer_credit[1] != 8) fail("credits not restored after rst_n");
 
       // cfg_rst_n for its minimum of 4 cfg_clk cycles in mid-access
-      @(posedge cfg_clk);
-      cfg_we <= 1'b1;
-      cfg_addr <= 8'h03;
-      cfg_wdata <= 32'h654321;
-      cfg_req <= 1'b1;
-      @(posedge cfg_clk);
-      cfg_rst_n <= 1'b0;
-      cfg_req <= 1'b0;
-      repeat (4) @(posedge cfg_clk);
-      cfg_rst_n <= 1'b1;
+      @(negedge cfg_clk);
+      cfg_we = 1'b1;
+      cfg_addr = 8'h03;
+      cfg_wdata = 32'h654321;
+      cfg_req = 1'b1;
+      @(negedge cfg_clk);
+      cfg_rst_n = 1'b0;
+      cfg_req = 1'b0;
+      repeat (4) @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
       if (cfg_ack) fail("cfg_ack high after cfg_rst_n");
       cfg_read(8'h01, value);
       if (value != 32'h30) fail($sformatf("STATUS %h in the first access after cfg_rst_n", value));
