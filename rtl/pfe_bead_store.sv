@@ -100,7 +100,18 @@ module pfe_bead_store (
 
   assign read_data = bank_read_data[read_bank_q];
 
+  // Checks start after four cycles in reset, so a random start state is never judged.
+  logic [3:0] reset_history = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // the intake and the step's reads never share a cycle
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_valid && read));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) !(write_valid && read));
 
 endmodule

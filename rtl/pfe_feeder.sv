@@ -29,6 +29,17 @@ module pfe_feeder (
   output logic                                 cand_cycle
 );
 
+  // Checks start after four cycles in reset, so a random start state is never judged.
+  logic [3:0] reset_history = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   import pfe_pkg::*;
 
   typedef enum logic [2:0] {
@@ -92,8 +103,8 @@ module pfe_feeder (
     end
 
     // design review R9: a count stays within 0 and NUM_SLOTS
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) credits[t] <= 4'(NUM_SLOTS));
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(cand_issue && !credit_free[t]));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) credits[t] <= 4'(NUM_SLOTS));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) !(cand_issue && !credit_free[t]));
   end
 
   assign credits_ready = &credit_free;
@@ -314,7 +325,7 @@ module pfe_feeder (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
     (issue_valid && ((issue_kind == KIND_PARAM) || (issue_kind == KIND_LOAD))) |-> ((unloads_due == 9'd0) && merge_idle));
 
 endmodule

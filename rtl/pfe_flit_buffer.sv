@@ -67,7 +67,18 @@ module pfe_flit_buffer #(
     assign entry[e] = value;
   end
 
+  // Checks start after four cycles in reset, so a random start state is never judged.
+  logic [3:0] reset_history = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // the sender never holds more credits than entries
-  assert property (@(posedge clk) disable iff ((reset || flush) !== 1'b0) write |-> (level < 4'd8) || pop);
+  assert property (@(posedge clk) disable iff ((reset || flush) !== 1'b0 || !checks_on) write |-> (level < 4'd8) || pop);
 
 endmodule

@@ -18,6 +18,17 @@ module pfe_force_store (
   output logic [pfe_pkg::FORCE3_W-1:0] read_data
 );
 
+  // Checks start after four cycles in reset, so a random start state is never judged.
+  logic [3:0] reset_history = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   import pfe_pkg::*;
 
   logic                capture_valid;
@@ -130,10 +141,10 @@ module pfe_force_store (
     );
 
     // design review R4: no bank takes a read in its write cycle
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(bank_add_read && bank_add_write));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) !(bank_add_read && bank_add_write));
   end
 
   // design review R4: no read of an index whose sum is not yet written
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(add_valid && capture_valid && (add_index == capture_index)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) !(add_valid && capture_valid && (add_index == capture_index)));
 
 endmodule

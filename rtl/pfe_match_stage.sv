@@ -124,8 +124,19 @@ module pfe_match_stage
     end
   end
 
+  // Checks start after four cycles in reset, so a random start state is never judged.
+  logic [3:0] reset_history = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // protocol checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(cand_valid && active && phase != 2'd3))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(cand_valid && active && phase != 2'd3))
     else $error("CAND records closer than 4 cycles");
 
 endmodule

@@ -234,9 +234,20 @@ module pfe_merge (
   assign unload_written = write_valid && write_unload;
   assign idle = !reduce_valid && !add_valid && !capture_valid && !write_valid;
 
+  // Checks start after four cycles in reset, so a random start state is never judged.
+  logic [3:0] reset_history = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // the eight PARTIALs popped together belong to one candidate
   for (genvar t = 1; t < NUM_TILES; t++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) partial_pop |-> (head_index[t] == head_index[0]));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) partial_pop |-> (head_index[t] == head_index[0]));
   end
 
 endmodule

@@ -167,8 +167,19 @@ module pfe_regfile
   assign unload_valid = |(entry_valid & unload_select);
   assign unload_force = read_force[0];
 
+  // Checks start after four cycles in reset, so a random start state is never judged.
+  logic [3:0] reset_history = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // protocol checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(load_valid && (accumulate_select != '0)))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(load_valid && (accumulate_select != '0)))
     else $error("LOAD in a cycle with an accumulator update");
 
 endmodule

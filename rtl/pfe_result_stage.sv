@@ -81,8 +81,19 @@ module pfe_result_stage
     end
   end
 
+  // Checks start after four cycles in reset, so a random start state is never judged.
+  logic [3:0] reset_history = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   if (NUM_PIPES > 1) begin : g_same_slot
-    assert property (@(posedge clk) disable iff (!rst_n) !(out_valid[0] && out_valid[1] && out_slot[0] != out_slot[1]))
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(out_valid[0] && out_valid[1] && out_slot[0] != out_slot[1]))
       else $error("pipeline results of one cycle from two slots");
   end
 

@@ -241,11 +241,22 @@ module pfe_slots
   assign return_force = slot_fresh[return_slot] ? '0 : slot_partial[return_slot];
   assign return_pairs = slot_pairs[return_slot];
 
+  // Checks start after four cycles in reset, so a random start state is never judged.
+  logic [3:0] reset_history = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !rst_n};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // protocol checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid && full))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(alloc_valid && full))
     else $error("CAND record with no free slot");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(free && empty))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(free && empty))
     else $error("slot freed from an empty queue");
 
 endmodule

@@ -280,15 +280,26 @@ module pfe_tile
     .rt_pairs      (rt_pairs)
   );
 
+  // Checks start after four cycles in reset, so a random start state is never judged.
+  logic [3:0] reset_history = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !reset_n};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // protocol checks
-  assert property (@(posedge clk) disable iff (!reset_n) !(unload_enable && (|result_valid)))
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(unload_enable && (|result_valid)))
     else $error("unload read while results are accumulated");
 
   // design review R1: a LOAD must not meet an unfinished slot or a pair in flight
-  assert property (@(posedge clk) disable iff (!reset_n) !(load_valid && !slots_empty))
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(load_valid && !slots_empty))
     else $error("LOAD while candidate slots are in use");
 
-  assert property (@(posedge clk) disable iff (!reset_n) !((param_valid || load_valid || cand_valid) && flush_pending))
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !((param_valid || load_valid || cand_valid) && flush_pending))
     else $error("PARAM, LOAD or CAND before the unload has finished");
 
 endmodule

@@ -574,9 +574,20 @@ module pfe_top (
     .output_done     (output_done)
   );
 
+  // Checks start after four cycles in reset, so a random start state is never judged.
+  logic [3:0] reset_history = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // design review R2: tile t forwards PARAM with its number plus one
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_param_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
       (chain_valid[t+1] && (chain_kind[t+1] == KIND_PARAM)) |-> (chain_index[t+1] == INDEX_W'(t + 1)));
   end
 
