@@ -101,6 +101,19 @@ def case_spread(home_count, halo_count, half):
     return build
 
 
+def case_last_halo(home_count, halo_count, half, tail):
+    """Spread positions, the last `tail` halo beads next to home bead 0, so
+    that the last force-store row carries forces into the next step's CLEAR."""
+    def build(rng, ids):
+        centre = anywhere(rng)
+        home = [around(rng, centre, half) for _ in range(home_count)]
+        halo = [around(rng, centre, half) for _ in range(halo_count)]
+        for index in range(halo_count - tail, halo_count):
+            halo[index] = around(rng, home[0], 1500)
+        return make_beads(rng, ids, home, 20000), make_beads(rng, ids, halo, 20000, tags=True)
+    return build
+
+
 def case_wrap(rng, ids):
     # pairs across the 16-bit wrap, on both sides of zero and on every axis
     middle = 0x4000
@@ -136,14 +149,38 @@ def case_distinct(rng, ids):
     return make_beads(rng, ids, home, 20000), make_beads(rng, ids, halo, 20000, tags=True)
 
 
+def inert_records(rng, ids, centre, count):
+    """Home records that match nothing: 4,200 units apart on a grid that
+    stays more than 4,096 units away from the case's cluster."""
+    positions = []
+    for index in range(count):
+        x = (centre[0] + 16384 + 4200 * (index % 8)) & 0xFFFF
+        y = (centre[1] + 16384 + 4200 * (index // 8)) & 0xFFFF
+        positions.append((x, y, centre[2]))
+    return make_beads(rng, ids, positions, 20000)
+
+
+def case_start_race(rng, ids):
+    centre = anywhere(rng)
+    home = [around(rng, centre, 1500) for _ in range(40)]
+    halo = [around(rng, centre, 1500) for _ in range(20)]
+    home_beads = make_beads(rng, ids, home, 20000)
+    halo_beads = make_beads(rng, ids, halo, 20000, tags=True)
+    extra = inert_records(rng, ids, centre, 32)
+    return home_beads, halo_beads, extra
+
+
 CASE_LIST = [
     ("normal", 11, case_normal),
     ("workload", 12, case_dense(384, 512)),
     ("count_0_0", 13, case_dense(0, 0)),
     ("count_0_5", 14, case_dense(0, 5)),
     ("count_1_0", 15, case_dense(1, 0)),
+    ("count_1_1024", 37, case_last_halo(1, 1024, 9000, 8)),
+    ("count_0_1024", 36, case_sparse(0, 1024)),
     ("count_1_4", 16, case_dense(1, 4)),
     ("count_2_0", 17, case_dense(2, 0)),
+    ("count_2_6", 39, case_dense(2, 6)),
     ("count_9_3", 18, case_dense(9, 3)),
     ("count_10_3", 19, case_dense(10, 3)),
     ("count_11_3", 20, case_dense(11, 3)),
@@ -160,6 +197,7 @@ CASE_LIST = [
     ("reset_before", 33, case_spread(300, 100, 6000)),
     ("reset_after", 34, case_spread(130, 50, 4000)),
     ("params", 35, case_spread(140, 40, 4000)),
+    ("start_race", 38, case_start_race),
 ]
 
 
@@ -190,9 +228,18 @@ def main():
         if only and name not in only:
             continue
         rng = random.Random(seed)
-        home, halo = build(rng, Ids(rng))
+        beads = build(rng, Ids(rng))
+        home, halo = beads[0], beads[1]
         params = random_params(rng)
         result = write_case(name, home, halo, params)
+
+        # home records offered while START is written, each matching nothing
+        if len(beads) > 2:
+            extra = beads[2]
+            check = model.run_step(home + extra, halo, params)
+            if check.pairs != result.pairs or check.home_forces[:len(home)] != result.home_forces:
+                sys.exit(f"{name}: the extra records are not inert")
+            write_words(os.path.join(CASES, name, "extra.hex"), [model.home_record(b) for b in extra], 32)
 
         # the per-bead check needs 128 different home forces
         if name == "distinct":

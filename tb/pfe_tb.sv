@@ -273,6 +273,7 @@ module pfe_tb;
   // remote forces sent by the peer and not yet seen on ie_out
   logic [127:0] remote_pending [$];
   bit remote_optional [$];
+  longint remote_sent_cycle [$];
   int remote_sent = 0;
   int remote_received = 0;
 
@@ -287,6 +288,7 @@ module pfe_tb;
       if (remote_pending[index] == word) begin
         remote_pending.delete(index);
         remote_optional.delete(index);
+        remote_sent_cycle.delete(index);
         remote_received++;
         if (seen_phase() >= 0) begin
           direct_received[seen_phase()]++;
@@ -308,15 +310,36 @@ module pfe_tb;
     return count;
   endfunction
 
+  // A remote force sent this long ago has reached the class 1 buffer.
+  localparam int REMOTE_ARRIVAL_CYCLES = 16;
+
+  function automatic bit remote_waiting();
+    foreach (remote_pending[index]) begin
+      if (!remote_optional[index] && remote_sent_cycle[index] + REMOTE_ARRIVAL_CYCLES <= cycle) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // integration engine: forces out
   int ie_out_stall_percent = 30;
   bit bench_armed = 1'b0;
+  bit last_word_home = 1'b0;
+  bit remote_waited = 1'b0;
 
   function automatic void check_ie_word(logic [127:0] word);
     if (word[127:126] == 2'b10) begin
       take_remote(word);
+      last_word_home = 1'b0;
     end
     else if (word[127:126] == 2'b11) begin
+      // home and remote forces alternate while both wait
+      if (last_word_home && remote_waited) begin
+        fail({"two home forces in a row on ie_out while a remote force waited: ", hex128(word)});
+      end
+      last_word_home = 1'b1;
+      remote_waited = remote_waiting();
       if (!ie_checking) begin
         fail({"home force on ie_out outside a step: ", hex128(word)});
       end
@@ -498,6 +521,7 @@ module pfe_tb;
         if (flit[127:126] == 2'b10) begin
           remote_pending.push_back(flit);
           remote_optional.push_back(1'b0);
+          remote_sent_cycle.push_back(cycle);
           remote_sent++;
           if (seen_phase() >= 0) begin
             direct_sent[seen_phase()]++;
@@ -809,6 +833,11 @@ module pfe_tb;
     if (last_stall_cycles > last_cand_cycles || (batches == 0 && last_stall_cycles != 0)) begin
       fail($sformatf("%s: STALL_CYCLES reads %0d, above CAND_CYCLES %0d", what, last_stall_cycles, last_cand_cycles));
     end
+
+    // with 8 candidates or fewer a tile always has a free slot
+    if (case_home_count + case_halo_count <= 8 && last_stall_cycles != 0) begin
+      fail($sformatf("%s: STALL_CYCLES reads %0d with %0d candidates", what, last_stall_cycles, case_home_count + case_halo_count));
+    end
   endtask
 
   // one whole step of a case, records loaded in IDLE
@@ -824,7 +853,7 @@ module pfe_tb;
 
   // runs
   string test_name = "normal";
-  longint watchdog_cycles = 400000;
+  longint watchdog_cycles;
 
   task automatic test_normal();
     ie_out_stall_percent = 30;
@@ -852,7 +881,7 @@ module pfe_tb;
   endtask
 
   task automatic test_counts_small();
-    string names [11] = '{"count_0_0", "count_0_5", "count_1_0", "count_1_4", "count_2_0", "count_9_3", "count_10_3", "count_11_3", "count_127_0", "count_129_7", "count_130_2"};
+    string names [14] = '{"count_0_0", "count_0_5", "count_1_0", "count_1_4", "count_1_1024", "count_0_1024", "count_2_0", "count_2_6", "count_9_3", "count_10_3", "count_11_3", "count_127_0", "count_129_7", "count_130_2"};
     ie_out_stall_percent = 10;
     credit_hold_percent = 10;
     foreach (names[index]) begin
@@ -1163,21 +1192,35 @@ module pfe_tb;
     new_value = ~before_value & 32'h00FF_FFFF;
     cfg_write(REG_STEP, before_value);
 
+    // a negative offset starts the reset before the request
     cfg_busy = 1'b1;
-    @(negedge cfg_clk);
-    cfg_we = write;
-    cfg_addr = REG_STEP;
-    cfg_wdata = write ? new_value : 32'h0;
-    cfg_req = 1'b1;
     acks = 0;
     abandoned = 1'b0;
     data = 32'hDEAD_BEEF;
+    if (offset >= 0) begin
+      @(negedge cfg_clk);
+      cfg_we = write;
+      cfg_addr = REG_STEP;
+      cfg_wdata = write ? new_value : 32'h0;
+      cfg_req = 1'b1;
+    end
     fork
       begin
-        wait_clk(offset);
+        if (offset >= 0) begin
+          wait_clk(offset);
+        end
         pulse_resets(clk_side, cfg_side);
       end
       begin
+        if (offset < 0) begin
+          wait_clk(-offset);
+          @(negedge cfg_clk);
+          cfg_we = write;
+          cfg_addr = REG_STEP;
+          cfg_wdata = write ? new_value : 32'h0;
+          cfg_req = 1'b1;
+        end
+
         // requester: four phases, or give up under cfg_rst_n
         waited = 0;
         while (waited < 300) begin
@@ -1238,6 +1281,10 @@ module pfe_tb;
       if (write ? (after !== 32'h0 && after !== new_value) : (after !== 32'h0)) begin
         fail($sformatf("%s: STEP reads 0x%08h afterwards", what, after));
       end
+      // a request that starts in rst_n is performed after it
+      if (offset < 0 && !cfg_side && (write ? (after !== new_value) : (data !== 32'h0))) begin
+        fail($sformatf("%s: the access was not performed after the reset (read 0x%08h, STEP 0x%08h)", what, data, after));
+      end
       if (!abandoned && clk_side) begin
         if (write ? (after === new_value) : (data === 32'h0)) begin
           race_after++;
@@ -1256,7 +1303,7 @@ module pfe_tb;
 
     // every clk cycle of a read and of a write, each reset alone and both
     for (int write = 0; write < 2; write++) begin
-      for (int offset = 0; offset < 48; offset++) begin
+      for (int offset = -8; offset < 48; offset++) begin
         reset_race(write[0], 1'b1, 1'b0, offset);
       end
       for (int offset = 0; offset < 48; offset += 3) begin
@@ -1427,6 +1474,70 @@ module pfe_tb;
     check_link_idle("registers");
   endtask
 
+  function automatic logic [127:0] zero_home_force(int index, logic [127:0] record);
+    logic [127:0] word;
+    word = '0;
+    word[127:126] = 2'b11;
+    word[97:87] = 11'(index);
+    word[86:63] = record[121:98];
+    return word;
+  endfunction
+
+  // Home records offered while START is written belong to the step if they
+  // move in or before the cycle of the write, and to the next step after it.
+  // They match nothing, so each adds one zero force wherever it lands.
+  task automatic start_race();
+    logic [127:0] extra [0:31];
+    logic [31:0] count;
+    int taken;
+    int left;
+    load_case("start_race");
+    $readmemh({case_root, "/start_race/extra.hex"}, extra);
+    write_parameters();
+    queue_records(0, 0);
+    wait_records_stored(case_home_count, case_halo_count, "start_race");
+    arm_expect();
+    ie_in_gap_percent = 0;
+    for (int index = 0; index < 32; index++) begin
+      ie_in_queue.push_back(extra[index]);
+    end
+    start_step();
+    cfg_read(REG_HOME_COUNT, count);
+    taken = int'(count) - case_home_count;
+    $display("start race: %0d of 32 records offered with START moved before it", taken);
+    if (taken < 0 || taken > 32) begin
+      fail($sformatf("start_race: HOME_COUNT reads %0d in the step", count));
+      taken = 0;
+    end
+    for (int index = 0; index < taken; index++) begin
+      expect_ie[case_home_count + index] = zero_home_force(case_home_count + index, extra[index]);
+    end
+    expect_ie_count = case_home_count + taken;
+    case_home_count = expect_ie_count;
+    finish_step(-1, 0, "start_race");
+    left = 32 - taken;
+    wait_register(REG_HOME_COUNT, 32'hFFFF_FFFF, 32'(left), 20, "records left after the START race");
+
+    // a step of the records that waited
+    for (int index = 0; index < left; index++) begin
+      expect_ie[index] = zero_home_force(index, extra[taken + index]);
+    end
+    case_name = "start_race leftovers";
+    case_home_count = left;
+    case_halo_count = 0;
+    case_pairs = 0;
+    expect_ie_count = left;
+    expect_tx_count = 0;
+    expect_ie_next = 0;
+    expect_tx_next = 0;
+    expect_pairs = 0;
+    ie_checking = 1'b1;
+    tx_checking = 1'b1;
+    start_step();
+    finish_step(0, 0, "start_race leftovers");
+    ie_in_gap_percent = 20;
+  endtask
+
   // review cases: wrap, tags, the next step's halo records in OUTPUT
   task automatic test_review();
     logic [127:0] next_halo [0:7];
@@ -1463,21 +1574,37 @@ module pfe_tb;
     arm_expect();
     start_step();
     finish_step(0, 0, "next_b");
+    start_race();
     check_link_idle("review");
   endtask
 
-  // watchdog
-  initial begin
-    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+  // watchdog, about twice each run's length
+  function automatic longint run_limit(string name);
+    case (name)
+      "workload": return 60000;
+      "counts_small": return 60000;
+      "counts_large": return 260000;
+      "reset": return 60000;
+      "reset_min": return 120000;
+      default: return 40000;
+    endcase
+  endfunction
+
+  task automatic watchdog();
     wait (cycle > watchdog_cycles);
     fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
     $finish;
-  end
+  endtask
 
   // main sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case_root=%s", case_root));
+    watchdog_cycles = run_limit(test_name);
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    fork
+      watchdog();
+    join_none
     $display("run %s, clk half period %0.4f ns", test_name, clk_half_ns);
     reset_all(20);
     case (test_name)

@@ -81,7 +81,13 @@ module pfe_tb_protocol (
     end
   end
 
+  // nothing is judged before the first reset has acted
+  logic cfg_reset_seen = 1'b0;
+
   always @(posedge cfg_clk) begin
+    if (cfg_reset_held) begin
+      cfg_reset_seen <= 1'b1;
+    end
     if (cfg_reset_held && cfg_ack !== 1'b0) begin
       report("cfg_ack is not 0 in cfg_rst_n");
     end
@@ -124,7 +130,7 @@ module pfe_tb_protocol (
       if (previous_req !== 1'b1 && !cfg_reset_near) begin
         report("cfg_ack rose without a request");
       end
-      if (acknowledged) begin
+      if (acknowledged && cfg_reset_seen) begin
         report("cfg_ack rose twice for one request");
       end
       acknowledged <= 1'b1;
@@ -134,7 +140,7 @@ module pfe_tb_protocol (
         report("cfg_ack fell while cfg_req was still 1");
       end
     end
-    if (cfg_ack === 1'b1 && previous_ack === 1'b1 && cfg_rdata !== previous_rdata) begin
+    if (cfg_ack === 1'b1 && previous_ack === 1'b1 && cfg_rdata !== previous_rdata && !cfg_reset_near) begin
       report("cfg_rdata changed while cfg_ack was 1");
     end
     if (cfg_req === 1'b1 && previous_req !== 1'b1) begin
