@@ -82,7 +82,7 @@
       "+test=distinct",
       "+test=link",
       "+test=reset",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers",
       "+test=review"
     ],

@@ -275,9 +275,10 @@ Resets
 Both resets are asserted and released synchronously: each passes through a
 plain two-flop synchronizer (``pfe_sync``) in its own clock domain. The
 clk-domain reset then passes two distribution registers, one of them beside
-each tile, so all clk-domain logic, the top's and the tiles', enters reset at
-the fourth clk edge after ``rst_n`` is sampled low and leaves it at the fourth
-edge after ``rst_n`` is sampled high. The registered ports show it one cycle
+each tile, so the top's clk-domain logic enters reset at the fourth clk edge
+after ``rst_n`` is sampled low and leaves it at the fourth edge after ``rst_n``
+is sampled high. Each tile registers its reset once more at its edge, so the
+tiles follow one edge later. The registered ports show it one cycle
 later. The cfg_clk side enters and leaves reset at the second cfg_clk edge
 after ``cfg_rst_n`` is sampled, and ``cfg_ack`` shows it at the third. Both
 clocks must run during a reset.

@@ -30,8 +30,8 @@ step pipe sh tests/pipe/run.sh build/ci/pipe
 step tile-unit sh tests/tile/run.sh build/ci/tile
 
 # sign-off's function checks on the RTL, both levels
-step function-top signoff run signoff/pfe_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function-top
-step function-tile signoff run signoff/pfe_tile.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function-tile
+step function-top signoff run signoff/pfe_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function-top
+step function-tile signoff run signoff/pfe_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function-tile
 
 # implementation at full size, with early sign-off and equivalence at each level
 step flow-tile make ci-tile

@@ -1,0 +1,191 @@
+Elvan-PFE design review
+=======================
+
+The architecture plan was reviewed before any RTL was written, against the
+requirements, by working concrete cases through it. Each row below is one
+fault that the review showed with a failing case (R1 to R12, as numbered in
+*Elvan-PFE design review of the architecture plan*), followed by five cases
+found by a second reading of the plan (S1 to S5). Nothing was run for the
+second reading. Its cases were settled by a decision in the specification.
+
+Severity is high for a wrong result, a lost update or a deadlock, medium for a
+target that is missed or at risk, and low for a risk that the existing rules
+already bound. Where a test is a testbench run, it is named by its ``+test=``
+plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - R1
+     - FLUSH leaves tile 7 about 16 cycles after it enters. If the next
+       PARAM and LOADs follow at once, they clear accumulators and replace
+       records while tile 0 still has candidates in its pipelines and 128
+       UNLOAD records wait in the merge.
+     - high
+     - The feeder starts the next batch, or OUTPUT, only when the merge has
+       written one UNLOAD record per home bead of the batch and its
+       read-modify-write pipeline is empty.
+     - ``counts_large`` and ``workload`` (8 batches each, force for force
+       against the model), and the tile's assertion that no LOAD meets an
+       entry with pairs in flight.
+   * - R2
+     - The eight tiles are one netlist and no port carries a tile number, so
+       every copy keeps the same 16 LOADs, or none.
+     - high
+     - PARAM carries tile number 0 from the feeder, and each tile keeps the
+       number it receives and forwards it plus one.
+     - ``distinct`` (128 home beads with distinct forces, checked bead by
+       bead), and the top's assertion that tile t forwards PARAM with
+       index t + 1.
+   * - R3
+     - With 1,000 home beads, the last batch has 104. Sending 128 LOADs reads
+       stale rows, and sending 104 leaves the previous batch's beads in 24
+       entries, which pair and unload again. A count of 0 has no batch
+       count.
+     - high
+     - A valid bit per entry, cleared by PARAM and set by LOAD. LOADs only
+       below HOME_COUNT, ceil(HOME_COUNT / 128) batches, none for 0. Invalid
+       entries never match and are never unloaded.
+     - ``counts_small`` (home counts 0, 1, 2, 9 to 11, 127, 129, 130) and
+       ``counts_large`` (1,000 and 1,024 home beads, 0 and 1,024 halo
+       beads).
+   * - R4
+     - With 1,001 home beads, candidates 1,000 and 1,024 share bank 0 and
+       can pop in consecutive cycles, so the second read comes before the
+       first write and an update is lost. With 2 home beads, UNLOAD(1) reads
+       index 1 before PARTIAL(1) is written.
+     - high
+     - A bank-busy interlock in the merge holds a pop while its bank has a
+       read-modify-write in flight, which also covers a repeated index.
+       Each tile unloads in entry order.
+     - ``counts_small`` (counts 1 to 3 modulo 8, and the two-bead step
+       ``count_2_0``), and the force store's assertion that no bank takes a
+       read and a write in one cycle.
+   * - R5
+     - If halo records (taken only in IDLE) and remote forces (taken always)
+       share one buffer, a node in IDLE blocks its neighbor's forces, the
+       neighbor's OUTPUT never ends, and both wait.
+     - high
+     - Two credit classes with their own 8-flit buffers and credit wires.
+       Forces are taken in every phase, and OUTPUT ends when the node's own
+       flits are sent.
+     - ``link`` (remote forces and halo records interleaved on ``nl_rx`` in
+       every phase, with the peer holding credits).
+   * - R6
+     - After a reset of one side, credits are either never returned, so the
+       link hangs, or restated on top of those the peer still holds, so it
+       overruns the buffer.
+     - high
+     - ``nl_up`` and ``nl_peer_up``. While either is low the transmitter
+       holds its credits at 0 and the receiver empties its buffers. When
+       both are up, 8 credits per class are returned. Lost flits set
+       ERROR.LINK_LOST.
+     - ``reset`` (``rst_n`` alone in mid-traffic, and the peer's reset with
+       flits in flight, each followed by a full step). The bench's link peer
+       checks that no class ever holds more than 8 credits.
+   * - R7
+     - A read is acknowledged in clk and captured in cfg_clk some cycles
+       later. A ``rst_n`` in that window clears the acknowledge and the hold
+       register, so ``cfg_ack`` rises with partial data or the access runs
+       twice.
+     - medium
+     - The clk side of the handshake follows ``cfg_rst_n``, synchronized. A
+       request that meets ``rst_n`` waits and is performed once after it,
+       and the acknowledge falls only after the request.
+     - ``reset_min`` (each reset at its minimum length in each clk cycle of
+       a read and of a write, alone and together).
+   * - R8
+     - Flops behind a closed clock gate never see the synchronous reset, and
+       a slot keeps its valid and mask bits through ``rst_n`` in mid-step.
+     - high
+     - The synchronous reset is ORed into every clock gate's enable.
+     - ``reset`` (``rst_n`` in mid-step with busy slots and pipelines, then
+       a full step), and sign-off's runs of the bench on the netlists.
+   * - R9
+     - With 8 slots and a ready/hold threshold, tile 7's round trip of 17 to
+       18 cycles leaves it 3 working slots in a full-match run, and the rate
+       is 12.0 to 15.0 pairs per cycle.
+     - medium
+     - Slot credits in the feeder, one returned for each PARTIAL accepted,
+       and no hold port. A cycle model of the slot lifetime sizes the slots
+       (8 at least).
+     - ``workload`` (``FIGURE pairs_per_cycle``, goal 15.0), and the slot
+       cycle model's run record in runs/.
+   * - R10
+     - A 13 x 13 to 16 x 16 multiply in one stage does not close at
+       740.7 ps with scan, 25 ps uncertainty and 5% derate inside the SLVT
+       share.
+     - medium
+     - Every multiply takes two stages (carry-save, then the
+       carry-propagate add merged with the next add). The pipeline has 15
+       stages, and the slots are sized from that depth.
+     - Placed timing of the tile at SS with scan flops, clock gates, derate
+       and uncertainty, and the SLVT share of the placed tile, in runs/.
+   * - R11
+     - A tile core sized from the plain flops starts placement near 75%
+       after the scan swap adds 15 to 19% of area.
+     - medium
+     - The core is sized from the area after the swap, and both levels'
+       utilization is measured on the placed, scan-swapped design.
+     - The project's utilization script on the placed tile and top, in
+       runs/.
+   * - R12
+     - One pipeline is two thirds of a tile, so "nearest 38,000 cells"
+       halves the rate for a tile of more than about 45,600 cells.
+     - low
+     - None. The requirements set the sizing rule. The risk is met by
+       counting cells at the first synthesis and removing wasteful logic
+       before the choice, which is recorded.
+     - The first synthesis's cell count per tile for both values of
+       ``NUM_PIPES``, in runs/.
+   * - S1
+     - A difference across the 16-bit wrap is read as a large positive or
+       negative number depending on the unit, so a pair near the boundary
+       is lost or counted twice.
+     - high
+     - Differences are taken modulo 65,536 and read as signed 16 bits in the
+       match units, the pipelines and the model (*Elvan-PFE interface*,
+       "Bead record").
+     - ``review`` (case ``wrap``: pairs on both sides of zero on each axis).
+   * - S2
+     - A write to a parameter register during a step changes the batches
+       after it, so one step mixes two parameter sets.
+     - medium
+     - Writes to STEP, A_IJ0 to A_IJ9, GAMMA and SIGMA while busy are
+       ignored and set ERROR.PARAM_BUSY.
+     - ``registers`` (parameter writes in BATCH, then the step against the
+       model and the registers read back).
+   * - S3
+     - A reset that falls asynchronously into logic that uses it as
+       synchronous data reaches D inputs inside their setup windows.
+     - medium
+     - Each reset passes through a plain two-flop synchronizer, so both
+       assertion and release are synchronous. The delay is counted in the
+       minimum reset length.
+     - ``reset_min`` and ``reset``, and sign-off's clock-domain crossing
+       check.
+   * - S4
+     - A returned halo force carries nothing that leads it to the bead's
+       owner, and the plan's flit kinds for the two directions disagree.
+     - high
+     - A 4-bit source tag in halo records (bits 125:122), kept in the bead
+       store's spare bits and returned in the force flit. One force kind
+       (10) serves both ways.
+     - Every run with halo beads compares each ``nl_tx`` flit, tag
+       included, with the model's, and the case files give the halo records
+       random tags.
+   * - S5
+     - Halo records of the next step, waiting in the class 0 buffer, are
+       lost or counted in the old step because the reset of the counts is
+       not defined.
+     - medium
+     - Both counts are cleared in hardware in the cycle in which OUTPUT
+       ends, before IDLE takes any record.
+     - ``review`` (halo records and a home record of the next step waiting
+       during OUTPUT), and ``link``.

@@ -1,0 +1,117 @@
+Elvan-PFE review table
+======================
+
+This table follows each case of the design review (*Elvan-PFE design review*)
+to the test or run that covers it, and gives that test's result as it was last
+run. Testbench runs are named by their ``+test=`` plusarg, assertions by the
+module that holds them, and flow reports by their file under runs/. "Not run
+yet" means that nothing has run for the row.
+
+The testbench results are those of sign-off's bench check
+(``signoff run signoff/pfe_top.toml --only lock,design,bench``, on the RTL of
+2026-12-23, 23:37), where all ten runs passed, and of runs of ``reset_min``
+from a random start state in the two-state simulator on the RTL of 00:25
+(``+verilator+rand+reset+2`` with seeds 7, 11 and 31, all BENCH PASS). Sign-off
+itself runs ``reset_min`` from a zero start state only, because the design's
+bench description does not give the random-start plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 36 36
+
+   * - case
+     - finding
+     - test or run
+     - result as last run
+   * - R1
+     - next batch clears live accumulators
+     - bench ``counts_large`` and ``workload``, and assertions in
+       ``pfe_tile`` (no LOAD while a slot is in use, no record before the
+       unload ends)
+     - pass
+   * - R2
+     - tiles cannot tell their own LOADs
+     - bench ``distinct``, and the tile-number assertion in ``pfe_top``
+     - pass
+   * - R3
+     - part batches compute phantom or repeated pairs
+     - bench ``counts_small`` and ``counts_large``
+     - pass
+   * - R4
+     - force-store bank conflicts
+     - bench ``counts_small`` (``count_2_0``, ``count_9_3``,
+       ``count_10_3``, ``count_11_3``), and the bank assertion in
+       ``pfe_force_store``
+     - pass
+   * - R5
+     - link deadlock on a shared buffer
+     - bench ``link``
+     - pass
+   * - R6
+     - link credits across a one-sided reset
+     - bench ``reset``, and the credit checks of the bench's link peer
+     - pass
+   * - R7
+     - register access that meets ``rst_n``
+     - bench ``reset_min`` from a random start state
+     - pass, from a zero start in sign-off and from random starts with
+       seeds 7, 11 and 31. Before the RTL's assertions waited for four
+       cycles of reset, the random-start run stopped on a tile assertion at
+       time 0.
+   * - R8
+     - gated flops miss the synchronous reset
+     - bench ``reset``, and sign-off's bench runs on the netlists
+     - ``reset`` passes on the RTL. The netlist runs of the tile's sign-off
+       (00:13) failed at time 0 on the tile-number assertion, which judged
+       the chain before the first reset. The assertions now wait four cycles
+       in reset, and the netlist runs have not been repeated.
+   * - R9
+     - slot count and hold threshold limit the rate
+     - bench ``workload`` (``FIGURE pairs_per_cycle``, goal 15.0) and
+       runs/slot_cycle_model.rst
+     - miss: 14.702 on the case of 384 home and 512 halo beads, which the
+       cycle model also puts below the goal (14.70). The model gives 15.14
+       for 128 home and 1,024 halo beads and 15.22 for 384 and 1,024, and
+       the top's development check measured 15.13 for 128 and 1,024.
+   * - R10
+     - one stage per multiply does not close
+     - placed timing of ``pfe_tile`` at SS and its SLVT share,
+       runs/pfe_tile_placement.rst
+     - met: the routed tile's worst setup slack is +13.5 ps at SS and its
+       SLVT share 8.5% (sign-off of the tile, 00:13, runs/runs.rst)
+   * - R11
+     - core sized before the scan swap
+     - utilization of the placed tile and top,
+       runs/pfe_tile_placement.rst and runs/pfe_top_placement.rst
+     - tile 65.7% placed, after repair (run of 22:29), top 62.9% (run I,
+       with the tile's views from its placed layout)
+   * - R12
+     - sizing rule may halve the rate
+     - runs/cell_counts.rst (tile cells for ``NUM_PIPES`` 1 and 2)
+     - 42,085 cells with two pipelines and 26,270 with one (22:40), so
+       the rule keeps two
+   * - S1
+     - position difference across the 16-bit wrap
+     - bench ``review`` (case ``wrap``)
+     - pass
+   * - S2
+     - parameter write during a step
+     - bench ``registers``
+     - pass
+   * - S3
+     - reset asserted asynchronously into synchronous logic
+     - bench ``reset_min`` and ``reset``, and sign-off's clock-domain
+       crossing check
+     - ``reset`` passes, ``reset_min`` as for R7. The top's crossing check
+       (``--only crossings``) passed at 22:46 (2 reset crossings, 3
+       synchronized and 3,179 qualified bits) and again on the placed top
+       of run I (8 of 8 items).
+   * - S4
+     - halo force without its owner's tag
+     - every bench run with halo beads (``nl_tx`` flits against the
+       model)
+     - pass
+   * - S5
+     - next step's halo records lost at the end of OUTPUT
+     - bench ``review`` and ``link``
+     - pass
