@@ -23,3 +23,8 @@ tool_equivalence = sed -e 's|@TOP@|$(2)|g' -e "s|@CLOCKS@|$(3)|" -e 's|@RESET@|$
   -e "s|@LIBS@|$$(echo $(5) | sed 's/ /, /g')|" $(ROOT)/tools/$(6) > $(1)/job.yaml && \
   cd $(1) && $(PIN) eqcheck --config job.yaml > equivalence.log 2>&1 || \
   { grep -v 'is at work' $(1)/equivalence.log | tail -20; exit 1; }
+
+# Four-state simulation of a netlist with the kit's cell models, timing checks and paths
+# off; the simulator drives the models' delayed pins from their inputs.
+# $(call tool_gate_sim,TOP,FILES AND PLUSARGS)
+tool_gate_sim = $(PIN) poppy sim -nospecify --top $(1) $(2)
