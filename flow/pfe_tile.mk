@@ -19,8 +19,9 @@ TILE_ENV = FLOW_DIR=$(ROOT)/flow FLOW_OUT=$(TILE_OUT) PLATFORM_DIR=$(PLATFORM_DI
   FLOW_NETLIST=$(TILE_OUT)/synth.v FLOW_DONT_USE="$(REPAIR_DONT_USE)" \
   FLOW_PLACE_DENSITY=$(TILE_PLACE_DENSITY)
 
-.PHONY: synth-tile count-tile outline-tile floorplan-tile place-tile reports-tile picture-tile \
-        views-tile early-tile equiv-tile ci-tile clean-tile
+.PHONY: synth-tile count-tile outline-tile floorplan-tile place-tile cts-tile global-route-tile route-tile \
+        gds-tile reports-tile picture-tile views-tile early-tile equiv-tile scan-test-tile signoff-tile \
+        ci-tile clean-tile
 
 # file list: the package, then every module that pfe_tile instantiates, as elaboration finds them
 $(TILE_BUILD)/files.f: FORCE
@@ -83,66 +84,162 @@ floorplan-tile: synth-tile
 place-tile: floorplan-tile
 	@$(call stage,global,$(TILE_BUILD),$(TILE_BUILD)/pdn.odb flow/pfe_tile/place_global.tcl $(TILE_SETUP),$(TILE_BUILD)/global.log) \
 	  env $(TILE_ENV) $(call tool_layout,$(TILE_FLOW)/place_global.tcl)
-	@$(call stage,placed,$(TILE_BUILD),$(TILE_BUILD)/global.odb flow/pfe_tile/place_detail.tcl $(TILE_SETUP),$(TILE_BUILD)/placed.log) \
+	@$(call stage,stitched,$(TILE_BUILD),$(TILE_BUILD)/global.odb flow/pfe_tile/scan_stitch.tcl $(TILE_SETUP),$(TILE_BUILD)/stitched.log) \
+	  env $(TILE_ENV) $(call tool_layout,$(TILE_FLOW)/scan_stitch.tcl)
+	@grep '^scan stitch: [0-9]' $(TILE_BUILD)/stitched.log
+	@$(call stage,placed,$(TILE_BUILD),$(TILE_BUILD)/stitched.odb flow/pfe_tile/place_detail.tcl $(TILE_SETUP),$(TILE_BUILD)/placed.log) \
 	  env $(TILE_ENV) $(call tool_layout,$(TILE_FLOW)/place_detail.tcl)
 
-# the project's own reports on the placed tile
-TILE_REPORTS := $(TILE_BUILD)/reports
-reports-tile: place-tile
-	@mkdir -p $(TILE_REPORTS)
-	@$(call stage,reports,$(TILE_BUILD),$(TILE_BUILD)/placed.odb $(wildcard flow/scripts/*.tcl) $(TILE_SETUP) $(wildcard signoff/pending),$(TILE_BUILD)/reports.log) \
-	  env $(TILE_ENV) FLOW_STAGE=placed FLOW_REPORTS=$(ROOT)/$(TILE_REPORTS) FLOW_SLACK_GOAL=$(TILE_SLACK_GOAL) \
-	  FLOW_PENDING=$(ROOT)/signoff/pending $(call tool_layout,$(TILE_FLOW)/reports.tcl)
-	@cat $(TILE_REPORTS)/summary.txt
+# From the clock tree on, every session loads the slow and the fast corner.
+# Skew bound of the tree in ps: port registers must lie within 30 ps of the mean arrival.
+TILE_MAX_SKEW ?= 25
+# Margins of repair in ps from the clock tree on: hold at either corner, which flat
+# timing with the top reads a few ps worse than the tile alone, and setup for what the
+# extraction and the top's views may take.
+TILE_HOLD_MARGIN ?= 5
+TILE_SETUP_MARGIN ?= 10
+# flops of the location order within which the chains are regrouped by leaf clock net
+TILE_SCAN_WINDOW ?= 64
+# share of each routing layer's tracks that global routing keeps back for the detailed router
+TILE_LAYER_ADJUSTMENT ?= 0.25
+# wall time limit of detailed routing in s, to keep the flow within the CI budget
+TILE_ROUTE_TIME_LIMIT ?= 1800
+TILE_ROUTE_ENV = $(TILE_ENV) FLOW_FAST_LIBS="$(FF_LIBS)" FLOW_MAX_SKEW=$(TILE_MAX_SKEW) \
+  FLOW_HOLD_MARGIN=$(TILE_HOLD_MARGIN) FLOW_SETUP_MARGIN=$(TILE_SETUP_MARGIN) \
+  FLOW_SCAN_WINDOW=$(TILE_SCAN_WINDOW) FLOW_LAYER_ADJUSTMENT=$(TILE_LAYER_ADJUSTMENT) \
+  FLOW_ROUTE_TIME_LIMIT=$(TILE_ROUTE_TIME_LIMIT)
 
-# Picture of the placed tile. The layout tool draws no picture and OpenROAD's save_image
-# fails here under an offscreen display (GUI-0078), so KLayout draws it from the DEF.
-picture-tile: place-tile
+cts-tile: place-tile
+	@$(call stage,cts,$(TILE_BUILD),$(TILE_BUILD)/placed.odb flow/pfe_tile/cts.tcl flow/pfe_tile/scan_reorder.tcl flow/scripts/scan_chain_check.tcl $(TILE_SETUP),$(TILE_BUILD)/cts.log) \
+	  env $(TILE_ROUTE_ENV) $(call tool_layout,$(TILE_FLOW)/cts.tcl)
+	@grep -A1 -E '^after clock tree repair' $(TILE_BUILD)/cts.log
+
+global-route-tile: cts-tile
+	@$(call stage,global_route,$(TILE_BUILD),$(TILE_BUILD)/cts.odb flow/pfe_tile/global_route.tcl $(TILE_SETUP),$(TILE_BUILD)/global_route.log) \
+	  env $(TILE_ROUTE_ENV) $(call tool_layout,$(TILE_FLOW)/global_route.tcl)
+	@grep -A3 -E '^after global route repair' $(TILE_BUILD)/global_route.log
+
+# detailed route, fillers, final database, netlist and parasitics
+route-tile: global-route-tile
+	@$(call stage,route,$(TILE_BUILD),$(TILE_BUILD)/global_route.odb $(TILE_BUILD)/global_route.guide flow/pfe_tile/route.tcl $(TILE_SETUP),$(TILE_BUILD)/route.log) \
+	  env $(TILE_ROUTE_ENV) $(call tool_layout,$(TILE_FLOW)/route.tcl)
+	@grep -E '^route:' $(TILE_BUILD)/route.log
+	@grep -A3 -E '^after detailed route' $(TILE_BUILD)/route.log
+
+# The project's own reports: on the placed tile against the placement goal, and on the
+# routed tile, where no setup or hold slack may be negative unless the pending list has it
+TILE_REPORTS := $(TILE_BUILD)/reports
+TILE_REPORT_INPUTS := $(wildcard flow/scripts/*.tcl) flow/pfe_tile/reports.tcl $(TILE_SETUP) $(wildcard signoff/pending)
+reports-tile: route-tile
+	@mkdir -p $(TILE_REPORTS)
+	@$(call stage,reports,$(TILE_BUILD),$(TILE_BUILD)/placed.odb $(TILE_REPORT_INPUTS),$(TILE_BUILD)/reports.log) \
+	  env $(TILE_ENV) FLOW_STAGE=placed FLOW_REPORTS=$(TILE_OUT)/reports/placed FLOW_SLACK_GOAL=$(TILE_SLACK_GOAL) \
+	  FLOW_HOLD_GOAL= FLOW_PENDING=$(ROOT)/signoff/pending $(call tool_layout,$(TILE_FLOW)/reports.tcl)
+	@cat $(TILE_REPORTS)/placed/summary.txt
+	@$(call stage,reports_final,$(TILE_BUILD),$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef $(TILE_REPORT_INPUTS),$(TILE_BUILD)/reports_final.log) \
+	  env $(TILE_ENV) FLOW_FAST_LIBS="$(FF_LIBS)" FLOW_SPEF=$(TILE_OUT)/final.spef FLOW_STAGE=final \
+	  FLOW_REPORTS=$(TILE_OUT)/reports/final FLOW_SLACK_GOAL=0 FLOW_HOLD_GOAL=0 \
+	  FLOW_PENDING=$(ROOT)/signoff/pending $(call tool_layout,$(TILE_FLOW)/reports.tcl)
+	@cat $(TILE_REPORTS)/final/summary.txt
+
+# Pictures of the placed and the routed tile. The layout tool draws no picture and
+# OpenROAD's save_image fails here under an offscreen display (GUI-0078), so KLayout
+# draws them from the DEF.
+picture-tile: route-tile
 	@$(call stage,picture,$(TILE_BUILD),$(TILE_BUILD)/placed.def flow/scripts/picture.py,$(TILE_BUILD)/picture.log) \
 	  klayout -zz -r $(ROOT)/flow/scripts/picture.py -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
 	  -rd def=$(TILE_OUT)/placed.def -rd image=$(TILE_OUT)/placed.png
 	@grep '^picture' $(TILE_BUILD)/picture.log
+	@$(call stage,picture_final,$(TILE_BUILD),$(TILE_BUILD)/final.def flow/scripts/picture.py,$(TILE_BUILD)/picture_final.log) \
+	  klayout -zz -r $(ROOT)/flow/scripts/picture.py -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
+	  -rd def=$(TILE_OUT)/final.def -rd image=$(TILE_OUT)/final.png
+	@grep '^picture' $(TILE_BUILD)/picture_final.log
 
 # Views for the top: LEF abstract and a Liberty model per corner, each corner in a session
-# of its own. Made from the placed database with ideal clocks until the tile is routed.
+# of its own, from the routed database and its extracted parasitics; with them the
+# netlist, the parasitics and the constraints of both modes
 TILE_VIEWS := $(TILE_BUILD)/views
-TILE_VIEW_STAGE := placed
-views-tile: place-tile
-	@$(call stage,views_ss,$(TILE_BUILD),$(TILE_BUILD)/$(TILE_VIEW_STAGE).odb flow/pfe_tile/views.tcl $(TILE_SETUP),$(TILE_BUILD)/views_ss.log) \
-	  env $(TILE_ENV) FLOW_STAGE=$(TILE_VIEW_STAGE) FLOW_CORNER=ss FLOW_VIEWS=$(TILE_OUT)/views \
-	  $(call tool_layout,$(TILE_FLOW)/views.tcl)
-	@$(call stage,views_tt,$(TILE_BUILD),$(TILE_BUILD)/$(TILE_VIEW_STAGE).odb flow/pfe_tile/views.tcl $(TILE_SETUP),$(TILE_BUILD)/views_tt.log) \
-	  env $(TILE_ENV) FLOW_LIBS="$(TT_LIBS)" FLOW_STAGE=$(TILE_VIEW_STAGE) FLOW_CORNER=tt FLOW_VIEWS=$(TILE_OUT)/views \
-	  $(call tool_layout,$(TILE_FLOW)/views.tcl)
-	@$(call stage,views_ff,$(TILE_BUILD),$(TILE_BUILD)/$(TILE_VIEW_STAGE).odb flow/pfe_tile/views.tcl $(TILE_SETUP),$(TILE_BUILD)/views_ff.log) \
-	  env $(TILE_ENV) FLOW_LIBS="$(FF_LIBS)" FLOW_STAGE=$(TILE_VIEW_STAGE) FLOW_CORNER=ff FLOW_VIEWS=$(TILE_OUT)/views \
-	  $(call tool_layout,$(TILE_FLOW)/views.tcl)
+TILE_VIEW_INPUTS := $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef flow/pfe_tile/views.tcl $(TILE_SETUP)
+TILE_VIEW_ENV = $(TILE_ENV) FLOW_STAGE=final FLOW_VIEWS=$(TILE_OUT)/views FLOW_SPEF=$(TILE_OUT)/final.spef
+views-tile: route-tile
+	@$(call stage,views_ss,$(TILE_BUILD),$(TILE_VIEW_INPUTS),$(TILE_BUILD)/views_ss.log) \
+	  env $(TILE_VIEW_ENV) FLOW_CORNER=ss $(call tool_layout,$(TILE_FLOW)/views.tcl)
+	@$(call stage,views_tt,$(TILE_BUILD),$(TILE_VIEW_INPUTS),$(TILE_BUILD)/views_tt.log) \
+	  env $(TILE_VIEW_ENV) FLOW_LIBS="$(TT_LIBS)" FLOW_CORNER=tt $(call tool_layout,$(TILE_FLOW)/views.tcl)
+	@$(call stage,views_ff,$(TILE_BUILD),$(TILE_VIEW_INPUTS),$(TILE_BUILD)/views_ff.log) \
+	  env $(TILE_VIEW_ENV) FLOW_LIBS="$(FF_LIBS)" FLOW_CORNER=ff $(call tool_layout,$(TILE_FLOW)/views.tcl)
+	@cp $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef $(TILE_VIEWS)/
+	@cp constraints/pfe_tile.func.sdc constraints/pfe_tile.shift.sdc $(TILE_VIEWS)/
 	@ls $(TILE_VIEWS)
+
+# GDS of the routed tile, with the kit's cell layouts
+TILE_GDS_LIBS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+gds-tile: route-tile
+	@$(call stage,gds,$(TILE_BUILD),$(TILE_BUILD)/final.def flow/scripts/stream_gds.py,$(TILE_BUILD)/gds.log) \
+	  $(PIN) klayout -zz -r $(ROOT)/flow/scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd gds="$(TILE_GDS_LIBS)" \
+	  -rd def=$(TILE_OUT)/final.def -rd top=pfe_tile -rd out=$(TILE_OUT)/final.gds
+	@grep '^stream' $(TILE_BUILD)/gds.log
+	@mkdir -p $(TILE_VIEWS)
+	@cp $(TILE_BUILD)/final.gds $(TILE_VIEWS)/pfe_tile.gds
 
 # sign-off's early checks on the placed DEF
 early-tile: place-tile
 	$(SIGNOFF) run $(TILE_CONFIG) --early $(TILE_BUILD)/placed.def --out $(TILE_BUILD)/signoff-early
 
 # Equivalence in two steps: the synthesized netlist with the RTL, from a reset of 8
-# cycles, and the placed netlist (scan flops, repair) with the synthesized one, register
-# by register with scan_en held at 0.
+# cycles, and the routed netlist (scan flops and chains, clock tree, repair and hold
+# buffers) with the synthesized one, register by register with scan_en held at 0. The
+# scan outputs are left out of the second step: synthesis ties them low.
 TILE_EQUIVALENCE := $(TILE_BUILD)/equivalence
-equiv-tile: place-tile
-	@rm -rf $(TILE_EQUIVALENCE) $(TILE_EQUIVALENCE)_placed
-	@mkdir -p $(TILE_EQUIVALENCE)/in $(TILE_EQUIVALENCE)_placed/in
+equiv-tile: route-tile
+	@rm -rf $(TILE_EQUIVALENCE) $(TILE_EQUIVALENCE)_final
+	@mkdir -p $(TILE_EQUIVALENCE)/in $(TILE_EQUIVALENCE)_final/in
 	@cp $(TILE_BUILD)/ref.v $(TILE_BUILD)/ref.v.boxes $(TILE_BUILD)/synth.v $(TILE_EQUIVALENCE)/in/
 	@cp -r $(TILE_BUILD)/stages $(TILE_EQUIVALENCE)/in/stages
 	@$(call tool_equivalence,$(realpath $(TILE_BUILD))/equivalence,pfe_tile,'clk',rst_n,$(SYNTH_LIBS),equivalence_job.yaml)
 	@tail -1 $(TILE_EQUIVALENCE)/equivalence.log
-	@env $(TILE_ENV) FLOW_STAGE=placed $(call tool_layout,$(TILE_FLOW)/netlist.tcl) > $(TILE_BUILD)/netlist.log 2>&1 \
-	  || (tail -20 $(TILE_BUILD)/netlist.log; exit 1)
-	@cp $(TILE_BUILD)/synth.v $(TILE_EQUIVALENCE)_placed/in/golden.v
-	@cp $(TILE_BUILD)/placed.v $(TILE_EQUIVALENCE)_placed/in/candidate.v
-	@$(call tool_equivalence,$(realpath $(TILE_BUILD))/equivalence_placed,pfe_tile,'clk',rst_n,$(SS_LIBS),equivalence_netlist_job.yaml)
-	@tail -1 $(TILE_EQUIVALENCE)_placed/equivalence.log
+	@python3 flow/scripts/drop_output.py $(TILE_BUILD)/synth.v $(TILE_EQUIVALENCE)_final/in/golden.v pfe_tile scan_out
+	@python3 flow/scripts/drop_output.py $(TILE_BUILD)/final.v $(TILE_EQUIVALENCE)_final/in/candidate.v pfe_tile scan_out
+	@$(call tool_equivalence,$(realpath $(TILE_BUILD))/equivalence_final,pfe_tile,'clk',rst_n,$(SS_LIBS),equivalence_netlist_job.yaml)
+	@tail -1 $(TILE_EQUIVALENCE)_final/equivalence.log
 
-# the tile's flow at full size as far as it goes, and its checks
-ci-tile: reports-tile picture-tile views-tile early-tile equiv-tile
+# Scan flush of the routed netlist: every chain shifts a random pattern in shift mode,
+# checked at scan_out with the chain lengths of the stitch. The same run on a copy with
+# one chain cut (the first flop of chain 3 with SI tied low) must fail.
+TILE_SCAN := $(TILE_BUILD)/scan_test
+TILE_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)
+scan-test-tile: route-tile
+	@rm -rf $(TILE_SCAN)
+	@mkdir -p $(TILE_SCAN)
+	@for flavour in L SL; do cat $(TILE_CELL_MODELS) | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" > $(TILE_SCAN)/cells_$$flavour.v; done
+	@cat $(TILE_CELL_MODELS) > $(TILE_SCAN)/cells_R.v
+	@awk '!/^#/ { printf "+length%d=%d ", $$1, $$2 }' $(TILE_BUILD)/scan_chains.txt > $(TILE_SCAN)/lengths.txt
+	@python3 tests/scan/break_chain.py $(TILE_BUILD)/final.v $(TILE_SCAN)/broken.v \
+	  "$$(awk '$$1 == 3 { print $$3 }' $(TILE_BUILD)/scan_chains.txt)" > $(TILE_SCAN)/break.log
+	@$(call tool_gate_sim,scan_flush_tb,tests/scan/scan_flush_tb.sv $(TILE_BUILD)/final.v \
+	  $(TILE_SCAN)/cells_L.v $(TILE_SCAN)/cells_SL.v $(TILE_SCAN)/cells_R.v $$(cat $(TILE_SCAN)/lengths.txt) +seed=1) \
+	  > $(TILE_SCAN)/flush.log 2>&1 || { tail -20 $(TILE_SCAN)/flush.log; exit 1; }
+	@grep -q '^SCAN FLUSH PASS' $(TILE_SCAN)/flush.log || { tail -20 $(TILE_SCAN)/flush.log; exit 1; }
+	@grep '^scan flush' $(TILE_SCAN)/flush.log
+	@if $(call tool_gate_sim,scan_flush_tb,tests/scan/scan_flush_tb.sv $(TILE_SCAN)/broken.v \
+	  $(TILE_SCAN)/cells_L.v $(TILE_SCAN)/cells_SL.v $(TILE_SCAN)/cells_R.v $$(cat $(TILE_SCAN)/lengths.txt) +seed=1) \
+	  > $(TILE_SCAN)/broken.log 2>&1; then echo "scan flush: the cut chain passed"; exit 1; fi
+	@grep -q '^SCAN FLUSH FAIL' $(TILE_SCAN)/broken.log || { tail -20 $(TILE_SCAN)/broken.log; exit 1; }
+	@echo "cut chain: $$(cat $(TILE_SCAN)/break.log | cut -d: -f2-), $$(grep '^scan flush' $(TILE_SCAN)/broken.log)"
+
+# The whole sign-off of the routed tile, after the project's own checks. It takes 15 to
+# 40 minutes and most of the machine's memory, so it is not part of ci-tile.
+# TILE_SIGNOFF_FLAGS=--record renews the tile's row of runs/signoff.csv.
+TILE_SIGNOFF_FLAGS ?=
+signoff-tile: gds-tile reports-tile views-tile scan-test-tile equiv-tile
+	$(PIN) $(SIGNOFF) run $(TILE_CONFIG) -j $(THREADS) $(TILE_SIGNOFF_FLAGS) --out $(TILE_BUILD)/signoff
+
+# The tile's flow at full size through detailed routing and its checks. It fails on a
+# router marker or wiring fault (route-tile), on negative setup or hold slack of the
+# routed tile that the pending list does not hold (reports-tile), and on a broken chain.
+ci-tile: reports-tile picture-tile views-tile gds-tile early-tile equiv-tile scan-test-tile
 
 clean-tile:
 	rm -rf $(TILE_BUILD)

@@ -133,14 +133,10 @@ Each of the project's checks was run once on an input that must fail:
   pairs, and then not through the clock inverters (``CKINVDCx16``) that repair
   had used in it. It now follows both.
 
-What is not done yet
---------------------
+What came later
+---------------
 
-The views that ``make views-tile`` writes for the top (LEF abstract and one
-Liberty model per corner) come from the placed database with ideal clocks, so
-the models have no clock tree latency yet. The M6 corridors are taken out of
-the abstract; no M6 obstruction of the 22:29 LEF lies inside a corridor.
-
-Scan chains are not stitched: every scan flop's SI takes its own QN, and the
-``scan_out`` ports stay tied low. There is no clock tree, no hold repair and no
-routing at this stage, and no timing at the fast corner.
+The rows above are the placement as it stood before the back end. Since then the
+chains are stitched after global placement, the clock tree is built, the tile is
+routed and its views come from the routed database; ``runs/pfe_tile_routing.rst``
+has those runs, and the placed figures of today's netlist are in its first table.

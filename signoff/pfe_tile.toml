@@ -7,6 +7,16 @@ synth = "build/pfe_tile/synth.v"
 def = "build/pfe_tile/final.def"
 gds = "build/pfe_tile/final.gds"
 
+# The tile's bench is the top's, which holds the top's SRAMs: their models, with writes
+# that replace the word (the kit's ORs them)
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pfe_tile.func.sdc"]

@@ -1,9 +1,9 @@
-# Electrical repair, legal placement and setup repair of pfe_tile. Repair first uses
+# Electrical repair, legal placement and setup repair of pfe_tile, after the scan stitch. Repair first uses
 # LVT alone and then, where setup still misses, SLVT too; the project's report holds
 # SLVT to its share of the cells.
 
 source $::env(FLOW_DIR)/pfe_tile/setup.tcl
-load_stage global
+load_stage stitched
 read_constraints
 set_wires
 

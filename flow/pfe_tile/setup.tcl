@@ -3,8 +3,20 @@
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+# One corner, or from the clock tree on the slow and the fast corner together, so that
+# setup is repaired at SS and hold at FF as well
+if {[info exists ::env(FLOW_FAST_LIBS)] && $::env(FLOW_FAST_LIBS) ne ""} {
+  define_corners ss ff
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner ff $lib
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 proc load_stage {name} {

@@ -1,8 +1,8 @@
-# Views of the tile for the top: a LEF abstract and one Liberty model at the corner of
-# the libraries loaded (one corner per session, or the fast model takes the slow
-# clock-to-output). Until the tile is routed these come from the placed database with
-# ideal clocks, as stand-ins for the top's floorplan and first placement.
-# Environment as for every layout session, and FLOW_STAGE, FLOW_CORNER, FLOW_VIEWS.
+# Views of the routed tile for the top: a LEF abstract and one Liberty model at the
+# corner of the libraries loaded, one corner per session, or the fast model would take
+# the slow clock-to-output. Timing is on the extracted parasitics with the clock tree
+# propagated. Environment as for every layout session, and FLOW_STAGE, FLOW_CORNER,
+# FLOW_VIEWS, FLOW_SPEF.
 
 source $::env(FLOW_DIR)/pfe_tile/setup.tcl
 load_stage $::env(FLOW_STAGE)
@@ -21,21 +21,16 @@ if {$::env(FLOW_CORNER) eq "ss"} {
   write_abstract_lef $views/pfe_tile.lef
 }
 
-# The model must not count the test's driver of the clock port into every arc, and a
-# driving cell, once set, cannot be taken off a port. So the constraints are read with
-# the clock port left out of set_driving_cell. Functional mode, scan_en held at 0.
+# The model must not count a driver of the constraints into every arc, since the top
+# times its own drivers, and a driving cell, once set, cannot be taken off a port. So
+# the constraints are read with set_driving_cell left out. Functional mode, scan_en
+# held at 0, port delays from the registers' mean clock arrival.
+read_spef $::env(FLOW_SPEF)
 rename set_driving_cell set_driving_cell_of_constraints
-proc set_driving_cell {args} {
-  set ports [lindex $args end]
-  set kept {}
-  foreach port $ports {
-    if {[get_full_name $port] ne "clk"} {
-      lappend kept $port
-    }
-  }
-  set_driving_cell_of_constraints {*}[lrange $args 0 end-1] $kept
-}
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-set_wires
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 write_timing_model -library_name pfe_tile_$::env(FLOW_CORNER) $views/pfe_tile_$::env(FLOW_CORNER).lib

@@ -14,6 +14,8 @@ UNITS = [
     ("chain stage", r"^u_chain_stage\.", "#8c564b"),
     ("return port", r"^u_return_port\.", "#e377c2"),
     ("scheduler", r"^u_pair_scheduler\.", "#17becf"),
+    ("clock tree buffers", r"^clkbuf_", "#000000"),
+    ("hold buffers", r"^hold\d", "#bcbd22"),
     ("logic and buffers that synthesis named", r".", "#a0a0a0"),
 ]
 
@@ -52,7 +54,10 @@ for name, master, x, y, orient in re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|F
     width, height = sizes[master]
     box = pya.Box(int(int(x) * scale), int(int(y) * scale),
                   int(int(x) * scale + width * 1000), int(int(y) * scale + height * 1000))
-    if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+    # fillers would hide the cells of a routed layout
+    if master.startswith(("FILLER", "DECAP")):
+        continue
+    if master.startswith("TAPCELL"):
         top.shapes(physical).insert(box)
         continue
     for index, (label, pattern, colour) in enumerate(UNITS):

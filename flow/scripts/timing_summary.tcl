@@ -1,9 +1,25 @@
-# Setup and hold summary at the loaded corner, the worst paths into a file, and the
+# Setup and hold summary over the loaded corners, the worst paths into a file, and the
 # constraint checks. Fails where check_setup finds anything (an unconstrained endpoint,
-# an unclocked register, a loop, a port without delay), or on a worst setup slack under
-# the goal (in ps) unless the key is listed in the pending file.
+# an unclocked register, a loop, a port without delay), or on a worst setup or hold
+# slack under its goal (in ps) unless its key is listed in the pending file. Without a
+# hold goal hold is only reported.
 
-proc report_timing_summary {goal paths_file pending key} {
+proc listed_as_pending {pending key} {
+  if {![file exists $pending]} {
+    return 0
+  }
+  set file [open $pending]
+  set rows [split [read $file] "\n"]
+  close $file
+  foreach row $rows {
+    if {[lindex $row 0] eq $key} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc report_timing_summary {goal paths_file pending key {hold_goal ""} {hold_key ""}} {
   utl::teeStringBegin
   with_output_to_variable printed { check_setup -verbose }
   set setup_check "[utl::teeStringEnd]$printed"
@@ -25,7 +41,7 @@ proc report_timing_summary {goal paths_file pending key} {
   puts $out $text
   close $out
 
-  set line [format "setup worst %.1f ps, total %.1f ps, %d failing ends; hold worst %.1f ps (ideal clocks); %d unconstrained ends" \
+  set line [format "setup worst %.1f ps, total %.1f ps, %d failing ends; hold worst %.1f ps; %d unconstrained ends" \
     $setup $tns $failing $hold $open_ends]
   puts $line
 
@@ -34,20 +50,17 @@ proc report_timing_summary {goal paths_file pending key} {
     error "check_setup is not clean"
   }
   if {$setup < $goal} {
-    set listed 0
-    if {[file exists $pending]} {
-      set file [open $pending]
-      foreach row [split [read $file] "\n"] {
-        if {[lindex $row 0] eq $key} {
-          set listed 1
-        }
-      }
-      close $file
-    }
-    if {$listed} {
+    if {[listed_as_pending $pending $key]} {
       puts "setup slack [format %.1f $setup] ps misses $goal ps, listed as $key in the pending list"
     } else {
       error "setup slack [format %.1f $setup] ps misses $goal ps"
+    }
+  }
+  if {$hold_goal ne "" && $hold < $hold_goal} {
+    if {[listed_as_pending $pending $hold_key]} {
+      puts "hold slack [format %.1f $hold] ps misses $hold_goal ps, listed as $hold_key in the pending list"
+    } else {
+      error "hold slack [format %.1f $hold] ps misses $hold_goal ps"
     }
   }
   return $line
