@@ -101,6 +101,21 @@ def case_spread(home_count, halo_count, half):
     return build
 
 
+def case_batches(home_count, halo_count):
+    """Uniform home positions, except the last 2 home beads of every batch of
+    128 and the last 16 of the step, which lie in one cluster with every halo
+    bead, so that each halo force sums pairs from every batch."""
+    def build(rng, ids):
+        centre = anywhere(rng)
+        home = [anywhere(rng) for _ in range(home_count)]
+        for index in range(home_count):
+            if index % 128 >= 126 or index >= home_count - 16:
+                home[index] = around(rng, centre, 1500)
+        halo = [around(rng, centre, 1500) for _ in range(halo_count)]
+        return make_beads(rng, ids, home, 20000), make_beads(rng, ids, halo, 20000, tags=True)
+    return build
+
+
 def case_last_halo(home_count, halo_count, half, tail):
     """Spread positions, the last `tail` halo beads next to home bead 0, so
     that the last force-store row carries forces into the next step's CLEAR."""
@@ -160,6 +175,40 @@ def inert_records(rng, ids, centre, count):
     return make_beads(rng, ids, positions, 20000)
 
 
+def case_boundary(rng, ids):
+    """Coarse-match boundaries: eight clusters of 16 home beads at one
+    position each (every entry of every tile), and candidates at home minus
+    candidate = -4096, -4095, +4095 and +4096 on each axis, and 0, modulo
+    65,536. Clusters lie 16,384 apart on x or 32,768 on y, some next to the
+    wrap."""
+    offsets = [(0, 0, 0)]
+    for axis in range(3):
+        for difference in (-4096, -4095, 4095, 4096):
+            offset = [0, 0, 0]
+            offset[axis] = difference
+            offsets.append(tuple(offset))
+    centres = [((16384 * (c % 4)) & 0xFFFF, (32768 * (c // 4) + 0x0800 * (c % 2)) & 0xFFFF, (0x2000 * c) & 0xFFFF) for c in range(8)]
+    home = [centres[index % 8] for index in range(128)]
+    halo = []
+    for centre in centres:
+        for offset in offsets:
+            halo.append(tuple((c - d) & 0xFFFF for c, d in zip(centre, offset)))
+    return make_beads(rng, ids, home, 20000), make_beads(rng, ids, halo, 20000, tags=True)
+
+
+def case_link_drop(rng, ids):
+    """Next step after a peer reset: 60 home and 2 halo beads, and 3 halo
+    records sent before the reset (lost) that would pair if they were kept."""
+    centre = anywhere(rng)
+    home = [around(rng, centre, 3000) for _ in range(60)]
+    halo = [around(rng, centre, 3000) for _ in range(2)]
+    lost = [around(rng, centre, 1000) for _ in range(3)]
+    home_beads = make_beads(rng, ids, home, 20000)
+    halo_beads = make_beads(rng, ids, halo, 20000, tags=True)
+    lost_beads = make_beads(rng, ids, lost, 20000, tags=True)
+    return home_beads, halo_beads, lost_beads
+
+
 def case_start_race(rng, ids):
     centre = anywhere(rng)
     home = [around(rng, centre, 1500) for _ in range(40)]
@@ -172,7 +221,7 @@ def case_start_race(rng, ids):
 
 CASE_LIST = [
     ("normal", 11, case_normal),
-    ("workload", 12, case_dense(384, 512)),
+    ("workload", 12, case_dense(384, 1024)),
     ("count_0_0", 13, case_dense(0, 0)),
     ("count_0_5", 14, case_dense(0, 5)),
     ("count_1_0", 15, case_dense(1, 0)),
@@ -187,8 +236,7 @@ CASE_LIST = [
     ("count_127_0", 21, case_spread(127, 0, 5000)),
     ("count_129_7", 22, case_spread(129, 7, 3000)),
     ("count_130_2", 23, case_dense(130, 2)),
-    ("count_1000_1024", 24, case_sparse(1000, 1024, tail=24)),
-    ("count_1024_0", 26, case_sparse(1024, 0, tail=16)),
+    ("count_1024_8", 42, case_batches(1024, 8)),
     ("distinct", 28, case_distinct),
     ("wrap", 29, case_wrap),
     ("link_a", 30, case_spread(100, 60, 4000)),
@@ -198,6 +246,8 @@ CASE_LIST = [
     ("reset_after", 34, case_spread(130, 50, 4000)),
     ("params", 35, case_spread(140, 40, 4000)),
     ("start_race", 38, case_start_race),
+    ("boundary", 40, case_boundary),
+    ("link_drop", 41, case_link_drop),
 ]
 
 
@@ -233,13 +283,27 @@ def main():
         params = random_params(rng)
         result = write_case(name, home, halo, params)
 
+        # halo records lost in a peer reset: they must change the step if kept
+        if name == "link_drop":
+            lost = beads[2]
+            check = model.run_step(home, halo + lost, params)
+            if check.pairs == result.pairs:
+                sys.exit(f"{name}: the lost records would not pair")
+            write_words(os.path.join(CASES, name, "lost.hex"), [model.halo_flit(b) for b in lost], 32)
+
         # home records offered while START is written, each matching nothing
-        if len(beads) > 2:
+        elif len(beads) > 2:
             extra = beads[2]
             check = model.run_step(home + extra, halo, params)
             if check.pairs != result.pairs or check.home_forces[:len(home)] != result.home_forces:
                 sys.exit(f"{name}: the extra records are not inert")
             write_words(os.path.join(CASES, name, "extra.hex"), [model.home_record(b) for b in extra], 32)
+
+        # every home bead meets every boundary offset
+        if name == "boundary":
+            expected = 8 * 120 + 128 * 7
+            if result.pairs != expected:
+                sys.exit(f"boundary: {result.pairs} pairs, expected {expected}")
 
         # the per-bead check needs 128 different home forces
         if name == "distinct":

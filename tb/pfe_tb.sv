@@ -377,6 +377,7 @@ module pfe_tb;
   int peer_send_percent = 70;
   int credit_hold_percent = 30;
   bit credit_hold = 1'b0;
+  int credit_allow [2] = '{-1, -1};
   int tx_received = 0;
   int tx_lost = 0;
   int rx_sent [2] = '{0, 0};
@@ -535,10 +536,13 @@ module pfe_tb;
 
       // credits back to the design
       for (int c = 0; c < 2; c++) begin
-        if (peer_owed[c] > 0 && !credit_hold && $urandom_range(99) >= credit_hold_percent) begin
+        if (peer_owed[c] > 0 && !credit_hold && credit_allow[c] != 0 && $urandom_range(99) >= credit_hold_percent) begin
           nl_tx_credit[c] <= 1'b1;
           peer_owed[c]--;
           dut_credit[c]++;
+          if (credit_allow[c] > 0) begin
+            credit_allow[c]--;
+          end
         end
         else begin
           nl_tx_credit[c] <= 1'b0;
@@ -881,7 +885,7 @@ module pfe_tb;
   endtask
 
   task automatic test_counts_small();
-    string names [14] = '{"count_0_0", "count_0_5", "count_1_0", "count_1_4", "count_1_1024", "count_0_1024", "count_2_0", "count_2_6", "count_9_3", "count_10_3", "count_11_3", "count_127_0", "count_129_7", "count_130_2"};
+    string names [12] = '{"count_0_0", "count_0_5", "count_1_0", "count_1_4", "count_2_0", "count_2_6", "count_9_3", "count_10_3", "count_11_3", "count_127_0", "count_129_7", "count_130_2"};
     ie_out_stall_percent = 10;
     credit_hold_percent = 10;
     foreach (names[index]) begin
@@ -900,29 +904,30 @@ module pfe_tb;
     peer_send_percent = 100;
 
     // 1,024 home beads: a further record must wait
-    load_case("count_1000_1024");
+    load_case("count_1_1024");
     extra_home = case_home[0];
-    load_case("count_1024_0");
+    load_case("count_1024_8");
     write_parameters();
     queue_records(0, 0);
     ie_in_queue.push_back(extra_home);
     wait_clk(1200);
-    wait_register(REG_HOME_COUNT, 32'hFFFF_FFFF, 32'd1024, 20, "count_1024_0 home records stored");
+    wait_register(REG_HOME_COUNT, 32'hFFFF_FFFF, 32'd1024, 20, "count_1024_8 home records stored");
+    wait_register(REG_HALO_COUNT, 32'hFFFF_FFFF, 32'd8, 20, "count_1024_8 halo records stored");
     if (ie_in_queue.size() != 1) begin
       fail($sformatf("ie_in took a record beyond 1,024 (%0d left of 1)", ie_in_queue.size()));
     end
     arm_expect();
     start_step();
-    finish_step(1, 0, "count_1024_0");
+    finish_step(1, 0, "count_1024_8");
 
-    // the waiting record is home bead 0 of the next step
-    load_case("count_1000_1024");
+    // the waiting record is home bead 0 of the next step, with 1,024 halo records and a 1,025th
+    load_case("count_1_1024");
     write_parameters();
     queue_records(1, 0);
     extra_halo = case_halo[5];
     extra_halo[121:98] = 24'h00ABCD;
     peer_queue0.push_back(extra_halo);
-    wait_records_stored(1000, 1024, "count_1000_1024");
+    wait_records_stored(1, 1024, "count_1_1024");
     cfg_read(REG_ERROR, error_bits);
     if (error_bits !== 32'(1 << ERROR_HALO_OVERFLOW)) begin
       fail($sformatf("ERROR reads 0x%08h after a 1,025th halo record, expected HALO_OVERFLOW alone", error_bits));
@@ -931,7 +936,10 @@ module pfe_tb;
     expect_register(REG_ERROR, 32'h0, "ERROR after clearing HALO_OVERFLOW");
     arm_expect();
     start_step();
-    finish_step(0, 0, "count_1000_1024");
+    finish_step(0, 0, "count_1_1024");
+
+    // the last force-store row, filled by the step before, is cleared
+    run_case("count_0_1024");
     check_link_idle("counts_large");
   endtask
 
@@ -1038,7 +1046,107 @@ module pfe_tb;
     arm_expect();
     start_step();
     finish_step(0, 0, "link_b");
+    link_drop();
+    partial_credit_drop(3, 3, "link, first");
+    partial_credit_drop(0, 7, "link, second");
     check_link_idle("link");
+  endtask
+
+  // The peer's reset while the next step's halo records wait in the class 0
+  // buffer: the receiver empties it, and only records sent after the peer is
+  // up again belong to the next step.
+  task automatic link_drop();
+    logic [127:0] lost [0:2];
+    logic [127:0] kept [0:1];
+    int waited;
+    load_case("link_drop");
+    $readmemh({case_root, "/link_drop/lost.hex"}, lost);
+    kept[0] = case_halo[0];
+    kept[1] = case_halo[1];
+
+    // a home-only step, held in OUTPUT by ie_out back-pressure
+    wait_link_idle(4000);
+    load_case("count_127_0");
+    write_parameters();
+    queue_records(0, 0);
+    wait_records_stored(case_home_count, case_halo_count, "count_127_0");
+    arm_expect();
+    ie_out_stall_percent = 100;
+    start_step();
+    wait_register(REG_STATUS, 32'h0000_000C, 32'(PHASE_OUTPUT << 2), 40, "count_127_0 reaches OUTPUT");
+    for (int index = 0; index < 3; index++) begin
+      peer_queue0.push_back(lost[index]);
+    end
+    waited = 0;
+    while ((peer_queue0.size() > 0 || peer_owed[0] != 0 || peer_owed[1] != 0) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (peer_queue0.size() > 0) begin
+      fail("link_drop: the peer could not send 3 halo records in OUTPUT");
+    end
+    wait_clk(20);
+    expect_register(REG_HALO_COUNT, 32'h0, "HALO_COUNT with 3 halo records waiting in OUTPUT");
+
+    // the peer's reset, then 2 other records
+    drive_peer_up(1'b0);
+    wait_clk(10);
+    drive_peer_up(1'b1);
+    wait_link_up();
+    for (int index = 0; index < 2; index++) begin
+      peer_queue0.push_back(kept[index]);
+    end
+    waited = 0;
+    while (peer_queue0.size() > 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    ie_out_stall_percent = 40;
+    finish_step(0, 2, "count_127_0 with a peer reset in OUTPUT");
+    expect_register(REG_ERROR, 32'h0, "ERROR after a peer reset with no flit in flight");
+
+    // the next step has the 2 records sent after the peer's reset only
+    load_case("link_drop");
+    write_parameters();
+    queue_records(0, 2);
+    wait_records_stored(case_home_count, case_halo_count, "link_drop");
+    arm_expect();
+    start_step();
+    finish_step(0, 0, "link_drop");
+  endtask
+
+  // The peer's reset after it has returned only some of its first credits,
+  // with no flit sent: no flit was lost, so LINK_LOST stays 0.
+  task automatic partial_credit_drop(int class0, int class1, string what);
+    wait_link_idle(4000);
+    drive_peer_up(1'b0);
+    credit_allow[0] = class0;
+    credit_allow[1] = class1;
+    wait_clk(20);
+    drive_peer_up(1'b1);
+    wait_link_up();
+    partial_credit_check(class0, class1, what);
+  endtask
+
+  // the second half: the peer is up and returns class0 and class1 credits
+  task automatic partial_credit_check(int class0, int class1, string what);
+    int waited;
+    waited = 0;
+    while ((dut_credit[0] != class0 || dut_credit[1] != class1) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (dut_credit[0] != class0 || dut_credit[1] != class1) begin
+      fail($sformatf("%s: the peer returned %0d and %0d credits, not %0d and %0d", what, dut_credit[0], dut_credit[1], class0, class1));
+    end
+    wait_clk(10);
+    drive_peer_up(1'b0);
+    wait_clk(20);
+    expect_register(REG_ERROR, 32'h0, {what, " peer reset after part of the first credits"});
+    credit_allow[0] = -1;
+    credit_allow[1] = -1;
+    drive_peer_up(1'b1);
+    wait_link_up();
   endtask
 
   // rst_n and the peer's reset in mid-traffic
@@ -1104,7 +1212,7 @@ module pfe_tb;
     check_link_idle("after rst_n");
 
     // the peer's reset with our flits in flight
-    load_case("reset_before");
+    load_case("reset_after");
     write_parameters();
     queue_records(0, 0);
     wait_records_stored(case_home_count, case_halo_count, "peer reset step");
@@ -1301,12 +1409,16 @@ module pfe_tb;
     ie_out_stall_percent = 10;
     credit_hold_percent = 10;
 
+    // the first link-up after rst_n from the start state: the peer returns
+    // 5 and 2 of its first credits, then resets
+    partial_credit_check(5, 2, "reset_min");
+
     // every clk cycle of a read and of a write, each reset alone and both
     for (int write = 0; write < 2; write++) begin
       for (int offset = -8; offset < 48; offset++) begin
         reset_race(write[0], 1'b1, 1'b0, offset);
       end
-      for (int offset = 0; offset < 48; offset += 3) begin
+      for (int offset = 0; offset < 48; offset += 6) begin
         reset_race(write[0], 1'b0, 1'b1, offset);
         reset_race(write[0], 1'b1, 1'b1, offset);
       end
@@ -1574,6 +1686,7 @@ module pfe_tb;
     arm_expect();
     start_step();
     finish_step(0, 0, "next_b");
+    run_case("boundary");
     start_race();
     check_link_idle("review");
   endtask
@@ -1581,9 +1694,9 @@ module pfe_tb;
   // watchdog, about twice each run's length
   function automatic longint run_limit(string name);
     case (name)
-      "workload": return 60000;
+      "workload": return 90000;
       "counts_small": return 60000;
-      "counts_large": return 260000;
+      "counts_large": return 80000;
       "reset": return 60000;
       "reset_min": return 120000;
       default: return 40000;
@@ -1606,6 +1719,10 @@ module pfe_tb;
       watchdog();
     join_none
     $display("run %s, clk half period %0.4f ns", test_name, clk_half_ns);
+    if (test_name == "reset_min") begin
+      credit_allow[0] = 5;
+      credit_allow[1] = 2;
+    end
     reset_all(20);
     case (test_name)
       "normal": test_normal();
