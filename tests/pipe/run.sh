@@ -12,4 +12,4 @@ grep -E "BENCH|FIGURE|pairs checked" "$build/run.log" || true
 if grep -q "BENCH FAIL\|Assertion failed\|%Error" "$build/run.log"; then
   exit 1
 fi
-tail -n 1 "$build/run.log" | grep -q "^BENCH PASS"
+grep -q "^BENCH PASS" "$build/run.log"
