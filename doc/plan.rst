@@ -44,24 +44,22 @@ batches                        bound   model   measured
 128 home, 1,024 halo           15.22   15.14   15.12
 128 home, 512 halo             14.58   14.44   not run
 384 home, 512 halo, 3 batches  14.82   14.70   14.70
-384 home, 1,024 halo           (none)  15.22   not run
+384 home, 1,024 halo           15.30   15.22   15.222
 =============================  ======  ======  ========
 
-The measured 15.12 comes from the top's development check
-(tests/top/pfe_top_smoke_tb.sv, ``+test=rate``, in the two-state simulator)
-and is not the testbench's workload run. The 14.70 is the workload run
-(``FIGURE pairs_per_cycle 14.702``) in sign-off's bench check
-(``signoff run signoff/pfe_top.toml --only lock,design,bench``, 23:37). An
-earlier check (22:39), on RTL whose feeder still streamed every home bead in
-every batch, gave 13.56, as the model does for that feeder.
+The testbench's workload run uses 384 home and 1,024 halo beads, all within
+one cutoff of each other, in three batches. It measured 15.222 pairs per cycle
+(PAIRS 466,752 over CAND_CYCLES 30,663) in sign-off's bench check
+(``signoff run signoff/pfe_top.toml --only lock,design,bench``, commit
+14779a7). The 15.12 comes from the top's development check
+(``+test=rate`` of tests/top/pfe_top_smoke_tb.sv), and the 14.70 from the
+earlier workload case of 384 home and 512 halo beads, which cannot reach the
+goal because too few halo candidates dilute the pair-once imbalance.
 
-The goal can therefore be shown only with 1,024 halo candidates. The workload
-run is to use 384 home beads and 1,024 halo beads, all within one cutoff of
-each other, and its present case (tests/cases/workload, 384 home and 512 halo
-beads) cannot reach the goal. Batch b streams only the home candidates above
-its first index 128b, because the lower ones make no pair in it. When every
-home bead was streamed in every batch, the 384 and 512 case gave 13.56, since
-each candidate without pairs still took 4 cycles.
+Batch b streams only the home candidates above its first index 128b, because
+the lower ones make no pair in it. When every home bead was streamed in every
+batch, the 384 and 512 case gave 13.56, since each candidate without pairs
+still took 4 cycles.
 
 In a normal step the coarse match passes far fewer than 16 entries per
 candidate, and the rate is set by the chain: one candidate every 4 cycles.
@@ -632,10 +630,11 @@ chain 8. Chains
 never mix clocks, so every shift path is timed within one clock. No chain ends
 on a synchronizer's first stage, because that flop must feed only its second
 stage. In shift mode every clock runs at 100 MHz and ``scan_en`` opens every
-clock gate. In the present flow the tile's flops are swapped after the
-floorplan, but the chains are not stitched yet: every scan flop's scan input
-takes its own output, and ``scan_out`` is tied low
-(runs/pfe_tile_placement.rst).
+clock gate. In the tile the chains are stitched after the first global
+placement, each running up and back down one of eight vertical strips, and
+regrouped by leaf clock net after the clock tree to spare hold buffers; a
+flush of all eight chains in the routed netlist checks them
+(runs/pfe_tile_routing.rst).
 
 Clock gating
 ------------

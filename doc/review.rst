@@ -61,18 +61,14 @@ bench description does not give the random-start plusargs.
    * - R8
      - gated flops miss the synchronous reset
      - bench ``reset``, and sign-off's bench runs on the netlists
-     - ``reset`` passes on the RTL. The netlist runs of the tile's sign-off
-       (00:13) failed at time 0 on the tile-number assertion, which judged
-       the chain before the first reset. The assertions now wait four cycles
-       in reset, and the netlist runs have not been repeated.
+     - pass: ``reset`` passes on the RTL, and the netlist runs (gatesim) of
+       the tile's whole sign-off passed (01:07, commit 2a1f879).
    * - R9
      - slot count and hold threshold limit the rate
      - bench ``workload`` (``FIGURE pairs_per_cycle``, goal 15.0) and
        runs/slot_cycle_model.rst
-     - miss: 14.702 on the case of 384 home and 512 halo beads, which the
-       cycle model also puts below the goal (14.70). The model gives 15.14
-       for 128 home and 1,024 halo beads and 15.22 for 384 and 1,024, and
-       the top's development check measured 15.13 for 128 and 1,024.
+     - pass: 15.222 on 384 home and 1,024 halo beads (sign-off's bench
+       check, commit 14779a7); the cycle model gives 15.22 there.
    * - R10
      - one stage per multiply does not close
      - placed timing of ``pfe_tile`` at SS and its SLVT share,
