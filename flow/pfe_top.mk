@@ -80,12 +80,14 @@ top_stage = $(call top_run,$(1),$(3) flow/pfe_top/$(2) flow/pfe_top/read.tcl $(T
   env $(top_session) TOP_INPUT=$(3) $(call tool_layout,flow/pfe_top/$(2)))
 
 .PHONY: synth-top floorplan-top scan-top grid-top global-top resize-top place-top \
-        report-top built-sources-top sources-top check-sources-top early-top equiv-top ci-top
+        report-top built-sources-top sources-top check-sources-top early-top equiv-top ci-top \
+        clock-tree-top global-route-top route-top reports-top gds-top flat-timing signoff-top
 
-synth-top floorplan-top scan-top grid-top global-top resize-top place-top report-top \
-built-sources-top sources-top check-sources-top early-top equiv-top ci-top: private THREADS := $(TOP_THREADS)
-synth-top floorplan-top scan-top grid-top global-top resize-top place-top report-top \
-built-sources-top sources-top check-sources-top early-top equiv-top ci-top: private PIN := taskset -c $(TOP_CPUS)
+TOP_TARGETS := synth-top floorplan-top scan-top grid-top global-top resize-top place-top report-top \
+  built-sources-top sources-top check-sources-top early-top equiv-top ci-top \
+  clock-tree-top global-route-top route-top reports-top gds-top flat-timing signoff-top
+$(TOP_TARGETS): private THREADS := $(TOP_THREADS)
+$(TOP_TARGETS): private PIN := taskset -c $(TOP_CPUS)
 
 # synthesis, with the same script and settings as the tile's
 synth-top: $(TOP_TILE_TARGET)
@@ -118,7 +120,10 @@ resize-top: global-top
 # Reports and the picture of the placed top. The picture is drawn at 0.27 um a pixel,
 # the coarsest at which OpenROAD still draws the cells, and then made smaller.
 define top_reports
-	@$(call top_stage,report,report_placed.tcl,$(TOP_STAGES)/placed.odb)
+	@$(call top_run,report,$(TOP_STAGES)/placed.odb flow/pfe_top/report_placed.tcl flow/pfe_top/read.tcl \
+	  flow/scripts/timing_summary.tcl $(TOP_FUNC_SDC), \
+	  env $(top_session) TOP_REPORT_STAGE=placed TOP_INPUT=$(TOP_STAGES)/placed.odb \
+	  $(call tool_layout,flow/pfe_top/report_placed.tcl))
 	@QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_STAGES)/placed.def TOP_IMAGE=$(TOP_REPORTS)/pfe_top_placed_full.png \
 	  TOP_TECH_LEF=$(TECH_LEF) TOP_LEFS="$(TOP_LEFS)" \
 	  $(PIN) openroad -exit -no_splash -no_init flow/pfe_top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
@@ -137,6 +142,110 @@ place-top: resize-top
 
 report-top:
 	$(top_reports)
+
+# Clock tree, routing and the final views. The fast corner joins the slow one from the
+# clock tree on, for hold repair.
+TOP_FAST_LIBS := $(FF_LIBS) $(SRAM_LIBS) $(TOP_TILE_VIEWS)/pfe_tile_ff.lib
+TOP_MAX_SKEW := 25
+TOP_CLOCK_SLEW := 45
+TOP_CTS_OPTIONS := -no_timing
+TOP_LEVEL_TOLERANCE := 15
+TOP_HOLD_MARGIN := 5
+TOP_LAYER_ADJUSTMENT := 0.25
+TOP_ROUTE_TIME_LIMIT ?= 1800
+
+top_late_session = TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_MAX_SKEW=$(TOP_MAX_SKEW) \
+                   TOP_CLOCK_SLEW=$(TOP_CLOCK_SLEW) TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
+                   TOP_LEVEL_TOLERANCE=$(TOP_LEVEL_TOLERANCE) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+                   TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT)
+
+# $(call top_late_stage,NAME,SCRIPT,INPUT,MORE_INPUTS)
+top_late_stage = $(call top_run,$(1),$(3) flow/pfe_top/$(2) flow/pfe_top/read.tcl $(TOP_FUNC_SDC) $(TOP_FAST_LIBS) $(4), \
+  env $(top_session) $(top_late_session) TOP_INPUT=$(3) $(call tool_layout,flow/pfe_top/$(2)))
+
+clock-tree-top: place-top
+	@$(call top_late_stage,clock_tree,clock_tree.tcl,$(TOP_STAGES)/placed.odb,flow/pfe_top/clock_latency.tcl)
+	@grep -E '^clock tree: legal places' $(TOP_LOGS)/clock_tree.log
+	@grep -A3 -E '^after clock tree repair' $(TOP_LOGS)/clock_tree.log
+
+global-route-top: clock-tree-top
+	@$(call top_late_stage,global_route,global_route.tcl,$(TOP_STAGES)/clock_tree.odb)
+	@grep -A3 -E '^after global route repair' $(TOP_LOGS)/global_route.log
+
+route-top: global-route-top
+	@$(call top_late_stage,route,route.tcl,$(TOP_STAGES)/global_route.odb,$(TOP_STAGES)/global_route.guide)
+	@grep -E '^route:' $(TOP_LOGS)/route.log
+	@grep -A3 -E '^after detailed route' $(TOP_LOGS)/route.log
+
+# The project's own reports on the routed top: limits of the floorplan, utilization,
+# SLVT share and timing at both corners on the extracted parasitics (reports/final_*),
+# skew and insertion delay across the levels at each corner (reports/clock_levels_*),
+# and the picture of the routed top.
+TOP_REPORT_INPUTS := $(TOP_STAGES)/final.odb $(TOP_STAGES)/final.spef $(TOP_REPORTS)/route/markers.txt \
+  flow/pfe_top/report_placed.tcl \
+  flow/pfe_top/read.tcl flow/scripts/timing_summary.tcl $(TOP_FUNC_SDC) $(TOP_FAST_LIBS) $(wildcard signoff/pending)
+TOP_CLOCK_INPUTS := $(TOP_STAGES)/final.odb $(TOP_STAGES)/final.spef flow/pfe_top/clock_report.tcl \
+  flow/pfe_top/clock_latency.tcl flow/pfe_top/read.tcl $(TOP_FUNC_SDC)
+TOP_FAST_VIEWS := $(FF_LIBS) $(SRAM_LIBS) $(TOP_TILE_VIEWS)/pfe_tile_ff.lib
+
+reports-top: route-top
+	@$(call top_run,report_final,$(TOP_REPORT_INPUTS), \
+	  env $(top_session) $(top_late_session) TOP_REPORT_STAGE=final TOP_SPEF=$(TOP_STAGES)/final.spef \
+	  TOP_PENDING=signoff/pending TOP_INPUT=$(TOP_STAGES)/final.odb $(call tool_layout,flow/pfe_top/report_placed.tcl))
+	@cat $(TOP_REPORTS)/final_summary.txt
+	@$(call top_run,clock_levels_ss,$(TOP_CLOCK_INPUTS) $(TILE_LIB_SS), \
+	  env $(top_session) TOP_CORNER=ss TOP_SPEF=$(TOP_STAGES)/final.spef \
+	  TOP_CLOCK_REPORT=$(TOP_REPORTS)/clock_levels_ss.txt TOP_INPUT=$(TOP_STAGES)/final.odb \
+	  $(call tool_layout,flow/pfe_top/clock_report.tcl))
+	@$(call top_run,clock_levels_ff,$(TOP_CLOCK_INPUTS) $(TOP_FAST_VIEWS), \
+	  env $(top_session) TOP_LIBS="$(TOP_FAST_VIEWS)" TOP_CORNER=ff TOP_SPEF=$(TOP_STAGES)/final.spef \
+	  TOP_CLOCK_REPORT=$(TOP_REPORTS)/clock_levels_ff.txt TOP_INPUT=$(TOP_STAGES)/final.odb \
+	  $(call tool_layout,flow/pfe_top/clock_report.tcl))
+	@tail -4 $(TOP_REPORTS)/clock_levels_ss.txt
+	@QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_STAGES)/final.def TOP_IMAGE=$(TOP_REPORTS)/pfe_top_routed_full.png \
+	  TOP_TECH_LEF=$(TECH_LEF) TOP_LEFS="$(TOP_LEFS)" \
+	  $(PIN) openroad -exit -no_splash -no_init flow/pfe_top/picture.tcl > $(TOP_LOGS)/picture_routed.log 2>&1
+	@if command -v magick > /dev/null; then \
+	  magick $(TOP_REPORTS)/pfe_top_routed_full.png -resize 1400x -colors 32 PNG8:$(TOP_REPORTS)/pfe_top_routed.png; \
+	else \
+	  cp $(TOP_REPORTS)/pfe_top_routed_full.png $(TOP_REPORTS)/pfe_top_routed.png; \
+	fi
+
+# GDS of the routed top, with the kit's cell layouts and the tile's GDS; the SRAMs stay
+# black boxes, as in the kit's own flow
+TOP_GDS := $(TOP_BUILD)/final.gds
+TOP_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+gds-top: route-top
+	@$(call top_run,gds,$(TOP_STAGES)/final.def flow/pfe_top/merge_gds.py $(TOP_TILE_VIEWS)/pfe_tile.gds $(TILE_LEF), \
+	  $(PIN) klayout -zz -r $(ROOT)/flow/pfe_top/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS) $(TOP_TILE_VIEWS)/pfe_tile.gds" \
+	  -rd black_boxes="fakeram_*" -rd def=$(ROOT)/$(TOP_STAGES)/final.def -rd top=pfe_top -rd out=$(ROOT)/$(TOP_GDS))
+	@grep '^merge' $(TOP_LOGS)/gds.log
+
+# Flat timing of the whole hierarchy at SS and FF: both levels' final netlists, the top's
+# parasitics and the tile's for each of its eight copies
+TOP_FLAT_INPUTS := $(TOP_STAGES)/final.v $(TOP_STAGES)/final.spef $(TOP_TILE_VIEWS)/final.v \
+  $(TOP_TILE_VIEWS)/final.spef flow/scripts/flat_timing.tcl flow/scripts/timing_summary.tcl $(TOP_FUNC_SDC) \
+  $(wildcard signoff/pending)
+top_flat_session = FLAT_TECH_LEF=$(TECH_LEF) FLAT_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" FLAT_TOP=pfe_top \
+  FLAT_TOP_NETLIST=$(TOP_STAGES)/final.v FLAT_TOP_SPEF=$(TOP_STAGES)/final.spef FLAT_BLOCK=pfe_tile \
+  FLAT_BLOCK_NETLIST=$(TOP_TILE_VIEWS)/final.v FLAT_BLOCK_SPEF=$(TOP_TILE_VIEWS)/final.spef \
+  FLAT_SDC=$(TOP_FUNC_SDC) FLAT_REPORTS=$(TOP_REPORTS)/flat FLAT_PENDING=signoff/pending PLATFORM_DIR=$(PLATFORM_DIR)
+
+flat-timing: route-top
+	@$(call top_run,flat_ss,$(TOP_FLAT_INPUTS), \
+	  env $(top_flat_session) FLAT_LIBS="$(SS_LIBS) $(SRAM_LIBS)" FLAT_CORNER=ss $(call tool_layout,flow/scripts/flat_timing.tcl))
+	@cat $(TOP_REPORTS)/flat/flat_ss_summary.txt
+	@$(call top_run,flat_ff,$(TOP_FLAT_INPUTS), \
+	  env $(top_flat_session) FLAT_LIBS="$(FF_LIBS) $(SRAM_LIBS)" FLAT_CORNER=ff $(call tool_layout,flow/scripts/flat_timing.tcl))
+	@cat $(TOP_REPORTS)/flat/flat_ff_summary.txt
+
+# The whole sign-off of the routed top. Its drc check alone takes about four hours on
+# the top's 614 windows at 4 jobs, so it is not part of ci-top; the tile's own run must
+# have passed for the check of the levels.
+signoff-top: gds-top reports-top flat-timing
+	$(PIN) $(SIGNOFF) run signoff/pfe_top.toml -j $(TOP_THREADS) -D tile_views=$(TOP_TILE_VIEWS) --out $(TOP_BUILD)/signoff
 
 # Feed points of the grid for sign-off: a generated file, committed. sources-top writes
 # it; check-sources-top fails when the committed copy no longer matches the grid.
@@ -161,17 +270,18 @@ early-top: place-top
 
 TOP_EQUIVALENCE_LIBS := $(SS_LIBS) $(SRAM_LIBS) $(TILE_LIB_SS)
 
-# Equivalence of the top's last netlist, the placed one, with its RTL, tiles and SRAMs
-# at their pins. The scan outputs leave both, since the stitched chains drive them, and
-# the copy of the netlist takes the first tile's scan inputs from their ports again.
-equiv-top: place-top
+# Equivalence of the top's last netlist, the routed one, with its RTL, tiles and SRAMs
+# at their pins. The scan outputs leave both, since the stitched chains drive them.
+equiv-top: route-top
 	@mkdir -p $(TOP_BUILD)/reference
 	@$(call tool_top_reference,$(TOP_BUILD)/reference/ref.v) > $(TOP_LOGS)/reference.log 2>&1 || \
 	  { tail -20 $(TOP_LOGS)/reference.log; exit 1; }
-	@env $(top_session) TOP_INPUT=$(TOP_STAGES)/placed.odb TOP_EQUIVALENCE_NETLIST=$(TOP_BUILD)/reference/placed.v \
+	@env $(top_session) TOP_INPUT=$(TOP_STAGES)/final.odb TOP_EQUIVALENCE_NETLIST=$(TOP_BUILD)/reference/final.v \
 	  $(call tool_layout,flow/pfe_top/equivalence_netlist.tcl) > $(TOP_LOGS)/equivalence_netlist.log 2>&1 || \
 	  { tail -20 $(TOP_LOGS)/equivalence_netlist.log; exit 1; }
-	@$(call tool_top_equivalence,$(TOP_BUILD),$(TOP_BUILD)/reference/placed.v,$(TOP_BUILD)/reference/ref.v)
+	@$(call tool_top_equivalence,$(TOP_BUILD),$(TOP_BUILD)/reference/final.v,$(TOP_BUILD)/reference/ref.v)
 
-# the top's flow as far as it goes, then its checks
-ci-top: place-top check-sources-top early-top equiv-top
+# The top's flow at full size through detailed routing, then its checks: unrouted nets
+# stop route-top, and reports-top stops on router markers or a negative slack that the
+# pending list does not hold.
+ci-top: place-top check-sources-top early-top route-top reports-top equiv-top

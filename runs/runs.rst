@@ -24,6 +24,18 @@ date, time   level    stage reached       RTL         WNS     TNS     hold    ov
 12-24 00:42  tile     routed, regrouped   2a1f879     +11.6   0       +5.3    41        0      8,402.0 (67.8%)
                       within 64 flops
 12-24 01:07  tile     sign-off, whole     2a1f879     +13.1   0       +6.1    --        0      8,357.7
+12-24 00:08  top      routed, extracted   443f924     -31.7   -753    +5.5    2,259     0      7,451 (63.4%)
+12-24 00:17  top      routed, extracted   443f924     -55.5   -1,550  -2.3    524       2      --
+12-24 00:27  top      routed, extracted   2a1f879     -35.6   -1,351  +0.9    1,097     10     7,526 (63.4%)
+12-24 00:34  top      sign-off, whole,    2a1f879     -34.7   --      met     --        0      --
+                      stopped in drc
+12-24 00:41  top      global route,       2a1f879     --      --      --      --        --     --
+                      failed
+12-24 00:54  top      routed, extracted   2a1f879     -28.3   -876    -1.7    1,150     15     7,417 (63.4%)
+12-24 01:12  top      sign-off, no drc    2a1f879     -22.4   --      -1.0    --        0      7,148
+12-24 01:27  top      routed, extracted   2a1f879     -63.8   -1,759  +1.1    --        17     --
+12-24 01:35  top      routed, extracted   2a1f879     -19.3   -295    -1.7    1,151     15     7,482 (63.4%)
+12-24 01:37  top      sign-off, no drc    2a1f879     -25.6   --      -1.5    --        0      7,213
 ===========  =======  ==================  ==========  ======  ======  ======  ========  =====  ================
 
 Notes on the rows:
@@ -44,3 +56,16 @@ Notes on the rows:
   setup slack, and the clock tree stage regroups the scan chains by leaf clock
   net (``runs/pfe_tile_routing.rst``). The tile's RTL files are the same from
   7cdb6a7 to 2a1f879 for synthesis: every run has the same 41,743-cell netlist.
+* Top rows: slack of the routed top at SS and FF on its extracted parasitics, with
+  the tiles by their Liberty views; overflow is the global router's count over its
+  adjusted capacity; DRC is the router's own check after fill; area is the top's
+  cells and taps, with the utilization of the whole core (tiles and SRAMs
+  included). The runs and their changes are in ``runs/pfe_top_route.rst``. The
+  00:41 run kept rows in the tile channels and stopped in global routing
+  (GRT-0116). The markers of the routed runs from 00:27 on all lie at tile pins,
+  under obstructions of the tile's abstract; sign-off's routing check found none.
+  The 00:34 whole sign-off judged the 00:27 layout and was stopped after 40
+  minutes, when its drc check had done 41 of 614 windows. The 01:12 and 01:37
+  sign-off rows judge the 00:54 and 01:35 layouts with every check but drc,
+  mutants and coverage (``runs/pfe_top_signoff.rst``); their area is sign-off's
+  cell area.

@@ -5,12 +5,13 @@ design = "$design"
 [vars]
 design = "design.json"
 tile_views = "build/pfe_tile/views"
-layout = "build/pfe_top/stages/final.def"
+tile_report = "build/pfe_tile/signoff/report.json"
+top_build = "build/pfe_top"
 
 [files]
-synth = "build/pfe_top/synth/synth.v"
-def = "$layout"
-gds = "build/pfe_top/final.gds"
+synth = "$top_build/synth/synth.v"
+def = "$top_build/stages/final.def"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -35,12 +36,29 @@ name = "pfe_tile"
 lef = "$tile_views/pfe_tile.lef"
 gds = "$tile_views/pfe_tile.gds"
 lib = { slow = "$tile_views/pfe_tile_ss.lib", typical = "$tile_views/pfe_tile_tt.lib", fast = "$tile_views/pfe_tile_ff.lib" }
+report = "$tile_report"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after placement; the RTL ties the scan outputs low"
+
+# Inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register of the register map is wider than 24 bits, so write data bits 31:24 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ie_in_data[122]", "ie_in_data[123]", "ie_in_data[124]", "ie_in_data[125]", "ie_in_data[126]", "ie_in_data[127]"]
+reason = "bits 127:122 of a home record are ignored (interface, integration engine port)"
+
+[[allow]]
+what = "unread_input"
+names = ["nl_tx_credit[0]"]
+reason = "the node transmits force flits of class 1 only; halo records of class 0 come from the router, so class 0 credits from the peer are never used"
 
 # Resets: each pin enters only the first stage of its own synchronizer.
 [[crossing]]

@@ -7,8 +7,20 @@ foreach lef $env(TOP_LEFS) {
   read_lef $lef
 }
 
-foreach lib $env(TOP_LIBS) {
-  read_liberty $lib
+# The slow corner alone, or from the clock tree on the slow and the fast corner together,
+# so that setup is repaired at SS and hold at FF as well
+if {[info exists env(TOP_FAST_LIBS)] && $env(TOP_FAST_LIBS) ne ""} {
+  define_corners ss ff
+  foreach lib $env(TOP_LIBS) {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $env(TOP_FAST_LIBS) {
+    read_liberty -corner ff $lib
+  }
+} else {
+  foreach lib $env(TOP_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # the design: the synthesized netlist for the floorplan, the last stage's database after it
@@ -45,10 +57,13 @@ proc instances_of {master_name} {
 }
 
 # The scan enable's net gets its buffer tree only while it is free: under case analysis
-# it has no slew to repair. It is freed for the electrical repair alone; its timing is
-# that of the shift mode, at 10 ns, which sign-off checks.
+# it has no slew to repair. It is freed for the electrical repair and for hold repair,
+# so that the shift paths into the scan inputs get their hold buffers. Its own setup is
+# that of the shift mode, at 10 ns, which sign-off checks; timed against clk it would
+# show thousands of false setup misses, which hold repair then fights.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # stage outputs

@@ -1,11 +1,16 @@
-# Reports of the placed top: channels between tiles, utilization as the plan defines it,
-# SLVT share of the top's cells, and setup timing at the slow corner
+# Reports of the placed or the routed top: channels between tiles, utilization as the
+# plan defines it, SLVT share of the top's cells, and timing. The placed top is timed at
+# the slow corner with ideal clocks against the placement goal; the routed top with its
+# extracted parasitics and propagated clocks at both corners, where no setup or hold
+# slack may be negative unless the pending list holds it.
 
 source [file dirname [info script]]/read.tcl
+source [file dirname [info script]]/../scripts/timing_summary.tcl
 
+set stage $env(TOP_REPORT_STAGE)
 set folder $env(TOP_REPORTS)
 file mkdir $folder
-set summary [open $folder/placed_summary.txt w]
+set summary [open $folder/${stage}_summary.txt w]
 set misses {}
 
 proc say {channel text} {
@@ -48,7 +53,8 @@ if {$widest > 12.0} {
 }
 
 # Utilization: the top's cells, taps included, the SRAMs and the tiles over the core.
-# The SLVT share counts the top's cells without taps, fill and decap, as at the tile.
+# Fill and decap count in neither. The SLVT share counts the top's cells without taps, as
+# at the tile.
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set tile_area 0.0
@@ -66,9 +72,11 @@ foreach inst [$block getInsts] {
     set tile_area [expr {$tile_area + $area}]
   } elseif {[$master isBlock]} {
     set sram_area [expr {$sram_area + $area}]
+  } elseif {[string match "FILLER*" $name] || [string match "DECAP*" $name]} {
+    continue
   } else {
     set cell_area [expr {$cell_area + $area}]
-    if {[$master getType] eq "CORE_WELLTAP" || [string match "FILLER*" $name] || [string match "DECAP*" $name]} {
+    if {[$master getType] eq "CORE_WELLTAP"} {
       continue
     }
     incr cell_count
@@ -117,25 +125,66 @@ foreach region [$block getRegions] {
   }
 }
 
-# setup at the slow corner, ideal clocks, placement parasitics
-estimate_parasitics -placement
-set worst [sta::worst_slack -max]
-set total [sta::total_negative_slack -max]
 set period [get_property [get_clocks clk] period]
-set goal [expr {-0.05 * $period}]
-say $summary [format "worst setup slack %.1f ps, TNS %.1f ps, period %.1f ps (goal: no worse than %.1f, %s)" \
-  $worst $total $period $goal [expr {$worst >= $goal ? "met" : "missed"}]]
+if {$stage eq "placed"} {
+
+  # setup at the slow corner, ideal clocks, placement parasitics
+  estimate_parasitics -placement
+  set worst [sta::worst_slack -max]
+  set total [sta::total_negative_slack -max]
+  set goal [expr {-0.05 * $period}]
+  say $summary [format "worst setup slack %.1f ps, TNS %.1f ps, period %.1f ps (goal: no worse than %.1f, %s)" \
+    $worst $total $period $goal [expr {$worst >= $goal ? "met" : "missed"}]]
+} else {
+
+  # both corners, propagated clocks, extracted parasitics
+  set ::clock_tree_built 1
+  read_sdc $env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $env(TOP_SPEF)
+  set worst [sta::worst_slack -max]
+  set total [sta::total_negative_slack -max]
+  set failing [sta::endpoint_violation_count max]
+  set hold [sta::worst_slack -min]
+  say $summary [format "setup worst %.1f ps, total %.1f ps, %d failing ends; hold worst %.1f ps (SS and FF)" \
+    $worst $total $failing $hold]
+  foreach {kind slack} [list setup $worst hold $hold] {
+    if {$slack < 0} {
+      if {[listed_as_pending $env(TOP_PENDING) pfe_top_${stage}_$kind]} {
+        say $summary "$kind slack below 0, listed as pfe_top_${stage}_$kind in the pending list"
+      } else {
+        lappend misses [format "%s slack %.1f ps is below 0" $kind $slack]
+      }
+    }
+  }
+  # the router's markers after fill, counted by the route stage
+  set count [open $env(TOP_REPORTS)/route/markers.txt]
+  set markers [string trim [read $count]]
+  close $count
+  say $summary "router markers $markers"
+  if {$markers > 0} {
+    if {[listed_as_pending $env(TOP_PENDING) pfe_top_route_markers]} {
+      say $summary "router markers listed as pfe_top_route_markers in the pending list"
+    } else {
+      lappend misses "$markers router markers"
+    }
+  }
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 1 > $folder/${stage}_paths.txt
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 1 > $folder/${stage}_hold_paths.txt
+}
 foreach miss $misses {
   say $summary "MISS $miss"
 }
 close $summary
 
-report_checks -path_delay max -group_path_count 40 -format end > $folder/placed_ends.txt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $folder/placed_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/placed_electrical.txt
+report_checks -path_delay max -group_path_count 40 -format end > $folder/${stage}_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $folder/${stage}_paths_short.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/${stage}_electrical.txt
 report_design_area
 
-# a limit of the floorplan that the placed top breaks stops the flow
+# a limit of the floorplan or a slack that the top misses stops the flow
 if {[llength $misses] > 0} {
-  error "placed top: [llength $misses] limit(s) missed, see $folder/placed_summary.txt"
+  error "$stage top: [llength $misses] limit(s) missed, see $folder/${stage}_summary.txt"
 }

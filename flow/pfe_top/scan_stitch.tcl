@@ -1,9 +1,11 @@
 # Scan stitching of the top's own flops by location, after the first global placement.
 # The RTL chains the tiles: scan_in[k] enters tile 0 and scan_out[k] leaves tile 7 for
-# each of the eight clk chains. The top's clk flops are cut into eight pieces, one ahead
-# of each chain's entry into tile 0, and its cfg_clk flops form chain 8 from scan_in[8]
-# to scan_out[8], so no chain mixes the clocks. SDFH has only QN, so a chain inverts
-# at every flop. Each synchronizer's first stage is followed by its own second stage.
+# each of the eight clk chains. The top's clk flops are cut into eight pieces, one
+# behind each chain's exit from tile 7, and its cfg_clk flops form chain 8 from
+# scan_in[8] to scan_out[8], so no chain mixes the clocks. The tiles' scan inputs thus
+# keep the nets of the RTL, and an equivalence check that compares the tiles at their
+# pins sees the same inputs. SDFH has only QN, so a chain inverts at every flop. Each
+# synchronizer's first stage is followed by its own second stage.
 
 proc clock_root {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -125,7 +127,6 @@ foreach inst [$block getInsts] {
 
 # Eight pieces of about equal length; a piece never ends on a synchronizer's first stage.
 set chain_count 8
-set first_tile [$block findInst u_tile_0]
 set clk_order [keep_synchronizers_together [serpentine $clk_flops]]
 set per_chain [expr {int(ceil(double([llength $clk_order]) / $chain_count))}]
 set start 0
@@ -136,13 +137,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set piece [lrange $clk_order $start $end]
   set start [expr {$end + 1}]
-  set tile_input [$first_tile findITerm "scan_in\[$chain\]"]
-  set entry_net [$tile_input getNet]
-  if {$entry_net eq "NULL"} {
-    error "scan stitch: u_tile_0 scan_in\[$chain\] is not connected"
+  set chain_out [$block findBTerm "scan_out\[$chain\]"]
+  set exit_net [$chain_out getNet]
+  if {$exit_net eq "NULL"} {
+    error "scan stitch: scan_out\[$chain\] is not connected"
   }
-  stitch $piece $entry_net $tile_input
-  puts "scan stitch: chain $chain takes [llength $piece] top flops ahead of the tiles"
+  set last_net [stitch $piece $exit_net ""]
+  $chain_out disconnect
+  $chain_out connect $last_net
+
+  # The tile's exit net still bears the port's name, which a netlist would then give
+  # to two drivers.
+  $exit_net rename scan_exit_$chain
+  puts "scan stitch: chain $chain takes [llength $piece] top flops behind the tiles"
 }
 
 # chain 8: the cfg_clk flops, from scan_in[8] to scan_out[8]

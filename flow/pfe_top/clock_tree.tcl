@@ -1,0 +1,314 @@
+# Clock trees of pfe_top, their balance against the tiles, and repair on them
+
+source [file dirname [info script]]/read.tcl
+source [file dirname [info script]]/clock_latency.tcl
+set_dont_use $env(TOP_REPAIR_DONT_USE)
+
+set spine_buffer BUFx12f_ASAP7_75t_L
+set pin_buffer BUFx6f_ASAP7_75t_L
+set pin_buffer_offset 2.0
+set delay_buffer BUFx4_ASAP7_75t_L
+set longest_hop 100.0
+set site_width 0.054
+set row_height 0.270
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc database_units {value} {
+  expr {int(round($value * $::dbu))}
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# a buffer of the clock network at x, y (um), from one net to another; the buffer takes
+# its output net's name with _buffer added
+proc clock_buffer {name master_name x y input_net output_net} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clock tree: no cell $master_name"
+  }
+  set inst [odb::dbInst_create $::block $master ${name}_buffer]
+  set x [expr {round($x / $::site_width) * $::site_width}]
+  set y [expr {round($y / $::row_height) * $::row_height}]
+  $inst setLocation [database_units $x] [database_units $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  lappend ::own_buffers [$inst getName]
+  lappend ::own_nets [$output_net getName]
+  return $inst
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set own_buffers {}
+set own_nets {}
+
+# the tiles' clk pins by query, off clk while the tree builder works
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set tile_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "pfe_tile"} {
+    lappend tile_pins $iterm
+  }
+}
+if {[llength $tile_pins] != 8} {
+  error "clock tree: clk reaches [llength $tile_pins] tile clk pins, not 8"
+}
+foreach iterm $tile_pins {
+  $iterm disconnect
+}
+
+# The register trees. Branches behind the clock gates are balanced against the rest,
+# and the SRAMs' clock pins are sinks like the flops'.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
+  -max_skew $env(TOP_MAX_SKEW) -max_slew $env(TOP_CLOCK_SLEW) -no_inverters {*}$env(TOP_CTS_OPTIONS)
+set register_roots {}
+foreach iterm [$clock_net getITerms] {
+  lappend register_roots [$iterm getInst]
+}
+if {[llength $register_roots] != 1} {
+  error "clock tree: the clk pin drives [llength $register_roots] cells after the tree builder, not its one root"
+}
+set register_root [lindex $register_roots 0]
+puts "clock tree: register tree from [$register_root getName]"
+
+# The band's centre line lies halfway between the tile rows; the tile columns share
+# their clk pins' x, since the lower row is turned by 180 degrees.
+set columns {}
+foreach iterm $tile_pins {
+  lassign [pin_center $iterm] x y
+  dict lappend columns [format %.0f $x] [list $iterm $x $y]
+}
+set column_x {}
+set band_center 0.0
+foreach key [dict keys $columns] {
+  set members [dict get $columns $key]
+  if {[llength $members] != 2} {
+    error "clock tree: the tile column at x = $key has [llength $members] clk pins, not 2"
+  }
+  lappend column_x [lindex $members 0 1]
+  foreach member $members {
+    set band_center [expr {$band_center + [lindex $member 2] / 8.0}]
+  }
+}
+set column_x [lsort -real $column_x]
+set middle [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2}]
+puts [format "clock tree: band centre line at y = %.3f um, tile columns at x = %s, middle %.3f um" \
+  $band_center [join [lmap x $column_x {format %.3f $x}] ", "] $middle]
+
+# Spine: from the clk pin along the centre line to the middle, a buffer every
+# $longest_hop um at most, the last hop being the tile tree's first buffer. It starts
+# beside the register tree's root.
+set core [$block getCoreArea]
+set spine_start [expr {[um [$core xMin]] + 2.0}]
+set hops [expr {int(ceil(($middle - $spine_start) / $longest_hop))}]
+set spine_net $clock_net
+for {set hop 0} {$hop < $hops} {incr hop} {
+  set x [expr {$spine_start + $hop * ($middle - $spine_start) / $hops}]
+  set output [new_net clock_spine_$hop]
+  clock_buffer clock_spine_$hop $spine_buffer $x $band_center $spine_net $output
+  set spine_net $output
+}
+set middle_net $spine_net
+
+# Tile branch: a buffer at the middle, one at each half of the columns and one a column
+# on the centre line, which drives a buffer beside each of the column's two clk pins,
+# 64 um up and down. The buffers at the pins keep the slew there low.
+proc tile_branch {name xs input_net} {
+  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  set output [new_net $name]
+  clock_buffer $name $::spine_buffer $x $::band_center $input_net $output
+  if {[llength $xs] == 1} {
+    foreach member [dict get $::columns [format %.0f $x]] {
+      lassign $member iterm pin_x pin_y
+      set side [expr {$pin_y > $::band_center ? "upper" : "lower"}]
+      set toward_band [expr {$pin_y > $::band_center ? -$::pin_buffer_offset : $::pin_buffer_offset}]
+      set pin_net [new_net ${name}_$side]
+      clock_buffer ${name}_$side $::pin_buffer $pin_x [expr {$pin_y + $toward_band}] $output $pin_net
+      $iterm connect $pin_net
+    }
+    return
+  }
+  set half [expr {[llength $xs] / 2}]
+  tile_branch ${name}_west [lrange $xs 0 [expr {$half - 1}]] $output
+  tile_branch ${name}_east [lrange $xs $half end] $output
+}
+tile_branch clock_tiles $column_x $middle_net
+set tile_root [$block findInst clock_tiles_buffer]
+global_connect
+
+# legal places for the tile tree before it is timed
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $env(TOP_PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Balance: delay cells in front of the branch that is early, until the top's registers
+# and the tiles' registers are within half a delay cell.
+set tile_liberty [tile_liberty $env(TOP_LIBS)]
+set register_pins [register_clock_pins clk]
+
+proc level_difference {} {
+  lassign [arrival_statistics $::register_pins] register_mean
+  set sum 0.0
+  dict for {name values} [tile_register_arrivals $::tile_liberty] {
+    set sum [expr {$sum + [lindex $values 4]}]
+  }
+  list [expr {$register_mean - $sum / 8}] $register_mean [expr {$sum / 8}]
+}
+
+proc delay_in_front {inst name} {
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set location [$inst getLocation]
+  set output [new_net $name]
+  $input disconnect
+  $input connect $output
+  clock_buffer $name $::delay_buffer [um [lindex $location 0]] [um [lindex $location 1]] $net $output
+}
+
+set delays 0
+while {1} {
+  lassign [level_difference] difference register_mean tile_mean
+  puts [format "clock tree: top registers %.1f ps, tile registers %.1f ps, difference %+.1f ps" \
+    $register_mean $tile_mean $difference]
+  if {abs($difference) < $env(TOP_LEVEL_TOLERANCE) || $delays >= 12} {
+    break
+  }
+  incr delays
+  if {$difference > 0} {
+    set tile_root [delay_in_front $tile_root clock_tile_delay_$delays]
+  } else {
+    set register_root [delay_in_front $register_root clock_register_delay_$delays]
+  }
+  estimate_parasitics -placement
+}
+if {abs($difference) >= $env(TOP_LEVEL_TOLERANCE)} {
+  error [format "clock tree: the levels stay %+.1f ps apart after %d delay cells" $difference $delays]
+}
+
+# Late gated branches. The tree builder balances the branches behind the clock gates
+# only roughly, and the branch of the link strip on the north edge came 55 to 65 ps
+# late at every corner, over the port registers' limit. A gate whose registers arrive
+# later than the mean by more than twice the tolerance takes its clock one level higher
+# in the tree, as long as that brings its registers nearer the mean and until they are
+# within the tolerance. Moving every gate over the tolerance loaded the upper nets and
+# cost 35 ps of setup elsewhere.
+proc registers_behind {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [expr {[string match BUF* $master] ? "Y" : "GCLK"}]
+      lappend pins {*}[registers_behind [[$inst findITerm $output] getNet]]
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk}} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc lateness {pins} {
+  lassign [arrival_statistics $pins] gate_mean
+  lassign [arrival_statistics $::register_pins] all_mean
+  expr {$gate_mean - $all_mean}
+}
+
+set raised 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set pins [registers_behind [[$gate findITerm GCLK] getNet]]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set late [lateness $pins]
+  if {$late <= 2 * $env(TOP_LEVEL_TOLERANCE)} {
+    continue
+  }
+  while {$late > $env(TOP_LEVEL_TOLERANCE)} {
+    set clock_input [$gate findITerm CLK]
+    set net [$clock_input getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver getName] eq [$register_root getName]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    $clock_input disconnect
+    $clock_input connect $upper
+    estimate_parasitics -placement
+    set now [lateness $pins]
+    if {abs($now) >= abs($late)} {
+      $clock_input disconnect
+      $clock_input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    puts [format "clock tree: %s takes its clock from %s, its registers %+.1f ps from the mean, were %+.1f" \
+      [$gate getName] [$upper getName] $now $late]
+    set late $now
+    incr raised
+  }
+}
+puts "clock tree: $raised moves of clock gates one level up"
+
+# legal places for the delay cells, and the hand-built part of the tree kept out of
+# later repair
+detailed_placement
+set_dont_touch [get_cells $own_buffers]
+set_dont_touch [get_nets $own_nets]
+puts "clock tree: [llength $own_buffers] cells of our own, $delays of them delay cells"
+
+estimate_parasitics -placement
+lassign [level_difference] difference register_mean tile_mean
+puts [format "clock tree: legal places: top registers %.1f ps, tile registers %.1f ps, difference %+.1f ps" \
+  $register_mean $tile_mean $difference]
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+puts "after the clock tree"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Setup at the slow corner with scan_en held at 0, then hold at both corners with
+# scan_en free, so that the shift paths through the scan inputs get hold repair too.
+repair_timing -setup -setup_margin 0
+free_scan_enable
+repair_timing -hold -hold_margin $env(TOP_HOLD_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "after clock tree repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+save_stage clock_tree
