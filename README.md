@@ -24,16 +24,16 @@ uncertainty and 5% derates, hold at the fast corner (FF) with 8 ps.
 
 | target (specification) | tile | top | run |
 |---|---|---|---|
-| clk 1.35 GHz (740.7 ps), setup at SS | +13.1 ps | placed +44.1 ps (ideal clock); routed -28.3 ps, open | tile: whole sign-off, 2a1f879; top: `make ci-top` runs I and E, `runs/pfe_top_placement.rst`, `signoff/pending` |
-| hold at FF | +6.1 ps | routed -1.7 ps (one end), open | as above |
-| whole sign-off | SIGNOFF PASS, 26 checks | not yet passed | `runs/pfe_tile_signoff.rst` |
+| clk 1.35 GHz (740.7 ps), setup at SS | +13.1 ps | placed +44.1 ps (ideal clock); routed -19.3 ps, open | tile: whole sign-off, 2a1f879; top: `runs/pfe_top_placement.rst` run I, `runs/pfe_top_route.rst` run G, `signoff/pending` |
+| hold at FF | +6.1 ps | routed -1.7 ps (two ends), open | as above |
+| whole sign-off | SIGNOFF PASS, 26 checks | not passed: a run without drc leaves the items of `signoff/pending`; drc of the top not run to its end | `runs/pfe_tile_signoff.rst`, `runs/pfe_top_signoff.rst` |
 | pairs per cycle, at least 15.0 | 15.222 (PAIRS 466,752 / CAND_CYCLES 30,663) | | bench run `+test=workload`, sign-off bench check, 14779a7 |
 | cells: tile about 38,000, top about 25,000 of its own | 41,743 (two pipelines; one would give 26,270) | 21,173 (synthesized), 35,189 placed with scan, buffers and taps | `runs/cell_counts.rst`, `runs/pfe_top_placement.rst` |
-| SLVT at most 25% of cells | 9.6% routed | 8.1% placed, 13.6% routed | `runs/pfe_tile_routing.rst`, `runs/pfe_top_placement.rst` |
+| SLVT at most 25% of cells | 9.6% routed | 8.1% placed, 13.3% routed | `runs/pfe_tile_routing.rst`, `runs/pfe_top_placement.rst` |
 | utilization at the start: tile 64%, top 62% | 64.0% placed, 67.8% routed | 62.9% placed | same |
 | tile channels at most 12 um | | 10.07 um | `runs/pfe_top_placement.rst` |
 | layers: tile M1 to M6, top to M7 | M2 to M6, corridors on M6 free | M2 to M7 | flow settings, sign-off routing check (tile) |
-| static IR drop: tile 1%, top 2% of the 3% per rail | 0.94% | not run yet | tile whole sign-off |
+| static IR drop: tile 1%, top 2% of the 3% per rail | 0.94% | 2.72%, open | tile whole sign-off; top sign-off without drc, `runs/pfe_top_signoff.rst` |
 | coverage 90% lines and branches | 99.7% / 99.5% | passed | tile whole sign-off; top `--only coverage` |
 | mutants: 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 | `tb/README.rst` "Mutants" |
 
@@ -47,6 +47,15 @@ routed, but not signed off; its open items, each with its figure and cause,
 are in `signoff/pending`. Short records of the runs that decided something are
 in `runs/` (`runs/runs.rst` has the table of runs), with pictures of the placed
 and routed levels.
+
+One open item is the sign-off command's own: its placement check of the top
+gives no verdict (a range error inside OpenROAD's check_placement on the top's
+rows, which stop at the tiles), so it stands as a `tool:` row in
+`signoff/pending`, and the flow's own `check_placement -verbose`, which passes
+at every stage of the top, stands in for it. The mutant check's simulator also
+misread one variable part-select of the match stage as the check writes it;
+that line is now a decoded write of the same hardware, with a comment saying
+why.
 
 The design is not signed off as a whole until a whole run of the top also
 gives SIGNOFF PASS.
