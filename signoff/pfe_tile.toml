@@ -60,3 +60,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The tile's own bench, for the mutant and coverage checks: it drives rt_ready
+# directly, which the top's merge never holds low while candidates run
+[[extra_bench]]
+top = "pfe_tile_tb"
+files = ["tests/tile/pfe_tile_tb.sv"]
+plusargs = ["+test=main +seed=1", "+test=stall +seed=2", "+test=reset +seed=3", "+test=hold +seed=4", "+test=number +seed=5", "+test=offer +seed=6"]

@@ -5,7 +5,10 @@
 // the next batch only after the last batch's returns), toggles rt_ready, and
 // compares every return record and every chain output with the expected ones.
 // +test=reset asserts rst_n in mid-traffic at several points and then replays
-// the whole sequence.
+// the whole sequence. +test=hold opens rt_ready for one cycle in 20, so that
+// finished slots wait while later slots take results. +test=number checks
+// which LOAD records a tile keeps for each tile number, and +test=offer that a
+// return record is offered without waiting for rt_ready.
 module pfe_tile_tb;
 
   import pfe_pkg::*;
@@ -181,13 +184,18 @@ module pfe_tile_tb;
     held_word = word;
   end
 
-  // rt_ready patterns: always, random, long stalls
+  // rt_ready patterns: always, random, long stalls, one cycle in 20, one
+  // cycle after each offer (a sink whose ready follows valid), set by the test
   int stall_left;
+  logic manual_ready;
 
   always @(posedge clk) begin
     case (ready_mode)
       0: rt_ready <= 1'b1;
       1: rt_ready <= ($urandom_range(0, 3) != 0);
+      3: rt_ready <= (cycle % 20 == 0);
+      4: rt_ready <= rt_valid & !rt_ready;
+      5: rt_ready <= manual_ready;
       default: begin
         if (stall_left > 0) begin
           stall_left <= stall_left - 1;
@@ -200,6 +208,23 @@ module pfe_tile_tb;
         end
       end
     endcase
+  end
+
+  // A tile that owes return records must offer one within this many cycles.
+  localparam int QUIET_LIMIT = 5000;
+  int quiet_cycles;
+
+  always @(posedge clk) begin
+    if (in_reset || received >= expect_count || (rt_valid && rt_ready)) begin
+      quiet_cycles <= 0;
+    end else begin
+      quiet_cycles <= quiet_cycles + 1;
+    end
+    if (quiet_cycles > QUIET_LIMIT) begin
+      $display("BENCH FAIL cycle %0d: no return record for %0d cycles, %0d of %0d received",
+        cycle, QUIET_LIMIT, received, expect_count);
+      $finish;
+    end
   end
 
   // chain driver
@@ -252,6 +277,147 @@ module pfe_tile_tb;
       end
     end
     wait_cycles(1);
+  endtask
+
+  // one record of the bench's own tests, in the next cycle
+  task automatic send(input logic [1:0] kind, input int index, input logic [BEAD_W-1:0] bead);
+    @(posedge clk);
+    ch_in_valid <= 1'b1;
+    ch_in_kind <= kind;
+    ch_in_index <= INDEX_W'(index);
+    ch_in_bead <= bead;
+    if (kind == KIND_CAND) begin
+      last_cand = cycle;
+      cands_sent++;
+    end
+  endtask
+
+  function automatic logic [BEAD_W-1:0] random_bead();
+    return BEAD_W'({$urandom, $urandom, $urandom, $urandom});
+  endfunction
+
+  function automatic logic [79:0] return_word(input logic kind, input int index);
+    return {kind, INDEX_W'(index), PAIRS_W'(0), FORCE3_W'(0)};
+  endfunction
+
+  task automatic wait_received(input int count);
+    int limit;
+
+    limit = cycle + 2000;
+    while (received < count && cycle < limit) begin
+      wait_cycles(1);
+    end
+    if (received < count) begin
+      fail($sformatf("%0d of %0d return records received", received, count));
+    end
+  endtask
+
+  // Cycles from the record sent last to the first offer on rt, sampled at
+  // the clock edge as the merge's register would see it.
+  task automatic offer_latency(output int latency);
+    latency = 0;
+    do begin
+      @(posedge clk);
+      idle_chain();
+      latency++;
+    end while (!rt_valid && latency < 200);
+    if (!rt_valid) begin
+      fail("no return record offered within 200 cycles");
+      $finish;
+    end
+  endtask
+
+  // The PARTIAL of a CAND that pairs with nothing, then the UNLOADs of three
+  // entries after FLUSH, each offered first with rt_ready held at 1 and then
+  // with rt_ready held at 0. A valid/ready source does not wait for ready,
+  // so with an empty return register the offer comes in the same cycle.
+  int offer_entries [3] = '{1, 4, 9};
+
+  task automatic offer_checks();
+    int latency_ready;
+    int latency_held;
+    int latency;
+
+    ready_mode = 5;
+    manual_ready = 1'b1;
+    send(KIND_PARAM, 2, random_bead());
+    wait_cycles(4);
+
+    for (int held = 0; held < 2; held++) begin
+      manual_ready = (held == 0);
+      wait_cycles(4);
+      expect_word[expect_count] = return_word(RT_PARTIAL, 1500 + held);
+      expect_count++;
+      send(KIND_CAND, 1500 + held, random_bead());
+      offer_latency(latency);
+      if (held == 1) begin
+        latency_held = latency;
+      end else begin
+        latency_ready = latency;
+      end
+    end
+    if (latency_held != latency_ready) begin
+      fail($sformatf("PARTIAL offered %0d cycles after its CAND with rt_ready 0, %0d with rt_ready 1",
+        latency_held, latency_ready));
+    end
+    $display("FIGURE partial_offer_latency %0d", latency_ready);
+    wait_cycles(30);
+    manual_ready = 1'b1;
+    wait_received(expect_count);
+
+    for (int held = 0; held < 2; held++) begin
+      manual_ready = 1'b1;
+      send(KIND_PARAM, 2, random_bead());
+      foreach (offer_entries[n]) begin
+        send(KIND_LOAD, 256 + 32 + offer_entries[n], random_bead());
+        expect_word[expect_count] = return_word(RT_UNLOAD, 256 + 32 + offer_entries[n]);
+        expect_count++;
+      end
+      wait_cycles(4);
+      manual_ready = (held == 0);
+      wait_cycles(4);
+      send(KIND_FLUSH, 0, '0);
+      offer_latency(latency);
+      if (held == 1) begin
+        latency_held = latency;
+      end else begin
+        latency_ready = latency;
+      end
+      wait_cycles(30);
+      manual_ready = 1'b1;
+      wait_received(expect_count);
+    end
+    if (latency_held != latency_ready) begin
+      fail($sformatf("UNLOAD offered %0d cycles after FLUSH with rt_ready 0, %0d with rt_ready 1",
+        latency_held, latency_ready));
+    end
+    $display("FIGURE unload_offer_latency %0d", latency_ready);
+  endtask
+
+  // For each tile number t, PARAM with index t and then 128 LOADs that cover
+  // all eight tile numbers: the tile keeps those whose index bits 6:4 equal
+  // t (interface, tile ports), and after FLUSH unloads exactly those.
+  task automatic number_checks();
+    int order [8] = '{3, 0, 7, 1, 6, 2, 5, 4};
+
+    ready_mode = 1;
+    foreach (order[k]) begin
+      int number;
+      int base;
+
+      number = order[k];
+      base = 128 * ((5 * number + 3) % 16);
+      send(KIND_PARAM, number, random_bead());
+      for (int n = 0; n < 128; n++) begin
+        send(KIND_LOAD, base + (37 * n + 11 * k) % 128, random_bead());
+      end
+      send(KIND_FLUSH, 0, '0);
+      for (int entry = 0; entry < 16; entry++) begin
+        expect_word[expect_count] = return_word(RT_UNLOAD, base + 16 * number + entry);
+        expect_count++;
+      end
+      wait_received(expect_count);
+    end
   endtask
 
   task automatic apply_reset(input int length);
@@ -315,6 +481,8 @@ module pfe_tile_tb;
     void'($urandom(seed));
     ready_mode = 1;
     stall_left = 0;
+    manual_ready = 1'b1;
+    quiet_cycles = 0;
     cycle = 0;
     errors = 0;
     cand_seen_cycle = -100;
@@ -347,6 +515,35 @@ module pfe_tile_tb;
       int start;
 
       ready_mode = 2;
+      start = cycle;
+      play(0, stim_count, 0);
+      finish_run(start);
+    end else if (test == "hold") begin
+      int start;
+
+      ready_mode = 3;
+      start = cycle;
+      play(0, stim_count, 0);
+      finish_run(start);
+    end else if (test == "number") begin
+      int start;
+
+      start = cycle;
+      expect_count = 0;
+      number_checks();
+      finish_run(start);
+    end else if (test == "offer") begin
+      int start;
+
+      start = cycle;
+      expect_count = 0;
+      offer_checks();
+      finish_run(start);
+      $readmemh("tests/cases/tile/main_count.hex", counts);
+      expect_count = int'(counts[1]);
+      $readmemh("tests/cases/tile/main_expect.hex", expect_word);
+      ready_mode = 4;
+      apply_reset(RESET_CYCLES);
       start = cycle;
       play(0, stim_count, 0);
       finish_run(start);

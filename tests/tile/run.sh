@@ -27,5 +27,8 @@ check() {
 check "$build/tile/tile_tb" +test=main +seed=1
 check "$build/tile/tile_tb" +test=stall +seed=2
 check "$build/tile/tile_tb" +test=reset +seed=3
+check "$build/tile/tile_tb" +test=hold +seed=4
+check "$build/tile/tile_tb" +test=number +seed=5
+check "$build/tile/tile_tb" +test=offer +seed=6
 check "$build/accumulate/accumulate_tb"
 exit $status
