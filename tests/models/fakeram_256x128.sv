@@ -19,4 +19,24 @@ module fakeram_256x128 (
     end
   end
 
+  // Inputs are launched by the rising edge of the macro's clock, so in a simulation
+  // without delays none of them moves at its falling edge; one that does was
+  // launched half a cycle off (the macro's clock inverted, for instance).
+  realtime fall_time = -1.0;
+  realtime change_time = -2.0;
+
+  always @(negedge clk) begin
+    fall_time = $realtime;
+    if (change_time == $realtime) begin
+      $error("fakeram_256x128: input changed at the falling clock edge");
+    end
+  end
+
+  always @(ce_in or we_in or addr_in or wd_in) begin
+    change_time = $realtime;
+    if (fall_time == $realtime) begin
+      $error("fakeram_256x128: input changed at the falling clock edge");
+    end
+  end
+
 endmodule
