@@ -24,10 +24,11 @@ step() {
   grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures:" "$log" | sed 's/^/   /' || true
 }
 
-# models and unit checks
+# models and unit checks, and the flow's own checks on bad inputs
 step model python3 -m pytest model -q
 step pipe sh tests/pipe/run.sh build/ci/pipe
 step tile-unit sh tests/tile/run.sh build/ci/tile
+step flow-checks bash tests/flow_checks/run.sh build/ci/flow_checks
 
 # sign-off's function checks on the RTL, both levels
 step function-top signoff run signoff/pfe_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function-top

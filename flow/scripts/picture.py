@@ -4,6 +4,13 @@
 import re
 import pya
 
+
+# KLayout ends with status 0 on SystemExit, even with a message, so faults are raised as
+# errors, which end it with status 1.
+def fail(message):
+    raise RuntimeError("picture: " + message)
+
+
 # units by instance name, in drawing order; the colours are the picture's legend
 UNITS = [
     ("register file", r"^u_regfile\.", "#1f77b4"),
@@ -50,7 +57,7 @@ section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 counted = 0
 for name, master, x, y, orient in re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", section):
     if master not in sizes:
-        raise SystemExit("picture: no LEF size for " + master)
+        fail("no LEF size for " + master)
     width, height = sizes[master]
     box = pya.Box(int(int(x) * scale), int(int(y) * scale),
                   int(int(x) * scale + width * 1000), int(int(y) * scale + height * 1000))
@@ -66,7 +73,7 @@ for name, master, x, y, orient in re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|F
             break
     counted += 1
 if counted == 0:
-    raise SystemExit("picture: no placed cell in the DEF")
+    fail("no placed cell in the DEF")
 
 # M6 supply straps and M6 routing blockages
 special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")] if "\nSPECIALNETS" in text else ""

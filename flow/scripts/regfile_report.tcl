@@ -1,5 +1,8 @@
 # The register file's placed region and its worst setup slack per port class. Each class
-# is a set of register-to-register paths named by where they start and end.
+# is a set of register-to-register paths named by where they start and end. Fails where a
+# class has no path, or where its worst slack is under the goal (in ps) and the pending
+# file does not hold the key. The goal, pending file and key default to the stage's
+# settings of the tile's reports (FLOW_SLACK_GOAL, FLOW_PENDING, FLOW_STAGE).
 
 proc register_pins {pattern pin} {
   set cells [get_cells -quiet $pattern]
@@ -14,10 +17,24 @@ proc class_slack {from to} {
   if {![llength $paths]} {
     error "register file report: no path from [get_full_name [lindex $from 0]] to [get_full_name [lindex $to 0]]"
   }
-  sta::time_sta_ui [[lindex $paths 0] slack]
+  set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    error "register file report: the path from [get_full_name [lindex $from 0]] is not timed"
+  }
+  return $slack
 }
 
-proc report_register_file {} {
+proc report_register_file {{goal ""} {pending ""} {key ""}} {
+  if {$goal eq "" && [info exists ::env(FLOW_SLACK_GOAL)]} {
+    set goal $::env(FLOW_SLACK_GOAL)
+    if {[info exists ::env(FLOW_PENDING)] && [info exists ::env(FLOW_STAGE)]} {
+      set pending $::env(FLOW_PENDING)
+      set key pfe_tile_$::env(FLOW_STAGE)_regfile
+    }
+  }
+  if {![string is double -strict $goal]} {
+    error "register file report: no slack goal"
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -77,6 +94,22 @@ proc report_register_file {} {
     $match $operand $accumulate $load $unload]
   foreach line $lines {
     puts $line
+  }
+
+  set misses {}
+  foreach class {match operand accumulate load unload} {
+    set slack [set $class]
+    if {$slack < $goal} {
+      lappend misses [format "%s %.1f ps" $class $slack]
+    }
+  }
+  if {[llength $misses]} {
+    set miss "register file slack under $goal ps: [join $misses {, }]"
+    if {$key ne "" && [listed_as_pending $pending $key]} {
+      puts "$miss, listed as $key in the pending list"
+    } else {
+      error $miss
+    }
   }
   join $lines "\n"
 }
