@@ -130,14 +130,15 @@ Power
 The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V nominal
 (0.63 V at the slow corner). The top's grid ends in M7 straps that run north to
 south over the whole block, tiles included: a VDD and a VSS strap, each 0.544
-um wide, in every 10.8 um of width. These straps are the block's supply pins.
+um wide (the widest strap that M7 allows), in every 5.4 um of width. These
+straps are the block's supply pins.
 The chip feeds them from its M8 straps, which run east to west, with a via
 stack at every crossing.
 
 The block assumes chip M8 straps every 43.2 um (eight 5.4 um rail pitches),
 the first 21.6 um above the lower edge of the top's core. Its drop analysis
 takes every crossing of such a strap with an M7 strap as a source, for VDD
-and VSS alike, so the feed points lie on a grid of 10.8 um by 43.2 um
+and VSS alike, so the feed points lie on a grid of 5.4 um by 43.2 um
 (flow/pfe_top/power_sources.tcl writes them). A chip grid with a wider M8
 pitch, or with its M8 straps elsewhere, must be checked for drop again with
 the block's sources at its own crossings.
@@ -160,7 +161,7 @@ the tile's own flow, which keeps its router out of them, and the tile's LEF
 must show them free of M6 obstruction, so that the top's router may use them.
 The tile's flow takes them out of the abstract, and no M6 obstruction of the
 LEF of the placed tile of 22:29 lies inside a corridor
-(runs/pfe_tile_placement.rst). The top routes its buses to the far tiles
+(*Tile placement at full size*). The top routes its buses to the far tiles
 through them, and M7 over the tiles belongs to the top. A chip that places the
 top needs no access to these corridors, since they lie inside the top's
 outline.

@@ -8,9 +8,10 @@ TOP_STAGES := $(TOP_BUILD)/stages
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_LOGS := $(TOP_BUILD)/logs
 
-# The top runs beside the tile's flow on its own cores.
-TOP_THREADS := 4
-TOP_CPUS := 5-8
+# The top runs beside the tile's flow on its own cores; sign-off runs at most four jobs.
+TOP_THREADS := 8
+TOP_CPUS := 3-10
+TOP_SIGNOFF_JOBS := 4
 
 # the top's own RTL; the tiles come in as hardened blocks
 TOP_RTL := rtl/pfe_pkg.sv \
@@ -81,11 +82,11 @@ top_stage = $(call top_run,$(1),$(3) flow/pfe_top/$(2) flow/pfe_top/read.tcl $(T
 
 .PHONY: synth-top floorplan-top scan-top grid-top global-top resize-top place-top \
         report-top built-sources-top sources-top check-sources-top early-top equiv-top ci-top \
-        clock-tree-top global-route-top route-top reports-top gds-top flat-timing signoff-top
+        clock-tree-top global-route-top route-top eco-top reports-top gds-top flat-timing signoff-top
 
 TOP_TARGETS := synth-top floorplan-top scan-top grid-top global-top resize-top place-top report-top \
   built-sources-top sources-top check-sources-top early-top equiv-top ci-top \
-  clock-tree-top global-route-top route-top reports-top gds-top flat-timing signoff-top
+  clock-tree-top global-route-top route-top eco-top reports-top gds-top flat-timing signoff-top
 $(TOP_TARGETS): private THREADS := $(TOP_THREADS)
 $(TOP_TARGETS): private PIN := taskset -c $(TOP_CPUS)
 
@@ -121,8 +122,8 @@ resize-top: global-top
 # the coarsest at which OpenROAD still draws the cells, and then made smaller.
 define top_reports
 	@$(call top_run,report,$(TOP_STAGES)/placed.odb flow/pfe_top/report_placed.tcl flow/pfe_top/read.tcl \
-	  flow/scripts/timing_summary.tcl $(TOP_FUNC_SDC), \
-	  env $(top_session) TOP_REPORT_STAGE=placed TOP_INPUT=$(TOP_STAGES)/placed.odb \
+	  flow/scripts/timing_summary.tcl flow/scripts/router_markers.tcl $(TOP_FUNC_SDC) $(wildcard signoff/pending), \
+	  env $(top_session) TOP_REPORT_STAGE=placed TOP_PENDING=signoff/pending TOP_INPUT=$(TOP_STAGES)/placed.odb \
 	  $(call tool_layout,flow/pfe_top/report_placed.tcl))
 	@QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_STAGES)/placed.def TOP_IMAGE=$(TOP_REPORTS)/pfe_top_placed_full.png \
 	  TOP_TECH_LEF=$(TECH_LEF) TOP_LEFS="$(TOP_LEFS)" \
@@ -153,18 +154,21 @@ TOP_LEVEL_TOLERANCE := 15
 TOP_HOLD_MARGIN := 5
 TOP_LAYER_ADJUSTMENT := 0.25
 TOP_ROUTE_TIME_LIMIT ?= 1800
+TOP_SCAN_WINDOW := 64
 
 top_late_session = TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_MAX_SKEW=$(TOP_MAX_SKEW) \
                    TOP_CLOCK_SLEW=$(TOP_CLOCK_SLEW) TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
                    TOP_LEVEL_TOLERANCE=$(TOP_LEVEL_TOLERANCE) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-                   TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT)
+                   TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) \
+                   TOP_SCAN_WINDOW=$(TOP_SCAN_WINDOW)
 
-# $(call top_late_stage,NAME,SCRIPT,INPUT,MORE_INPUTS)
+# $(call top_late_stage,NAME,SCRIPT,INPUT,MORE_INPUTS,MORE_ENVIRONMENT)
 top_late_stage = $(call top_run,$(1),$(3) flow/pfe_top/$(2) flow/pfe_top/read.tcl $(TOP_FUNC_SDC) $(TOP_FAST_LIBS) $(4), \
-  env $(top_session) $(top_late_session) TOP_INPUT=$(3) $(call tool_layout,flow/pfe_top/$(2)))
+  env $(top_session) $(top_late_session) $(5) TOP_INPUT=$(3) $(call tool_layout,flow/pfe_top/$(2)))
 
 clock-tree-top: place-top
-	@$(call top_late_stage,clock_tree,clock_tree.tcl,$(TOP_STAGES)/placed.odb,flow/pfe_top/clock_latency.tcl)
+	@$(call top_late_stage,clock_tree,clock_tree.tcl,$(TOP_STAGES)/placed.odb,flow/pfe_top/clock_latency.tcl \
+	  flow/pfe_top/scan_reorder.tcl flow/scripts/scan_chain_check.tcl)
 	@grep -E '^clock tree: legal places' $(TOP_LOGS)/clock_tree.log
 	@grep -A3 -E '^after clock tree repair' $(TOP_LOGS)/clock_tree.log
 
@@ -173,32 +177,48 @@ global-route-top: clock-tree-top
 	@grep -A3 -E '^after global route repair' $(TOP_LOGS)/global_route.log
 
 route-top: global-route-top
-	@$(call top_late_stage,route,route.tcl,$(TOP_STAGES)/global_route.odb,$(TOP_STAGES)/global_route.guide)
+	@$(call top_late_stage,route,route.tcl,$(TOP_STAGES)/global_route.odb,$(TOP_STAGES)/global_route.guide \
+	  flow/pfe_top/route_finish.tcl flow/scripts/router_markers.tcl)
 	@grep -E '^route:' $(TOP_LOGS)/route.log
 	@grep -A3 -E '^after detailed route' $(TOP_LOGS)/route.log
 
-# The project's own reports on the routed top: limits of the floorplan, utilization,
-# SLVT share and timing at both corners on the extracted parasitics (reports/final_*),
+# Timing ECO on the routed top, on its extracted parasitics: setup and hold repair with
+# margins, the changed nets routed again, fill. Its database, netlist and parasitics
+# (stages/final.*) are the top's final views, which every later target reads.
+TOP_ECO_SETUP_MARGIN := 5
+TOP_ECO_HOLD_MARGIN := 3
+eco-top: route-top
+	@$(call top_late_stage,eco,eco.tcl,$(TOP_STAGES)/routed.odb,$(TOP_STAGES)/routed.spef \
+	  flow/pfe_top/route_finish.tcl flow/scripts/router_markers.tcl, TOP_SPEF=$(TOP_STAGES)/routed.spef \
+	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
+	@grep -E '^(eco|route):' $(TOP_LOGS)/eco.log
+	@grep -A3 -E '^after detailed route' $(TOP_LOGS)/eco.log
+
+# The project's own reports on the final top (after the ECO): limits of the floorplan,
+# utilization, SLVT share and timing at both corners on the extracted parasitics (reports/final_*),
 # skew and insertion delay across the levels at each corner (reports/clock_levels_*),
 # and the picture of the routed top.
-TOP_REPORT_INPUTS := $(TOP_STAGES)/final.odb $(TOP_STAGES)/final.spef $(TOP_REPORTS)/route/markers.txt \
-  flow/pfe_top/report_placed.tcl \
+TOP_REPORT_INPUTS := $(TOP_STAGES)/final.odb $(TOP_STAGES)/final.spef $(TOP_REPORTS)/eco/markers.txt \
+  flow/pfe_top/report_placed.tcl flow/scripts/router_markers.tcl \
   flow/pfe_top/read.tcl flow/scripts/timing_summary.tcl $(TOP_FUNC_SDC) $(TOP_FAST_LIBS) $(wildcard signoff/pending)
 TOP_CLOCK_INPUTS := $(TOP_STAGES)/final.odb $(TOP_STAGES)/final.spef flow/pfe_top/clock_report.tcl \
-  flow/pfe_top/clock_latency.tcl flow/pfe_top/read.tcl $(TOP_FUNC_SDC)
-TOP_FAST_VIEWS := $(FF_LIBS) $(SRAM_LIBS) $(TOP_TILE_VIEWS)/pfe_tile_ff.lib
+  flow/pfe_top/clock_latency.tcl flow/scripts/clock_levels.tcl flow/pfe_top/read.tcl $(TOP_FUNC_SDC)
+# Largest clock offset in ps between the tiles' registers, and between them and the top's
+# flops or SRAMs: 5% of the clk period, the bound that sign-off puts on port registers
+# against the mean arrival.
+TOP_LEVEL_SKEW_LIMIT := 37
 
-reports-top: route-top
+reports-top: eco-top
 	@$(call top_run,report_final,$(TOP_REPORT_INPUTS), \
 	  env $(top_session) $(top_late_session) TOP_REPORT_STAGE=final TOP_SPEF=$(TOP_STAGES)/final.spef \
 	  TOP_PENDING=signoff/pending TOP_INPUT=$(TOP_STAGES)/final.odb $(call tool_layout,flow/pfe_top/report_placed.tcl))
 	@cat $(TOP_REPORTS)/final_summary.txt
 	@$(call top_run,clock_levels_ss,$(TOP_CLOCK_INPUTS) $(TILE_LIB_SS), \
-	  env $(top_session) TOP_CORNER=ss TOP_SPEF=$(TOP_STAGES)/final.spef \
+	  env $(top_session) TOP_LEVEL_SKEW_LIMIT=$(TOP_LEVEL_SKEW_LIMIT) TOP_CORNER=ss TOP_SPEF=$(TOP_STAGES)/final.spef \
 	  TOP_CLOCK_REPORT=$(TOP_REPORTS)/clock_levels_ss.txt TOP_INPUT=$(TOP_STAGES)/final.odb \
 	  $(call tool_layout,flow/pfe_top/clock_report.tcl))
-	@$(call top_run,clock_levels_ff,$(TOP_CLOCK_INPUTS) $(TOP_FAST_VIEWS), \
-	  env $(top_session) TOP_LIBS="$(TOP_FAST_VIEWS)" TOP_CORNER=ff TOP_SPEF=$(TOP_STAGES)/final.spef \
+	@$(call top_run,clock_levels_ff,$(TOP_CLOCK_INPUTS) $(TOP_FAST_LIBS), \
+	  env $(top_session) TOP_LIBS="$(TOP_FAST_LIBS)" TOP_LEVEL_SKEW_LIMIT=$(TOP_LEVEL_SKEW_LIMIT) TOP_CORNER=ff TOP_SPEF=$(TOP_STAGES)/final.spef \
 	  TOP_CLOCK_REPORT=$(TOP_REPORTS)/clock_levels_ff.txt TOP_INPUT=$(TOP_STAGES)/final.odb \
 	  $(call tool_layout,flow/pfe_top/clock_report.tcl))
 	@tail -4 $(TOP_REPORTS)/clock_levels_ss.txt
@@ -216,7 +236,7 @@ reports-top: route-top
 TOP_GDS := $(TOP_BUILD)/final.gds
 TOP_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
-gds-top: route-top
+gds-top: eco-top
 	@$(call top_run,gds,$(TOP_STAGES)/final.def flow/pfe_top/merge_gds.py $(TOP_TILE_VIEWS)/pfe_tile.gds $(TILE_LEF), \
 	  $(PIN) klayout -zz -r $(ROOT)/flow/pfe_top/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(TECH_LEF) $(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS) $(TOP_TILE_VIEWS)/pfe_tile.gds" \
@@ -233,7 +253,7 @@ top_flat_session = FLAT_TECH_LEF=$(TECH_LEF) FLAT_LEFS="$(CELL_LEFS) $(SRAM_LEFS
   FLAT_BLOCK_NETLIST=$(TOP_TILE_VIEWS)/final.v FLAT_BLOCK_SPEF=$(TOP_TILE_VIEWS)/final.spef \
   FLAT_SDC=$(TOP_FUNC_SDC) FLAT_REPORTS=$(TOP_REPORTS)/flat FLAT_PENDING=signoff/pending PLATFORM_DIR=$(PLATFORM_DIR)
 
-flat-timing: route-top
+flat-timing: eco-top
 	@$(call top_run,flat_ss,$(TOP_FLAT_INPUTS), \
 	  env $(top_flat_session) FLAT_LIBS="$(SS_LIBS) $(SRAM_LIBS)" FLAT_CORNER=ss $(call tool_layout,flow/scripts/flat_timing.tcl))
 	@cat $(TOP_REPORTS)/flat/flat_ss_summary.txt
@@ -244,8 +264,8 @@ flat-timing: route-top
 # The whole sign-off of the routed top. Its drc check alone takes about four hours on
 # the top's 614 windows at 4 jobs, so it is not part of ci-top; the tile's own run must
 # have passed for the check of the levels.
-signoff-top: gds-top reports-top flat-timing
-	$(PIN) $(SIGNOFF) run signoff/pfe_top.toml -j $(TOP_THREADS) -D tile_views=$(TOP_TILE_VIEWS) --out $(TOP_BUILD)/signoff
+signoff-top: gds-top reports-top flat-timing scan-test-top views-top
+	$(PIN) $(SIGNOFF) run signoff/pfe_top.toml -j $(TOP_SIGNOFF_JOBS) -D tile_views=$(TOP_TILE_VIEWS) --out $(TOP_BUILD)/signoff
 
 # Feed points of the grid for sign-off: a generated file, committed. sources-top writes
 # it; check-sources-top fails when the committed copy no longer matches the grid.
@@ -266,13 +286,13 @@ check-sources-top: built-sources-top
 
 # sign-off's early checks of the constraints and taps on the placed top
 early-top: place-top
-	@$(SIGNOFF) run signoff/pfe_top.toml -j $(TOP_THREADS) -D tile_views=$(TOP_TILE_VIEWS) --early $(TOP_STAGES)/placed.def --out $(TOP_BUILD)/signoff-early
+	@$(PIN) $(SIGNOFF) run signoff/pfe_top.toml -j $(TOP_SIGNOFF_JOBS) -D tile_views=$(TOP_TILE_VIEWS) --early $(TOP_STAGES)/placed.def --out $(TOP_BUILD)/signoff-early
 
 TOP_EQUIVALENCE_LIBS := $(SS_LIBS) $(SRAM_LIBS) $(TILE_LIB_SS)
 
 # Equivalence of the top's last netlist, the routed one, with its RTL, tiles and SRAMs
 # at their pins. The scan outputs leave both, since the stitched chains drive them.
-equiv-top: route-top
+equiv-top: eco-top
 	@mkdir -p $(TOP_BUILD)/reference
 	@$(call tool_top_reference,$(TOP_BUILD)/reference/ref.v) > $(TOP_LOGS)/reference.log 2>&1 || \
 	  { tail -20 $(TOP_LOGS)/reference.log; exit 1; }
@@ -281,7 +301,7 @@ equiv-top: route-top
 	  { tail -20 $(TOP_LOGS)/equivalence_netlist.log; exit 1; }
 	@$(call tool_top_equivalence,$(TOP_BUILD),$(TOP_BUILD)/reference/final.v,$(TOP_BUILD)/reference/ref.v)
 
-# The top's flow at full size through detailed routing, then its checks: unrouted nets
-# stop route-top, and reports-top stops on router markers or a negative slack that the
-# pending list does not hold.
-ci-top: place-top check-sources-top early-top route-top reports-top equiv-top
+# The top's flow at full size through detailed routing and the timing ECO, then its
+# checks: unrouted nets stop route-top and eco-top, and reports-top stops on router
+# markers or a negative slack that the pending list does not hold.
+ci-top: place-top check-sources-top early-top eco-top reports-top equiv-top scan-test-top

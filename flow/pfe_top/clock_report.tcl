@@ -63,4 +63,62 @@ say [format "tile to tile: %.1f ps between the earliest and the latest tile" [ex
 say [format "tile to top flops: %+.1f ps (mean of the tiles' registers less mean of the top's flops)" \
   [expr {$tile_mean - $flop_mean}]]
 say [format "tile to top SRAMs: %+.1f ps" [expr {$tile_mean - $sram_mean}]]
+
+# Port registers: the top's flops that the link and engine ports reach or that drive
+# them, against the mean of all the top's flops on clk, each taken midway between its
+# early and late arrival (so that the derates cancel), as the port budgets count.
+proc midway {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+proc flop_clock_pin {pin} {
+  set instance [get_property $pin instance]
+  set clock_pin [get_pins -quiet [get_full_name $instance]/CLK]
+  if {[llength $clock_pin] == 1 && [string match SDF* [get_property $instance ref_name]]} {
+    return $clock_pin
+  }
+  return ""
+}
+set sum 0.0
+foreach pin $flop_pins {
+  set sum [expr {$sum + [midway $pin]}]
+}
+set flop_midway [expr {$sum / [llength $flop_pins]}]
+set port_flops {}
+set inputs [get_ports -filter "direction == input" {nl_* ie_*}]
+set outputs [get_ports -filter "direction == output" {nl_* ie_*}]
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+  set clock_pin [flop_clock_pin $pin]
+  if {$clock_pin ne ""} {
+    dict set port_flops [get_full_name $clock_pin] $clock_pin
+  }
+}
+set worst 0.0
+set worst_name ""
+dict for {name pin} $port_flops {
+  set offset [expr {[midway $pin] - $flop_midway}]
+  if {abs($offset) > abs($worst)} {
+    set worst $offset
+    set worst_name $name
+  }
+}
+set period [get_property [get_clocks clk] period]
+set limit [expr {max(0.05 * $period, 30.0)}]
+say [format "port registers: %d, the farthest from the mean (%.1f ps, midway) %+.1f ps at %s (limit %.1f)" \
+  [dict size $port_flops] $flop_midway $worst $worst_name $limit]
+
+# verdicts: the levels against their limit, the port registers against theirs
+source [file dirname [info script]]/../scripts/clock_levels.tcl
+set failures {}
+if {[catch {check_clock_levels $tile_means $flop_mean $sram_mean $env(TOP_LEVEL_SKEW_LIMIT)} verdict]} {
+  lappend failures $verdict
+}
+puts $output $verdict
+if {![dict size $port_flops]} {
+  lappend failures "port registers: none found"
+} elseif {abs($worst) > $limit} {
+  lappend failures [format "port register %s lies %+.1f ps from the mean, over %.1f ps" $worst_name $worst $limit]
+}
 close $output
+if {[llength $failures]} {
+  error [join $failures "; "]
+}

@@ -1,4 +1,5 @@
-# Clock trees of pfe_top, their balance against the tiles, and repair on them
+# Clock trees of pfe_top, their balance against the tiles and at the port registers, the
+# scan pieces regrouped by leaf clock net, and repair on them
 
 source [file dirname [info script]]/read.tcl
 source [file dirname [info script]]/clock_latency.tcl
@@ -208,9 +209,11 @@ if {abs($difference) >= $env(TOP_LEVEL_TOLERANCE)} {
 # only roughly, and the branch of the link strip on the north edge came 55 to 65 ps
 # late at every corner, over the port registers' limit. A gate whose registers arrive
 # later than the mean by more than twice the tolerance takes its clock one level higher
-# in the tree, as long as that brings its registers nearer the mean and until they are
-# within the tolerance. Moving every gate over the tolerance loaded the upper nets and
-# cost 35 ps of setup elsewhere.
+# in the tree, if that brings its registers nearer the mean. One level only: the
+# placement estimate prices the longer wire from the upper net to the gate dearly, and
+# the link strip's gate, taken two levels up (+48.7 to -10.8 ps by the estimate), came
+# 43 ps early at the slow corner once routed. Moving every gate over the tolerance
+# loaded the upper nets and cost 35 ps of setup elsewhere.
 proc registers_behind {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -248,36 +251,158 @@ foreach gate [$block getInsts] {
   if {$late <= 2 * $env(TOP_LEVEL_TOLERANCE)} {
     continue
   }
-  while {$late > $env(TOP_LEVEL_TOLERANCE)} {
-    set clock_input [$gate findITerm CLK]
-    set net [$clock_input getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set driver [$iterm getInst]
-      }
+  set clock_input [$gate findITerm CLK]
+  set net [$clock_input getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set driver [$iterm getInst]
     }
-    if {$driver eq "" || [$driver getName] eq [$register_root getName]} {
-      break
-    }
-    set upper [[$driver findITerm A] getNet]
-    $clock_input disconnect
-    $clock_input connect $upper
-    estimate_parasitics -placement
-    set now [lateness $pins]
-    if {abs($now) >= abs($late)} {
-      $clock_input disconnect
-      $clock_input connect $net
-      estimate_parasitics -placement
-      break
-    }
-    puts [format "clock tree: %s takes its clock from %s, its registers %+.1f ps from the mean, were %+.1f" \
-      [$gate getName] [$upper getName] $now $late]
-    set late $now
-    incr raised
   }
+  if {$driver eq "" || [$driver getName] eq [$register_root getName]} {
+    continue
+  }
+  set upper [[$driver findITerm A] getNet]
+  $clock_input disconnect
+  $clock_input connect $upper
+  estimate_parasitics -placement
+  set now [lateness $pins]
+  if {abs($now) >= abs($late)} {
+    $clock_input disconnect
+    $clock_input connect $net
+    estimate_parasitics -placement
+    continue
+  }
+  puts [format "clock tree: %s takes its clock from %s, its registers %+.1f ps from the mean, were %+.1f" \
+    [$gate getName] [$upper getName] $now $late]
+  incr raised
 }
 puts "clock tree: $raised moves of clock gates one level up"
+
+# Port registers on a late or early leaf. The tree builder hangs a few registers on a
+# leaf a level deeper than their neighbours' (three link transmit registers came 40 ps
+# late at every corner, over the port registers' limit). A port register, which the
+# link and engine ports reach or which drives them, that lies more than the
+# tolerance from the mean takes its clock from the leaf net within 30 um, in the same
+# gated or free part of the tree, whose registers lie nearest the mean, if that is
+# nearer by 10 ps or more. A leaf takes four such registers at most, so that its own
+# arrival stays.
+proc clock_domain {net} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+    if {[llength $pins] > 0} {
+      lassign [[$driver getInst] getLocation] x y
+      dict set leaves [$net getName] [list $net [um $x] [um $y] $pins [clock_domain $net]]
+    }
+  }
+  return $leaves
+}
+
+set port_inputs [get_ports -filter "direction == input" {nl_* ie_*}]
+set port_outputs [get_ports -filter "direction == output" {nl_* ie_*}]
+set port_flops {}
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] [get_fanin -to $port_outputs -startpoints_only -flat]] {
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  if {$inst ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} {
+    dict set port_flops [$inst getName] $inst
+  }
+}
+lassign [arrival_statistics $register_pins] register_mean
+set leaves [leaf_nets]
+set leaf_offsets {}
+dict for {name leaf} $leaves {
+  lassign [arrival_statistics [lindex $leaf 3]] leaf_mean
+  dict set leaf_offsets $name [expr {$leaf_mean - $register_mean}]
+}
+set port_moves 0
+set taken [dict create]
+dict for {name inst} $port_flops {
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {![dict exists $leaves [$net getName]]} {
+    continue
+  }
+  set offset [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $register_mean}]
+  if {abs($offset) <= $env(TOP_LEVEL_TOLERANCE)} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set domain [lindex [dict get $leaves [$net getName]] 4]
+  set best ""
+  set best_offset $offset
+  dict for {leaf_name leaf} $leaves {
+    lassign $leaf leaf_net leaf_x leaf_y pins leaf_domain
+    if {$leaf_domain ne $domain || $leaf_name eq [$net getName] || abs($leaf_x - [um $x]) + abs($leaf_y - [um $y]) > 30.0} {
+      continue
+    }
+    if {[dict exists $taken $leaf_name] && [dict get $taken $leaf_name] >= 4} {
+      continue
+    }
+    set leaf_offset [dict get $leaf_offsets $leaf_name]
+    if {abs($leaf_offset) < abs($best_offset) - 10.0} {
+      set best $leaf_net
+      set best_offset $leaf_offset
+    }
+  }
+  if {$best ne ""} {
+    dict incr taken [$best getName]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    puts [format "clock tree: %s moves from %s (%+.1f ps) to %s (%+.1f ps)" $name [$net getName] $offset \
+      [$best getName] $best_offset]
+    incr port_moves
+    # a leaf left without a load goes, with its buffer
+    if {[$net getITermCount] == 1} {
+      set driver [[$net getFirstOutput] getInst]
+      set net_name [$net getName]
+      puts "clock tree: [$driver getName] drives nothing now, removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      dict unset leaves $net_name
+    }
+  }
+}
+estimate_parasitics -placement
+puts "clock tree: $port_moves port registers moved to another leaf"
+
+# the scan pieces by leaf clock net, before hold repair
+source [file dirname [info script]]/scan_reorder.tcl
+reorder_top_scan $env(TOP_SCAN_WINDOW) $env(TOP_REPORTS)/scan_pieces.txt
+
+# Slew and capacitance on the new scan links: where a band of flops passes the SRAMs,
+# two neighbours in the chain can stand 275 um apart, and such a link broke the scan
+# input's slew limit once routed (run K).
+estimate_parasitics -placement
+repair_design
 
 # legal places for the delay cells, and the hand-built part of the tree kept out of
 # later repair

@@ -1,5 +1,6 @@
 # Global placement of pfe_top, timing driven, with the port registers in their edge
-# strips and a buffer at every port, then the scan chains stitched by location
+# strips and a buffer at every port, kept through later repair, then the scan chains
+# stitched by location
 
 source [file dirname [info script]]/read.tcl
 source [file dirname [info script]]/strips.tcl
@@ -15,6 +16,25 @@ global_placement -incremental -timing_driven -density $env(TOP_PLACE_DENSITY) -p
 # unused, get theirs too. The buffers are placed at their ports.
 source [file dirname [info script]]/scan_stitch.tcl
 buffer_ports -inputs -outputs
+
+# The port buffers stay through every later repair: the placement's timing repair took
+# out those of four register port inputs, which then met logic unbuffered. Repair can
+# still buffer the nets behind them.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "global placement: $port_buffers port buffers kept from removal"
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -7,6 +7,8 @@ read_sdc $env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 # Layers. M1 holds the cells' pins and rails; clock nets keep to the thicker M4 to M7.
+# Over the tiles the router finds only what their abstract leaves free: the M6
+# corridors and M7.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 $env(TOP_LAYER_ADJUSTMENT)
 
@@ -25,7 +27,11 @@ report_worst_slack -min -digits 1
 # global routes it buffered 20,000 of the 48,000 nets of the top against coupling over
 # the tiles, which no limit of the specification asks for, while the placed top's
 # electrical repair left no slew or capacitance violation by the libraries' limits.
+# The repair runs inside an incremental global route, so that only the nets that it
+# changes are routed again, on the routes that it timed: routing every net afresh
+# after the repair threw the slack from about -40 to -90 and -150 ps (runs K, L).
 set_placement_padding -global -left 1 -right 1
+global_route -start_incremental
 repair_timing -setup -setup_margin 0
 free_scan_enable
 repair_timing -hold -hold_margin $env(TOP_HOLD_MARGIN)
@@ -33,7 +39,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
-global_route -congestion_report_file $reports/congestion_after_repair.rpt -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt
 
 estimate_parasitics -global_routing
 puts "after global route repair"

@@ -1,4 +1,5 @@
 # GDS of the routed top, with the cells' and the tile's own layouts
+
 import fnmatch
 import os
 import re
@@ -56,7 +57,8 @@ streamed.dbu = layout.dbu
 streamed_top = streamed.create_cell(top)
 streamed_top.copy_tree(layout.cell(top))
 
-# every cell that the layout uses has a drawn layout, but for the black boxes
+# Every cell that the layout uses has a drawn layout, but for the black boxes: the SRAMs
+# stay abstracts, as in the kit's own flow, since the kit ships no layout for them.
 patterns = black_boxes.split()
 empty = []
 boxes = 0

@@ -11,14 +11,19 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard-cell grid. The M7 pitch of 10.8 um takes about a tenth of M7 and leaves the
-# rest to the north and south buses over the tiles.
+# Standard-cell grid. M7 takes a VDD and a VSS strap of 0.544 um (the widest that M7
+# allows) in every 5.4 um, which gives the tiles' M6 supply pins a strap pair every
+# 5.4 um along their length. At a 10.8 um pitch the drop from the feed points to the
+# tiles was 2.7% of the supply, over the top's share of 2%: the drop analysis draws a
+# tile's current from the middle of each of its 0.288 um M6 pins, and most of the drop
+# lay on the pins between there and the nearest straps. The straps take about a
+# quarter of M7 and leave the rest to the north and south buses over the tiles.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -38,4 +43,41 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
+
+# Where a channel's M6 strap runs on into a tile's M6 pin under an M7 strap, the core
+# grid and the tile grid each put a V6 array on the same crossing, and the cuts of the
+# two arrays stand closer than the V6 spacing allows. Of two V6 arrays of a net that
+# overlap, the smaller goes; the larger one covers the crossing.
+proc remove_overlapping_v6 {net_name} {
+  set rows [dict create]
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL" || [[[$box getBlockVia] getBottomLayer] getName] ne "M6"} {
+        continue
+      }
+      dict lappend rows [expr {[$box yMin] + [$box yMax]}] $box
+    }
+  }
+  set removed {}
+  dict for {row boxes} $rows {
+    foreach a $boxes {
+      foreach b $boxes {
+        if {$a eq $b || $a in $removed || $b in $removed} {
+          continue
+        }
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a xMax] - [$a xMin] < [$b xMax] - [$b xMin]} {
+          lappend removed $a
+        }
+      }
+    }
+  }
+  foreach box $removed {
+    puts [format "power grid: %s V6 array at (%.3f, %.3f) lies on a larger one, removed" $net_name \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+    odb::dbSBox_destroy $box
+  }
+}
+remove_overlapping_v6 VDD
+remove_overlapping_v6 VSS
+
 save_stage grid

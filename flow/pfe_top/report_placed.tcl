@@ -6,6 +6,7 @@
 
 source [file dirname [info script]]/read.tcl
 source [file dirname [info script]]/../scripts/timing_summary.tcl
+source [file dirname [info script]]/../scripts/router_markers.tcl
 
 set stage $env(TOP_REPORT_STAGE)
 set folder $env(TOP_REPORTS)
@@ -29,7 +30,11 @@ foreach tile [instances_of pfe_tile] {
   set box [$tile getBBox]
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$tile getName]]
 }
+if {![dict size $rows]} {
+  error "$stage top: no tile"
+}
 set widest 0.0
+set channels 0
 set row_bottoms [lsort -integer [dict keys $rows]]
 foreach bottom $row_bottoms {
   set ordered [lsort -integer -index 0 [dict get $rows $bottom]]
@@ -38,6 +43,7 @@ foreach bottom $row_bottoms {
     lassign [lindex $ordered $i] east_min east_max east_name
     set gap [um [expr {$east_min - $west_max}]]
     set widest [expr {max($widest, $gap)}]
+    incr channels
     say $summary [format "channel %-10s %-10s %7.3f um" $west_name $east_name $gap]
   }
 }
@@ -50,6 +56,9 @@ say $summary [format "band between the tile rows %.3f um" [um [expr {[lindex $ro
 say $summary [format "widest tile channel %.3f um (limit 12)" $widest]
 if {$widest > 12.0} {
   lappend misses [format "a tile channel is %.3f um wide, over 12 um" $widest]
+}
+if {[llength $row_bottoms] != 2 || $channels != 6} {
+  lappend misses "the tiles stand in [llength $row_bottoms] rows with $channels channels, not in two rows of four"
 }
 
 # Utilization: the top's cells, taps included, the SRAMs and the tiles over the core.
@@ -91,9 +100,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {$cell_count == 0} {
+  error "$stage top: no cells of the top's own"
+}
 set utilization [expr {100.0 * ($tile_area + $sram_area + $cell_area) / $core_area}]
 say $summary [format "core %.0f um2: tiles %.0f, SRAMs %.0f, top cells and taps %.0f (%d cells without taps)" $core_area $tile_area $sram_area $cell_area $cell_count]
 say $summary [format "utilization %.1f %% (start target 62)" $utilization]
+if {$utilization < 58.0 || $utilization > 73.0} {
+  lappend misses [format "utilization %.1f %% lies outside 58 %% to 73 %%" $utilization]
+}
 say $summary [format "flops: %d scan, %d without scan" $scan_count $flop_count]
 set slvt_share [expr {100.0 * $slvt_count / $cell_count}]
 say $summary [format "SLVT cells %d of %d, %.1f %% (limit 25)" $slvt_count $cell_count $slvt_share]
@@ -135,6 +150,13 @@ if {$stage eq "placed"} {
   set goal [expr {-0.05 * $period}]
   say $summary [format "worst setup slack %.1f ps, TNS %.1f ps, period %.1f ps (goal: no worse than %.1f, %s)" \
     $worst $total $period $goal [expr {$worst >= $goal ? "met" : "missed"}]]
+  if {$worst < $goal} {
+    if {[info exists env(TOP_PENDING)] && [listed_as_pending $env(TOP_PENDING) pfe_top_placed_setup]} {
+      say $summary "setup slack under the goal, listed as pfe_top_placed_setup in the pending list"
+    } else {
+      lappend misses [format "setup slack %.1f ps misses the placement goal of %.1f ps" $worst $goal]
+    }
+  }
 } else {
 
   # both corners, propagated clocks, extracted parasitics
@@ -157,10 +179,8 @@ if {$stage eq "placed"} {
       }
     }
   }
-  # the router's markers after fill, counted by the route stage
-  set count [open $env(TOP_REPORTS)/route/markers.txt]
-  set markers [string trim [read $count]]
-  close $count
+  # the router's markers after fill, counted by the ECO stage, the last to route
+  set markers [read_marker_count $env(TOP_REPORTS)/eco/markers.txt]
   say $summary "router markers $markers"
   if {$markers > 0} {
     if {[listed_as_pending $env(TOP_PENDING) pfe_top_route_markers]} {

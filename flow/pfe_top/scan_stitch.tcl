@@ -40,20 +40,29 @@ proc clock_root {net} {
   return ""
 }
 
-# the flops of one clock, in a serpentine over bands of 10.8 um
+# The flops of one clock, in a serpentine over bands of 10.8 um. The direction turns at
+# every band that holds flops, not at every band: the tile rows hold none, and counting
+# them left two bands in a row running the same way, so that the chain crossed the die
+# (450 um) from the band's last flop to the north strip's first.
 proc serpentine {flops} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set band [expr {round(10.8 * $dbu)}]
-  set keyed {}
+  set rows [dict create]
   foreach flop $flops {
     lassign [$flop getLocation] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $flop]
+    dict lappend rows [expr {$y / $band}] [list $x $flop]
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+  set backward 0
+  foreach row [lsort -integer [dict keys $rows]] {
+    set entries [lsort -integer -index 0 [dict get $rows $row]]
+    if {$backward} {
+      set entries [lreverse $entries]
+    }
+    foreach entry $entries {
+      lappend ordered [lindex $entry 1]
+    }
+    set backward [expr {!$backward}]
   }
   return $ordered
 }
