@@ -5,6 +5,8 @@
 include flow/common.mk
 include flow/pfe_tile.mk
 -include flow/pfe_top.mk
+include flow/pfe_top_scan.mk
+include flow/pfe_top_views.mk
 include flow/ci.mk
 
 .PHONY: help
@@ -12,5 +14,6 @@ help:
 	@echo "tile: synth-tile count-tile outline-tile floorplan-tile place-tile cts-tile global-route-tile"
 	@echo "      route-tile gds-tile views-tile reports-tile picture-tile early-tile equiv-tile"
 	@echo "      scan-test-tile signoff-tile ci-tile clean-tile"
-	@echo "top:  the targets of flow/pfe_top.mk"
+	@echo "top:  the targets of flow/pfe_top.mk, scan-test-top (flow/pfe_top_scan.mk) and"
+	@echo "      views-top, the hand-off views (flow/pfe_top_views.mk)"
 	@echo "all:  ci (the landing checks), signoff (both levels, whole)"
