@@ -28,14 +28,14 @@ module fakeram_256x128 (
   always @(negedge clk) begin
     fall_time = $realtime;
     if (change_time == $realtime) begin
-      $error("fakeram_256x128: input changed at the falling clock edge");
+      $error("fakeram_256x128: a pin moved at the falling clock edge");
     end
   end
 
   always @(ce_in or we_in or addr_in or wd_in) begin
     change_time = $realtime;
     if (fall_time == $realtime) begin
-      $error("fakeram_256x128: input changed at the falling clock edge");
+      $error("fakeram_256x128: a pin moved at the falling clock edge");
     end
   end
 

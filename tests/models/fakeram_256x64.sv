@@ -28,14 +28,14 @@ module fakeram_256x64 (
   always @(negedge clk) begin
     fall_time = $realtime;
     if (change_time == $realtime) begin
-      $error("fakeram_256x64: input changed at the falling clock edge");
+      $error("fakeram_256x64: a pin moved at the falling clock edge");
     end
   end
 
   always @(ce_in or we_in or addr_in or wd_in) begin
     change_time = $realtime;
     if (fall_time == $realtime) begin
-      $error("fakeram_256x64: input changed at the falling clock edge");
+      $error("fakeram_256x64: a pin moved at the falling clock edge");
     end
   end
 
