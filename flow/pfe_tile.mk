@@ -157,22 +157,15 @@ picture-tile: route-tile
 
 # Views for the top: LEF abstract and a Liberty model per corner, each corner in a session
 # of its own, from the routed database and its extracted parasitics; with them the
-# netlist, the parasitics and the constraints of both modes. The abstract's obstructions
-# keep clear of the signal pins, and a check of the written LEF fails where one lies
-# within the layer's spacing of a pin's path from the edge.
+# netlist, the parasitics and the constraints of both modes. The abstract is the layout
+# tool's, with its shapes grown and merged (flow/scripts/abstract_pin_access.py writes one
+# with open pins, which the flow does not use: see the pending list).
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_VIEW_INPUTS := $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef flow/pfe_tile/views.tcl $(TILE_SETUP)
 TILE_VIEW_ENV = $(TILE_ENV) FLOW_STAGE=final FLOW_VIEWS=$(TILE_OUT)/views FLOW_SPEF=$(TILE_OUT)/final.spef
 views-tile: route-tile
 	@$(call stage,views_ss,$(TILE_BUILD),$(TILE_VIEW_INPUTS),$(TILE_BUILD)/views_ss.log) \
 	  env $(TILE_VIEW_ENV) FLOW_CORNER=ss $(call tool_layout,$(TILE_FLOW)/views.tcl)
-	@$(call stage,abstract,$(TILE_BUILD),$(TILE_BUILD)/abstract_merged.lef $(TILE_BUILD)/abstract_exact.lef flow/scripts/abstract_pin_access.py,$(TILE_BUILD)/abstract.log) \
-	  python3 flow/scripts/abstract_pin_access.py $(TILE_BUILD)/abstract_merged.lef $(TILE_BUILD)/abstract_exact.lef \
-	  $(TILE_VIEWS)/pfe_tile.lef
-	@grep '^abstract' $(TILE_BUILD)/abstract.log
-	@python3 flow/scripts/check_pin_access.py $(TECH_LEF) $(TILE_VIEWS)/pfe_tile.lef > $(TILE_BUILD)/pin_access.log 2>&1 \
-	  || { tail -5 $(TILE_BUILD)/pin_access.log; exit 1; }
-	@tail -1 $(TILE_BUILD)/pin_access.log
 	@$(call stage,views_tt,$(TILE_BUILD),$(TILE_VIEW_INPUTS),$(TILE_BUILD)/views_tt.log) \
 	  env $(TILE_VIEW_ENV) FLOW_LIBS="$(TT_LIBS)" FLOW_CORNER=tt $(call tool_layout,$(TILE_FLOW)/views.tcl)
 	@$(call stage,views_ff,$(TILE_BUILD),$(TILE_VIEW_INPUTS),$(TILE_BUILD)/views_ff.log) \

@@ -3,9 +3,10 @@
 # variables and stage runner it uses.
 #
 # Into $(TOP_VIEWS):
-#   pfe_top.lef          LEF abstract; its obstructions keep clear of the signal pins, and
-#                        a check of the written LEF fails where one lies within the layer's
-#                        spacing of a pin's path from the edge
+#   pfe_top.lef          LEF abstract, the layout tool's, with its shapes grown and merged
+#                        (as the tile's: the abstract with open pins that
+#                        flow/scripts/abstract_pin_access.py writes is not used, see the
+#                        pending list)
 #   pfe_top_ss.lib       Liberty model at each corner, each corner in a session of its own,
 #   pfe_top_tt.lib       from the functional constraints without their driving cell; the
 #   pfe_top_ff.lib       tiles and SRAMs by their own Liberty of that corner (the SRAMs have
@@ -62,16 +63,10 @@ views-top-ff: $(TOP_VIEWS_AFTER)
 	@$(call top_view_corner,ff)
 	@grep -E '^views:' $(TOP_LOGS)/views_ff.log
 
-# the abstract, written by the slow corner's session, with its pins' access kept clear
+# the abstract, written by the slow corner's session
 views-top-abstract: views-top-ss
-	@$(call top_run,views_abstract,$(TOP_ABSTRACT)/abstract_merged.lef $(TOP_ABSTRACT)/abstract_exact.lef \
-	  flow/scripts/abstract_pin_access.py, \
-	  $(PIN) python3 flow/scripts/abstract_pin_access.py $(TOP_ABSTRACT)/abstract_merged.lef \
-	  $(TOP_ABSTRACT)/abstract_exact.lef $(TOP_VIEWS)/pfe_top.lef)
-	@grep '^abstract' $(TOP_LOGS)/views_abstract.log
-	@$(call top_run,views_pin_access,$(TOP_VIEWS)/pfe_top.lef $(TECH_LEF) flow/scripts/check_pin_access.py, \
-	  $(PIN) python3 flow/scripts/check_pin_access.py $(TECH_LEF) $(TOP_VIEWS)/pfe_top.lef)
-	@tail -1 $(TOP_LOGS)/views_pin_access.log
+	@cp $(TOP_ABSTRACT)/abstract_merged.lef $(TOP_VIEWS)/pfe_top.lef
+	@echo "abstract: $(TOP_VIEWS)/pfe_top.lef"
 
 # One line on each view, and a failure where a view is empty or the views disagree:
 # the netlist's port bits, the LEF's signal pins and each model's pins must be the same

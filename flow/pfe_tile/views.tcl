@@ -17,11 +17,8 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
 }
-# The abstract twice: merged as usual, and with every shape as it is, from which the
-# pins get their access (flow/scripts/abstract_pin_access.py)
 if {$::env(FLOW_CORNER) eq "ss"} {
-  write_abstract_lef $::env(FLOW_OUT)/abstract_merged.lef
-  write_abstract_lef -bloat_factor 0 $::env(FLOW_OUT)/abstract_exact.lef
+  write_abstract_lef $views/pfe_tile.lef
 }
 
 # The model must not count a driver of the constraints into every arc, since the top
