@@ -17,8 +17,23 @@ as the top's. In this revision both levels are routed. ``make views-tile`` and
 ``make gds-tile`` write the tile's LEF abstract, Liberty models (SS, TT and
 FF), routed netlist, SPEF and GDS from the routed tile. ``make gds-top``
 writes the top's GDS, with the tiles' GDS merged in and the SRAMs left as
-black boxes, whose layouts the kit supplies. The top's own LEF abstract and
-Liberty model are not written yet.
+black boxes, whose layouts the kit supplies, and ``make views-top`` writes the
+top's LEF abstract, its Liberty models (SS, TT and FF, each in a session of its
+own, with the tiles and SRAMs by their own models of that corner), its routed
+netlist, SPEF, GDS and both modes' constraints into build/pfe_top/views. Both
+abstracts are the layout tool's, with shapes grown and merged, so that their
+obstructions reach over the pin rows: a router that meets a pin from outside
+keeps the wide-metal spacing to them.
+
+The top's Liberty models hold the constraints' on-chip variation in their setup
+and hold arcs but not in their clock-to-output arcs, so the chip applies its own
+cell derate to them, as the top does to the tile's models. Their input hold
+values are large (about 335 ps at SS), because the top's clock insertion delay
+lies inside the model: the chip clocks the top early by about that much, as the
+port budgets, which count from the mean clock arrival at the registers, assume.
+The models leave out the constraints' exceptions that name a path's end or a
+point on it (the clk and cfg_clk crossings), so they are tighter there than the
+constraints.
 
 =================  ==============================  ===========================
 view               pfe_tile                        pfe_top
@@ -27,8 +42,8 @@ GDS                tile layout                     top layout, tiles as
                                                    instances of the tile's GDS
 LEF                abstract, supply pins on M6,    abstract, supply pins on
                    the M6 corridors free           M7, the top as one macro
-Liberty            SS (0.63 V, 100 C) and FF       SS and FF, timing model of
-                                                   the top with its tiles
+Liberty            SS (0.63 V, 100 C), TT and FF   SS, TT and FF, timing model
+                                                   of the top with its tiles
 netlist            Verilog, routed                 Verilog, routed, tiles as
                                                    cells
 SPEF               SS and FF extraction            SS and FF extraction

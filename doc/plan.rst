@@ -33,7 +33,7 @@ The pair-once rule keeps a batch below the peak. Tile 0 holds the batch's
 lowest 16 home indices and computes 1,912 of its 8,128 home pairs, tile 7 only
 120, and while tile 0 works through them the other tiles wait for its credits.
 Halo candidates make 16 pairs in every tile and dilute this imbalance. The
-slot cycle model (runs/slot_cycle_model.rst, ``python3
+slot cycle model (*Slot cycle model*, ``python3
 model/slot_cycle_model.py --home 128 384 --halo 512 1024 --depths 20``) gives
 the figures below at 8 slots. They are estimates of the model, not of the
 RTL.
@@ -472,7 +472,7 @@ pipeline depth of 20, a slot is held for about 52 cycles: 15 of chain, 5 of
 match, 7 more until its last pair issues, 21 for that pair's pipeline and
 accumulate, and 4 through the return port, the far FIFO register and the
 credit wire. A tile finishes a full candidate in 8 cycles, so it needs 7
-slots to stay busy. The slot cycle model (runs/slot_cycle_model.rst) finds
+slots to stay busy. The slot cycle model (*Slot cycle model*) finds
 that with 1,024 halo candidates 7 slots reach 15.0 up to depth 24 and 8 slots
 up to depth 32. With the pipeline at 15 stages, the package's 8 slots meet the
 goal with margin, and more slots change nothing.
@@ -513,7 +513,7 @@ as an ordinary single-cycle path.
 
 A short script of the flow (flow/scripts/regfile_report.tcl) reports the
 register file's placed region and its worst setup slack per port class. In
-the placed tile of 22:29 (runs/pfe_tile_placement.rst, placement parasitics,
+the placed tile of 22:29 (*Tile placement at full size*, placement parasitics,
 ideal clocks) the register file's 3,184 cells spread over 68% of the core,
 because its records feed both pipelines in the north and its accumulators
 take results from both:
@@ -580,13 +580,21 @@ shift mode  10 ns        every clock at 100 MHz while scan_en is 1
 ``clk`` enters on the west edge at the band's centre line. The tiles get a tree
 of the project's own (flow/pfe_top/clock_tree.tcl): a buffered spine runs from
 the pin along the band's centre line to the middle of the tile columns, and a
-balanced tree there drives the eight tiles' ``clk`` pins, one buffer per column
-for the upper and the lower tile. The tree builder makes the register tree for
+balanced tree there drives the eight tiles' ``clk`` pins: one buffer per column
+on the centre line drives a buffer placed beside each of the column's two tile
+``clk`` pins, so that the slew at the pin stays low (22 ps at SS in the routed
+top of run E, against 51 to 74 ps when the column buffer drove the pins
+directly). The tree builder makes the register tree for
 the top's own flops, clock gates and SRAMs, and delay cells in front of one
 tree or the other bring the top's registers to the arrival of the tiles'
 registers, which is the tile pin's arrival plus the tile's own insertion as its
 timing view gives it. Chain hops between tiles and returns into the merge then
-see near-zero skew. Inside the tile the tree builder makes one LVT tree from
+see near-zero skew. A clock gate whose registers come more than 30 ps after the
+mean of the top's flops takes its clock from one level higher in the register
+tree, and a port register more than 15 ps from that mean moves to a leaf within
+30 um that is nearer it, so that the port budgets, which count from the mean,
+hold at every corner (port register skew at most 34.8 ps against 37 ps in run
+P). Inside the tile the tree builder makes one LVT tree from
 the ``clk`` pin at the centre of the south edge, with a skew bound of 25 ps,
 and the scan chains are reordered by leaf clock net before hold repair. The
 tile's sign-off (00:13) measured an insertion delay of 222 ps, a skew of 23 ps,
@@ -624,17 +632,23 @@ only). Synthesis maps to plain flops, the flow swaps each for its scan twin
 after the floorplan and stitches the chains by location after the first global
 placement. The tile has 8 chains (``scan_in[7:0]``). The top has 9 inputs: 8
 clk chains and 1 cfg_clk chain (*Elvan-PFE interface*, "Top ports"). Clk chain
-k runs through one of eight pieces of the top's own clk flops and then through
-chain k of each tile, from tile 0 to tile 7, and the top's cfg_clk flops form
-chain 8. Chains
-never mix clocks, so every shift path is timed within one clock. No chain ends
+k enters tile 0 at ``scan_in[k]``, runs through chain k of each tile from tile
+0 to tile 7 (the wiring that the RTL gives), and then through one of eight
+pieces of the top's own clk flops to ``scan_out[k]``; the top's cfg_clk flops
+form chain 8. The pieces come after the tiles so that every tile's scan input
+keeps the net that the RTL names. Chains never mix clocks, so every shift path is timed within one clock. No chain ends
 on a synchronizer's first stage, because that flop must feed only its second
 stage. In shift mode every clock runs at 100 MHz and ``scan_en`` opens every
 clock gate. In the tile the chains are stitched after the first global
 placement, each running up and back down one of eight vertical strips, and
 regrouped by leaf clock net after the clock tree to spare hold buffers; a
 flush of all eight chains in the routed netlist checks them
-(runs/pfe_tile_routing.rst).
+(*Tile back end: scan chains, clock tree and routing*). The top's pieces are
+stitched by location in a serpentine over the bands that hold flops, and
+regrouped by leaf clock net within windows of 64 flops after the clock tree,
+each piece keeping its last flop. A flush of all nine chains of the routed top
+with its eight routed tiles (``make scan-test-top``) checks them: the clk chains
+hold 12,272 to 12,280 flops, the cfg_clk chain 74.
 
 Clock gating
 ------------
@@ -676,9 +690,13 @@ rows): M5 straps across the rows and M6 straps along them, a VDD and a VSS
 strap in each pitch, which take about 10% of M5 and M6. The M6 straps are the
 tile's supply pins, and they stop at the M6 corridors (see Floorplan). The top
 has the same rails and M5 and M6 straps in its band and strips, and M7 straps
-over the whole core, tiles included, every 10.8 um (0.544 um wide, a VDD and a
-VSS strap in each pitch), which take about a tenth of M7. The M7 straps join
-the tiles' M6 pins where they cross them. The SRAMs' supply pins run along M4
+over the whole core, tiles included, every 5.4 um (0.544 um wide, the widest
+that M7 allows, a VDD and a VSS strap in each pitch), which take about a quarter
+of M7. The M7 straps join the tiles' M6 pins where they cross them; at a pitch of
+10.8 um most of the top's drop lay on the tiles' narrow M6 pins between the
+tile's middle and the nearest strap (2.72%, run G). Where a channel's M6 strap
+runs into a tile pin under an M7 strap, the smaller of the two V6 arrays that
+the core and tile grids put there is removed. The SRAMs' supply pins run along M4
 across each macro and are crossed by M5 straps every 2.16 um, which join the
 M6 straps above. The grids are written in flow/pfe_tile/pdn.tcl and
 flow/pfe_top/power_grid.tcl.
@@ -690,7 +708,8 @@ levels because their drops add: 1% in the tile, measured from its M6 pins, and
 2% in the top, measured from the feed points to the tile pins and the top's
 own cells. Sign-off's drop analysis takes the share of a 0.7 V supply, so the
 shares are 7 mV and 14 mV. The routed tile's static drop is 6.436 mV, 0.92%
-(sign-off of the tile, 00:13). The macro
+(sign-off of the tile, 00:13). The top's static drop is 10.6 mV, 1.51% on VDD
+and 1.48% on VSS (whole sign-off of the top, run P, 12-24). The macro
 power figures (4 mW per 256 x 64 and 6 mW per 256 x 128) are estimates.
 
 Threshold flavours
@@ -705,8 +724,8 @@ flavour. RVT may replace LVT where slack allows, to recover leakage.
 =====  =====  ===========  ==================================================
 level  limit  SLVT share   run
 =====  =====  ===========  ==================================================
-tile   25%    8.5%         routed tile (22:59), runs/runs.rst
-top    25%    14.2%        routed top (00:12), make reports-top
+tile   25%    9.6%         routed tile (12-24 00:42), *Runs*
+top    25%    22.9%        routed top, run P (12-24), make reports-top
 =====  =====  ===========  ==================================================
 
 Floorplan
@@ -743,7 +762,7 @@ high, with the chain across its width. The first outlines took the least width
 at which a row of four tiles spans the band (74.5 x 166.6 um). That made the
 top about 570 um high, and the legs from the link registers on the north edge
 to the integration engine's on the south edge, about 290 um each, missed by up
-to 412 ps in the top's placement (runs/pfe_top_placement.rst). The wide tile
+to 412 ps in the top's placement (*Top placement at full size*). The wide tile
 brings the top back to 329 um. The tile's pins are placed by edge:
 
 =========  ======  ==========================================================
@@ -767,7 +786,7 @@ Within each tile the plan puts the chain stage and slots along the south side
 north of it. Placement regions that held only each unit's registers could not
 be used, because the placer treats every region as a fence and left no rows
 for the logic between them, so the tile is placed without regions and steered
-by its pins. In the placed tile (runs/pfe_tile_placement.rst) the chain
+by its pins. In the placed tile (*Tile placement at full size*) the chain
 stage, slots and return port lie along the south edge, the pipelines fill the
 north, and the register file lies between them and along the west side.
 
@@ -795,7 +814,7 @@ at each side for the chain's entry, its exit and the hop from tile 3 to tile
 are set in flow/pfe_top/floorplan.tcl, which finds the tiles, the SRAMs and
 the chain's order by query.
 
-In the latest top placement (run I of runs/pfe_top_placement.rst, with the
+In the latest top placement (run I of *Top placement at full size*, with the
 tile's own views from its placed layout) the die is 596.9 x 329.4 um, the
 band 129.0 um high, and the tile channels 10.03 to 10.07 um wide.
 
@@ -835,41 +854,72 @@ top    (top cells + SRAMs + tiles) over the core area       62%    62.9%
 =====  ===================================================  =====  ===========
 
 Both figures are those of the placed design after timing repair, the tile's in
-the run of 22:29 (runs/pfe_tile_placement.rst) and the top's in run I
-(runs/pfe_top_placement.rst). The tile's core is sized from its area after the
+the run of 22:29 (*Tile placement at full size*) and the top's in run I
+(*Top placement at full size*). The tile's core is sized from its area after the
 scan swap: the synthesized area, plus the difference between the scan flop and
 the plain flop for every flop, plus the clock gates. A core sized from the
 plain flops would start placement near 75%.
 
+The outlines follow from these areas, as the floorplan scripts compute them
+(flow/scripts/tile_outline.tcl, whose result is committed in
+flow/pfe_tile/outline.tcl, and flow/pfe_top/floorplan.tcl, from the synthesized
+netlists of the RTL at 2a1f879):
+
+===========================================  ==============  =====================
+area                                         um2             outline
+===========================================  ==============  =====================
+tile: cells after the scan swap (11,323       7,907.0         at 64%: core and die
+flops), synthesized netlist of 42,976 cells                   136.134 x 90.990 um
+                                                              (12,386.8 um2)
+top: its own cells as synthesized             4,048
+top: growth of its flops to scan flops        681
+SRAMs: 8 of 256 x 128 (16.72 x 84.0 um)       16,854
+and 8 of 256 x 64 (16.72 x 42.0 um)
+tiles: 8 x 12,386.8                           99,095
+top: all of the above                         120,678         at 62%: core 594.756 x
+                                                              327.240 um (194,628
+                                                              um2), die 596.916 x
+                                                              329.400 um
+===========================================  ==============  =====================
+
+The tile's core area is its scan-swapped cell area at 64%, drawn 1.5 times as
+wide as high (or wider, if the band between the tile rows needs it), so that
+the top stays short from north to south and each register-to-register leg of
+the link across the band stays short. The
+top's core width is that of the four tiles in a row with their channels, and
+its height follows from the area at 62%, with the band between the tile rows
+taking what is left after the tiles and the port strips.
+
 Implementation status
 ---------------------
 
-Both levels are routed at full size. Timing is at SS for setup and at FF for
-hold, with scan flops, clock gates, 5% derates, 25 ps of setup and 8 ps of hold
-uncertainty, propagated clocks and extracted parasitics:
+Both levels are routed at full size and have had a whole sign-off run. Timing is
+at SS for setup and at FF for hold, with scan flops, clock gates, 5% derates, 25
+ps of setup and 8 ps of hold uncertainty, propagated clocks and extracted
+parasitics, as sign-off measured it:
 
-=====  ========  =======  ======  =====  ===  ===========================================
-level  setup     hold     util    SLVT   DRC  run
-=====  ========  =======  ======  =====  ===  ===========================================
-tile   +13.5 ps  +5.1 ps  69.5%   8.5%   0    sign-off of the tile (00:13), runs/runs.rst
-top    -31.7 ps  +5.5 ps  63.4%   14.2%  10   routed top (00:12), make reports-top
-=====  ========  =======  ======  =====  ===  ===========================================
+=====  ========  =======  ======  =====  ===  =====  =============================================
+level  setup     hold     util    SLVT   DRC  drop   run
+=====  ========  =======  ======  =====  ===  =====  =============================================
+tile   +13.1 ps  +6.1 ps  67.8%   9.6%   0    0.94%  whole sign-off of the tile (12-24 07:44),
+                                                     SIGNOFF PASS
+top    +3.7 ps   +5.6 ps  63.4%   22.9%  0    1.51%  whole sign-off of the top, run P (12-24),
+                                                     SIGNOFF OPEN, 27 passed
+=====  ========  =======  ======  =====  ===  =====  =============================================
 
-The tile's whole sign-off run (``signoff run signoff/pfe_tile.toml``, 00:13)
-passed every check but the netlist simulation: every gate-level run stopped at
-time 0 on the top's tile-number assertion, which judged the chain before the
-first reset had acted. The RTL's protocol checks now start only after four
-cycles in reset, and that run has not been repeated. The tile's static drop was
-0.92% against its 1% share, its RTL coverage 99.6% of lines and 99.5% of
-branches, and 90% of the mutants were caught. The routed top misses setup by
-31.7 ps on 69 ends at the link's input registers and on the way from the link's
-force buffer to the ``ie_out`` register, and is listed as a miss. Flat timing
-of both levels at SS (both routed netlists with their parasitics) finds the
-same paths at -31.7 ps and no failing path inside or between the tiles. The
-top's router left 10 spacing markers on M4 and M5 at tile pins, where the
-tile's abstract covers its ``rt_*`` pin row with M5 obstructions, and these are
-listed as a miss too. The top's paths through the SRAMs rest on their
-typical-only view, so its figures are estimates.
+The top's open items are two rows of the sign-off command's own (its placement
+check gives no verdict on the top's rows, and its wells item counts the tiles'
+n-wells but not their taps), 15 router markers of the flow's own check at tile
+pins, where the tile's merged abstract covers its pin rows (sign-off's routing
+check finds none), and the port paths in flat timing of both levels, where the
+mean clock arrival taken over the tiles' registers too makes the input budgets
+miss by 19.0 ps at SS and the output hold budgets by 21.7 ps at FF; each stands in
+the pending list with its cause. The top's paths through the SRAMs rest on their
+typical-only view, so its figures there are estimates.
+
+The RTL is that of commit 2a1f879 for both levels, and these runs called for no
+change to it: every failing check of the top on 12-23 was closed or explained
+by the flow, the constraints or the tests.
 
 Sizing and verification
 -----------------------
@@ -878,7 +928,7 @@ Sizing and verification
 allowed, with no override at instantiation. At the first synthesis the tile is
 synthesized with both values, and the value whose cell count comes nearest
 38,000 cells per tile is kept. With one pipeline the throughput goal becomes
-7.5 pairs per cycle. runs/cell_counts.rst records the counts
+7.5 pairs per cycle. *Tile cell counts for one and two force pipelines* records the counts
 (``make count-tile``):
 
 ============  ==============  =============  ===========

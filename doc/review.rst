@@ -62,28 +62,33 @@ bench description does not give the random-start plusargs.
      - gated flops miss the synchronous reset
      - bench ``reset``, and sign-off's bench runs on the netlists
      - pass: ``reset`` passes on the RTL, and the netlist runs (gatesim) of
-       the tile's whole sign-off passed (01:07, commit 2a1f879).
+       the whole sign-off runs passed: the tile's (12-24 04:32) and the top's
+       on run P (12-24 05:44, 20 of 20 items).
    * - R9
      - slot count and hold threshold limit the rate
      - bench ``workload`` (``FIGURE pairs_per_cycle``, goal 15.0) and
-       runs/slot_cycle_model.rst
+       *Slot cycle model*
      - pass: 15.222 on 384 home and 1,024 halo beads (sign-off's bench
        check, commit 14779a7); the cycle model gives 15.22 there.
    * - R10
      - one stage per multiply does not close
      - placed timing of ``pfe_tile`` at SS and its SLVT share,
-       runs/pfe_tile_placement.rst
-     - met: the routed tile's worst setup slack is +13.5 ps at SS and its
-       SLVT share 8.5% (sign-off of the tile, 00:13, runs/runs.rst)
+       *Tile placement at full size*
+     - met: the routed tile's worst setup slack is +13.1 ps at SS and its
+       SLVT share 9.6% (whole sign-off of the tile, 12-24 04:32, *Tile
+       sign-off*)
    * - R11
      - core sized before the scan swap
      - utilization of the placed tile and top,
-       runs/pfe_tile_placement.rst and runs/pfe_top_placement.rst
+       *Tile placement at full size* and *Top placement at full size*
      - tile 65.7% placed, after repair (run of 22:29), top 62.9% (run I,
-       with the tile's views from its placed layout)
+       with the tile's views from its placed layout); both cores are sized
+       from the area after the scan swap (*Elvan-PFE plan*, "Utilization":
+       tile 7,907.0 um2 at 64%, top 120,678 um2 at 62%), and the routed
+       top of run P stands at 63.4%
    * - R12
      - sizing rule may halve the rate
-     - runs/cell_counts.rst (tile cells for ``NUM_PIPES`` 1 and 2)
+     - *Tile cell counts for one and two force pipelines* (tile cells for ``NUM_PIPES`` 1 and 2)
      - 42,085 cells with two pipelines and 26,270 with one (22:40), so
        the rule keeps two
    * - S1

@@ -12,19 +12,19 @@ worst setup slack no worse than -37 ps, 5% of the 740.7 ps period.
 Runs
 ----
 
-=====  =========  ========  ===========  =====  ======  =======  =====  =========
-time   RTL files  cells     outline um   WNS    TNS     util     SLVT   sign-off
-                  placed                 ps     ps      placed          early
-=====  =========  ========  ===========  =====  ======  =======  =====  =========
-21:59  14 files   --        73.9 x 174.7 -9.0   -308    65.7%    --     not run
-22:03  16 files   47,175    73.9 x 174.7 -3.2   -11.2   63.6%    8.9%   PASS 5/5
-22:15  17 files   46,608    73.9 x 174.7 +33.5  0       63.6%    9.0%   PASS 5/5
-22:22  17 files   45,706    74.5 x 166.6 -0.1   -0.1    65.9%    8.4%   not run
-22:29  17 files   44,968    136.1 x 91.0 +22.2  0       65.7%    8.2%   PASS 5/5
-=====  =========  ========  ===========  =====  ======  =======  =====  =========
+=====  =========  ========  ============  =====  ======  =======  =====  =========
+time   RTL files  cells     outline um    WNS    TNS     util     SLVT   sign-off
+                  placed                  ps     ps      placed          early
+=====  =========  ========  ============  =====  ======  =======  =====  =========
+21:59  14 files   --        73.9 x 174.7  -9.0   -308    65.7%    --     not run
+22:03  16 files   47,175    73.9 x 174.7  -3.2   -11.2   63.6%    8.9%   PASS 5/5
+22:15  17 files   46,608    73.9 x 174.7  +33.5  0       63.6%    9.0%   PASS 5/5
+22:22  17 files   45,706    74.5 x 166.6  -0.1   -0.1    65.9%    8.4%   not run
+22:29  17 files   44,968    136.1 x 91.0  +22.2  0       65.7%    8.2%   PASS 5/5
+=====  =========  ========  ============  =====  ======  =======  =====  =========
 
 The RTL was being written during these runs, so each row is a different netlist
-(``runs/cell_counts.rst`` gives the counts). The 22:22 row uses the outline made
+(*Tile cell counts for one and two force pipelines* gives the counts). The 22:22 row uses the outline made
 again from the 43,447-cell netlist, whose cells after the scan swap fill 63.9%
 of the new core; the earlier outline came from the 47,145-cell first synthesis.
 Hold is not repaired at this stage and is not listed.
@@ -138,5 +138,5 @@ What came later
 
 The rows above are the placement as it stood before the back end. Since then the
 chains are stitched after global placement, the clock tree is built, the tile is
-routed and its views come from the routed database; ``runs/pfe_tile_routing.rst``
+routed and its views come from the routed database; *Tile back end: scan chains, clock tree and routing*
 has those runs, and the placed figures of today's netlist are in its first table.

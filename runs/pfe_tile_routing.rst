@@ -64,7 +64,7 @@ The first row was repaired with no setup margin, the others aim 10 ps beyond
 zero at the clock tree and at global routing (neither reaches it). The window of
 64 keeps most of the wire and still takes 2,600 buffers off. The
 window runs were made in a scratch build folder; only the last row went through
-sign-off (``runs/pfe_tile_signoff.rst``).
+sign-off (*Tile sign-off*).
 
 The flush test (``make scan-test-tile``) simulates the routed netlist with the
 kit's cell models in four states: all eight chains shift 2,796 cycles of random

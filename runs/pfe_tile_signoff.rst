@@ -1,8 +1,39 @@
 Tile sign-off
 =============
 
-The whole sign-off of ``pfe_tile`` (``signoff run signoff/pfe_tile.toml -j 8
---record``, no ``--only``) on the routed tile of 00:42, RTL at 2a1f879, gave:
+The latest whole sign-off of ``pfe_tile`` (``signoff run signoff/pfe_tile.toml -j 4
+--out build/pfe_tile/signoff-final``, no ``--only``, 12-24 07:19 to 07:44) judged
+the routed tile of 00:42 with the committed files of commit d27608a (views with
+the merged abstract again, the SRAM models with their falling-edge check):
+
+.. code-block:: text
+
+   SIGNOFF PASS pfe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+with the figures of the runs below (setup +13.1 ps, hold +6.1 ps, drop 0.94%,
+coverage 99.7% and 99.5%, mutants 30 of 30 and 19 of 20, record 17 of 17).
+
+The whole sign-off before it (``make signoff-tile``, which runs
+``signoff run signoff/pfe_tile.toml -j 3``, no ``--only``) judged the routed tile
+of 12-24 00:42 (RTL at 2a1f879) with the views of 12-24 03:23, whose abstract
+keeps its obstructions clear of the signal pins and whose GDS stream writes no
+dates, and with the tile bench as an extra bench of the mutant and coverage
+checks (commits 79ea398 and 7c223a4):
+
+.. code-block:: text
+
+   SIGNOFF PASS pfe_tile: 27 passed
+
+It ran from 12-24 03:23 to 04:32 on cores 0 to 2, beside other work on the
+machine. Its figures are those of the run of 00:43 below (same layout), but for
+the mutants: 30 of 30 caught over all modules (100%) and 19 of 20 in control
+logic (95%), against 28 and 18 before the tile bench joined the check. The run
+was not recorded (no ``--record``), so runs/signoff.csv keeps the 00:43 run's
+row. The SRAM models gained their falling-edge check (commit 4792b7c) after
+this run; the tile's RTL and layout are the same.
+
+The run before it, ``signoff run signoff/pfe_tile.toml -j 8 --record`` on the
+same layout, RTL at 2a1f879, gave:
 
 .. code-block:: text
 
@@ -71,6 +102,11 @@ time          database                      verdict and failing items
               over the whole chain
 00:43         chains regrouped within       PASS
               windows of 64 flops
+03:23         the same, views with open     PASS (27 checks)
+              pins, tile bench in the
+              mutant check
+07:19         the same, merged abstract,    PASS (27 checks)
+              final SRAM models
 ============  ============================  ===========================================
 
 * 23:07: the tile's bench is the top's, which instantiates the top's SRAMs, and
@@ -86,7 +122,7 @@ time          database                      verdict and failing items
   pfe_tb.dut.g_param_check[3]``). The RTL's checks now wait for four cycles of
   reset (2a1f879), and gate-level simulation has passed since.
 * 00:18 against 00:43: the regrouping of the scan chains by leaf clock net is
-  described in ``runs/pfe_tile_routing.rst``. The 00:18 database read a drop of
+  described in *Tile back end: scan chains, clock tree and routing*. The 00:18 database read a drop of
   0.97% and 35.3 mW against 0.92% and 33.2 mW for the first routed tile with the
   same workload; the 00:43 run used a longer workload of the revised testbench
   (33,810 cycles against 20,754), so its power is not comparable with those two.

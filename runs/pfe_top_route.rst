@@ -11,9 +11,101 @@ parasitics (the kit's extraction rules), with the tiles by their Liberty views.
 The tile's views came from its own flow and changed between runs: runs A and B
 used those of 22:59 (LEF 96ca7b88aa7c), run C those of 00:16 (1cd38b9989da), runs D
 to G those of 00:39 (f7617c706d2f); all are views of the routed tile. Run G is the
-last, and the one that sign-off judged (``runs/pfe_top_signoff.rst``). The SRAMs
-have a typical timing view only, so every figure that passes through an SRAM is
-an estimate.
+the last of 12-23, and the one that sign-off judged that day (*Top sign-off runs*).
+The runs of 12-24 (H to T, next section) changed the power grid, the clock
+tree, the scan chains and added an ECO stage; run P, rebuilt exactly as run T
+from synthesis by the committed scripts, is the layout of the whole sign-off.
+The sections after it describe run G. The SRAMs have a typical timing view only,
+so every figure that passes through an SRAM is an estimate.
+
+Runs of 12-24
+-------------
+
+These runs used 8 threads on cores 3 to 10 (``make ci-top gds-top flat-timing``),
+RTL at 2a1f879, and the tile views of the signed-off tile (LEF 6d9c7366) but for
+runs O, Q and R, which used the abstract with open pins (LEF 43b4364a). Slack is
+the flow's own, on the extracted layout after the stage named; markers are the
+router's own check.
+
+===  =====  =====================================  ========  ========  =======  =======  =====
+run  time   change                                 clock     global    ECO,     hold     router
+                                                   tree      route     setup    (ECO)    markers
+===  =====  =====================================  ========  ========  =======  =======  =====
+H    03:18  M7 straps every 5.4 um, port buffers   --        --        -69.0    +4.6     24
+            kept, gate moves one level, chains     (routed,
+            regrouped by leaf, ECO stage           no ECO)
+J    03:37  stitch serpentine turned at every      -6.6      -29.6     +5.3     +6.3     16
+            band with flops; port registers
+            moved to nearer leaves
+K    03:48  the regrouping keeps each piece's      +0.8      -90.4     -10.1    +6.0     16
+            last flop (J broke equivalence)
+M    04:18  repair of the global route kept        --        -32.8     +5.9     +5.0     16
+            incremental; slew step in the ECO
+N    04:43  port registers moved from 15 ps        -30.0     -3.7      +5.6     +5.4     15
+            off the mean
+O    05:08  N on the open-pin tile abstract        --        --        -20.8    --       0
+Q    05:51  clock buffers of a strip's loads       +2.0      +0.8      +6.1     +4.7     0
+            join the strip (open-pin abstract)
+R    06:03  Q with a channel-mouth buffer for      +2.0      +0.8      +6.2     +4.7     0
+            long crossings
+S    06:36  Q's scripts on the merged abstract     +1.1      -93.8     +5.2     +6.5     17
+P/T  05:15  N with the final scripts; T (06:45)    -30.0     -3.7      +5.6     +5.4     15
+            rebuilt it from synthesis
+===  =====  =====================================  ========  ========  =======  =======  =====
+
+What each change answered, from the reports of the run before it:
+
+* Drop: sign-off's solver draws each tile's current at the middle of each of its
+  M6 supply pins, and the 0.288 um pins (1.32 ohm/um) carried it up to 6 um to
+  the nearest M7 strap; most of run G's 2.72% lay there. M7 allows no strap wider
+  than 0.544 um, so the top now has a VDD and a VSS M7 strap every 5.4 um. Where a
+  channel's M6 strap runs into a tile pin under an M7 strap, the core and tile
+  grids both put a V6 array on the crossing, 8 nm apart (run H's 8 V6 markers);
+  the grid script removes the smaller one. Drop in sign-off: 1.51% VDD, 1.48%
+  VSS (run P).
+* Port skew: a late clock gate moves one level up only (two overshot in run G),
+  and a port register more than 15 ps from the mean clock arrival moves to a
+  leaf within 30 um that is nearer the mean. Run P: 32.9, 34.5 and 34.8 ps at
+  SS, TT and FF against sign-off's 37.0 ps.
+* Hold buffers: the top's chain pieces are regrouped by leaf clock net within
+  windows of 64 flops, as in the tile (links between leaves 7,430 to 2,221), and
+  the stitch's serpentine turns at every band that holds flops (run H had a 450 um
+  link). The top has 41,539 cells in run P against 44,453 in run G.
+* The ECO stage reads the routed layout's extraction at both corners, repairs
+  setup and hold with the layout tool's repair on extracted wires (a hand-made
+  sequence had its setup repair taken back), then gives each pin over a
+  library slew limit a larger driver or a buffer, and routes again.
+* Open-pin abstract (runs O to R): with it the top routes with no router marker,
+  but sign-off's routing check finds 2,014 end-of-line markers at the inner end
+  of each lengthened tile pin (run R: 1,234 on M4, 780 on M5), where the
+  obstruction of the same wire starts flush. So the committed flow keeps the
+  merged abstract, and run P is the layout signed off. Run R's clock-tree change
+  (strip buffers joining their strip: the link strip's receive branch came 71 ps
+  wide in run O because the tree builder left its buffers outside both ends of
+  the strip) met every sign-off check but routing on the open-pin abstract
+  (setup +5.9 ps, hold +5.3 ps, port skew at most 29.8 ps, SLVT 13.2%), but on the
+  merged abstract (run S) its global route ended at -93.8 ps and its SLVT share
+  at 30.4%, over the 25% limit; it is not in the committed scripts.
+
+Run P at the end of the ECO: setup +5.6 ps at SS, hold +5.4 ps at FF, 0 failing
+ends, 41,539 cells, 22.9% SLVT, utilization 63.4%, 15 router markers, all at tile
+pins (listed). Its clock levels on the extracted layout (``make reports-top``):
+
+.. code-block:: text
+
+   SS: tile to tile 10.6 ps, tile to top flops +5.3 ps, tile to top SRAMs +16.1 ps
+       port registers: 530, the farthest -31.6 ps from the mean (rx_data_q[116])
+   FF: tile to tile  8.0 ps, tile to top flops +14.9 ps, tile to top SRAMs +22.2 ps
+       port registers: 530, the farthest +29.4 ps from the mean (rx_valid_q)
+
+Flat timing of run P (both levels' netlists and parasitics, each tile copy by
+``read_spef -path``): register to register setup +8.2 ps and hold +18.3 ps at SS,
+setup +251.6 ps and hold +5.4 ps at FF. The ports miss: setup -19.0 ps at SS (84
+ends) and hold -21.7 ps at FF (99 output ports), because the flat run takes the
+mean clock arrival over the tiles' 89,000 registers too, which come 5.3 ps (SS)
+and 14.9 ps (FF) after the top's flops; both misses are listed.
+
+The picture of the routed top in runs/ is that of run P.
 
 Clock tree
 ----------
@@ -207,7 +299,8 @@ the tile reset:
      -> u_merge.g_fifo[2].u_fifo.g_entry[6].value[9]$_DFF_P_     setup  +23.6 ps
    u_reset_sync.tile_reset_n_q[2]$_DFF_P_
      -> u_tile_2/reset_n$_DFF_P_                                  hold   +14.4 ps
- The misses at the ports differ from the top's own
+
+The misses at the ports differ from the top's own
 timing because the port budgets count from the mean clock arrival at the
 registers, which the flat run takes over the tiles' 90,000 registers as well. At SS
 that mean is later, so the ``nl_rx_data`` inputs miss by 41.8 ps instead of 19.3
@@ -231,18 +324,11 @@ Checks seen to fail
 Open
 ----
 
-* Setup at SS (-19.3 ps) and two hold ends at FF (-1.7 ps) on the routed top, and
-  the flat misses above, stand in ``signoff/pending``.
-* The 15 router markers all lie at tile pins, where the tile's abstract has
-  obstructions over its pin rows (rt_index[0] on M5 at every tile, two chain pins
-  on M4); sign-off's routing check passed with them on runs C, E and G.
-* The register tree's skew (about 75 ps between the top's flops at SS) and its
-  corner dependence are not solved; the link strip's branch is the one that
-  costs slack.
-* 10,095 of the top's 44,453 cells are hold buffers. After the clock tree of run G,
-  setup repair with scan_en held also mended 45 hold ends with 79 buffers; hold
-  repair with scan_en free then found 2,514 ends and added 6,422, so most serve
-  the shift paths, which
-  join flops of different clock gates' branches: the chains are stitched by place,
-  not by leaf clock net.
-* No scan shift simulation has run through the top's chains.
+Run G's open items above were closed by the runs of 12-24, except these, which
+stand in ``signoff/pending`` for run P:
+
+* 15 router markers at tile pins, from the merged tile abstract's obstructions
+  over its pin rows (sign-off's routing check finds none).
+* Flat timing at the ports: -19.0 ps setup at SS and -21.7 ps hold at FF.
+* The register tree's spread (the top's flops from 477 to 538 ps at SS) is not
+  solved; port skew passes with 2.2 ps of margin at FF.

@@ -1,6 +1,97 @@
 Top sign-off runs
 =================
 
+Whole runs of 12-24
+-------------------
+
+Two whole runs of ``signoff run signoff/pfe_top.toml --record`` (no ``--only``)
+judged the routed top of run P (*Top clock tree and routing at full size*), RTL at
+2a1f879, each with 5 jobs beside other work on the machine:
+
+=====  ==========================================  ===================================
+start  layout and views                            verdict
+=====  ==========================================  ===================================
+05:44  run P, as routed (copied to                 SIGNOFF FAIL: 26 passed; failed:
+       build/pfe_top/snapP), the signed-off        mutants (an error of the SRAM
+       tile's views of 01:07                       models' wording, below); open:
+                                                   placement, lvs
+06:51  run T, which the committed flow rebuilt     SIGNOFF OPEN: 27 passed; open:
+                                                   placement, lvs (both ``tool:``
+                                                   rows)
+       from synthesis identical to run P
+       (final.def 946ac490), in build/pfe_top;
+       the tile's views and report of 04:32
+=====  ==========================================  ===================================
+
+The run of 06:51 ended at 07:49; its verdict line:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pfe_top (not signed off): 27 passed; open: placement, lvs; not
+   applicable: frozen, antenna, rebuilt, faults, record
+
+Its mutant check caught 28 of 30 over all modules and 18 of 20 in control logic
+(2,683 s), its drc check took 3,466 s and found no judged marker, and it wrote its
+16 figures to runs/signoff.csv (``--record``). Every other figure is that of run
+P below.
+
+The run of 05:44 took 56 minutes, of which drc took 3,351 s on 396 of the die's
+1,980 windows of 10 um (the check draws a fifth of them) and found no marker that
+it judges (233,496 markers lie in 13 rules that stock blocks break too). Its
+mutant check stopped before it began: the check builds black boxes of the SRAMs
+from their simulation models by keyword, and cut the lines of the new
+falling-edge check's messages, which named an input, into them (``Yosys cannot
+read the RTL: boxes.v:9: syntax error``). The messages were reworded (commit
+4379494), and the check read the models again.
+
+Before them, ``signoff run signoff/pfe_top.toml --only drc -j 4`` on run G's copy
+(03:01 to 03:45) gave the top's first drc verdict: no judged marker on 396
+windows in 2,628 s; its one failing item was the pending row that still said the
+check had never finished.
+
+Figures of run P (``report.json`` of the 05:44 run; the 06:51 run judged the same
+layout):
+
+================================  ====================  ====================================
+figure                            value                 limit or note
+================================  ====================  ====================================
+setup slack, func, SS / TT / FF   3.7 / 99.0 / 149.0    0 or more (ps)
+hold slack, func, SS / TT / FF    16.9 / 10.9 / 5.6     0 or more (ps); shift mode the same
+clock latency (mean, SS)          484.6 ps
+clock skew                        62.0 ps
+port register skew                34.8 ps               37.0 ps (5% of the period)
+clock pin slew (TT)               46.1 ps               60 ps
+static drop, VDD / VSS            1.51% / 1.48%         2% (the top's share of 3%), at
+                                  (10.6 mV)             the 880 feed points of the chip's
+                                                        M8 straps every 43.2 um
+power (workload run, TT)          432.0 mW              the eight tiles at 35.1 mW each
+                                                        from the tile's run, SRAMs at the
+                                                        configuration's estimates
+cells (top's own)                 41,539 placed,        cell area 7,080.8 um2,
+                                  20,689 synthesized    utilization 63.4%
+wire                              1,085,613 um
+drc, routing                      0 judged markers,     drc on 396 of 1,980 windows
+                                  0 router markers
+coverage (lines, branches)        99.8%, 99.8%          90%
+bench pairs per cycle             15.222                goal 15.0
+================================  ====================  ====================================
+
+Open in both runs, each a ``tool:`` row of ``signoff/pending``:
+
+* placement: ``check_placement gave no verdict``, with
+  ``vector::_M_range_check: __n (which is 1190) >= this->size() (which is 523)`` in
+  its log, as on 12-23; tried again with signoff 1.6d. The flow's own
+  ``check_placement -verbose`` passes at every stage and stands in.
+* lvs wells: ``1352 n-wells reach no tap``, all inside the tiles: 1,352 is 8
+  tiles times the 169 n-well strips of a tile's 337 rows, and each point given
+  lies on a tile's middle (x = 68.067 um in the tile). The check's own note says
+  that the tiles are traced to their pins and not checked inside, while its wells
+  item counts their n-wells and not their taps. The tile's own whole run passes
+  wells on the same tile GDS (04:32) and stands in.
+
+Runs of 12-23
+-------------
+
 Sign-off of ``pfe_top`` (``signoff/pfe_top.toml``) ran three times on routed
 layouts, each with 4 jobs on cores 5 to 8. Each run read a copy of the layout's
 files (``final.def``, ``final.gds``, ``synth.v`` and the tile's views) in
@@ -23,10 +114,10 @@ judged 41 of them, about 2.5 a minute with three at a time, which puts the check
 near four hours. The run was stopped at 01:14, and the later runs leave drc out;
 mutants and coverage, which judge the RTL and the bench and not the layout, were
 left out with it. Coverage passed in the whole run (3 of 3 items). No drc result
-of the top exists yet.
+of the top existed that day.
 
-Checks by run
--------------
+Checks by run of 12-23
+~~~~~~~~~~~~~~~~~~~~~~
 
 =============  ==================  ==================  ==================
 check          run C (whole,       run E               run G
@@ -85,8 +176,8 @@ and its figures from ``report.json``:
    power_mw=432.02 period_ns=0.7407 setup_slack_ns=-0.025639
    hold_slack_ns=-0.001525 timed_endpoints=43874 exceptions=26
 
-Causes and fixes
-----------------
+Causes and fixes, 12-23
+~~~~~~~~~~~~~~~~~~~~~~~
 
 * structure, run C: 15 inputs that the interface leaves unread (``cfg_wdata[31:24]``,
   ``ie_in_data[127:122]``, ``nl_tx_credit[0]``) now have ``[[allow]]`` entries with
@@ -110,7 +201,7 @@ Causes and fixes
 * clocks, runs C and E: the link strip's receive registers (``u_link_rx.rx_data_q``)
   stood 48 to 65 ps after the mean clock arrival at every corner, over the 37 ps
   that the port registers may differ. Run G takes that branch's clock gate two
-  levels up the register tree (``runs/pfe_top_route.rst``): TT and FF then pass,
+  levels up the register tree (*Top clock tree and routing at full size*): TT and FF then pass,
   and at SS the branch stands 42.6 ps early. The placement's estimate had put it at
   -10.8 ps after the second step and +18.0 ps after the first, so one step is the
   next try.
@@ -121,8 +212,8 @@ Causes and fixes
   every 43.2 um) are too sparse for the tiles' current; denser or wider straps over
   the tiles are the next try.
 
-Open items
-----------
+Open items of 12-23
+~~~~~~~~~~~~~~~~~~~
 
 * placement, every run: ``check_placement gave no verdict``, with
   ``vector::_M_range_check: __n (which is 1190) >= this->size() (which is 523)`` in

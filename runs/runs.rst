@@ -24,6 +24,10 @@ date, time   level    stage reached       RTL         WNS     TNS     hold    ov
 12-24 00:42  tile     routed, regrouped   2a1f879     +11.6   0       +5.3    41        0      8,402.0 (67.8%)
                       within 64 flops
 12-24 01:07  tile     sign-off, whole     2a1f879     +13.1   0       +6.1    --        0      8,357.7
+12-24 04:32  tile     sign-off, whole,    2a1f879     +13.1   0       +6.1    --        0      8,357.7
+                      new views
+12-24 07:44  tile     sign-off, whole,    2a1f879     +13.1   0       +6.1    --        0      8,357.7
+                      d27608a's files
 12-24 00:08  top      routed, extracted   443f924     -31.7   -753    +5.5    2,259     0      7,451 (63.4%)
 12-24 00:17  top      routed, extracted   443f924     -55.5   -1,550  -2.3    524       2      --
 12-24 00:27  top      routed, extracted   2a1f879     -35.6   -1,351  +0.9    1,097     10     7,526 (63.4%)
@@ -36,6 +40,21 @@ date, time   level    stage reached       RTL         WNS     TNS     hold    ov
 12-24 01:27  top      routed, extracted   2a1f879     -63.8   -1,759  +1.1    --        17     --
 12-24 01:35  top      routed, extracted   2a1f879     -19.3   -295    -1.7    1,151     15     7,482 (63.4%)
 12-24 01:37  top      sign-off, no drc    2a1f879     -25.6   --      -1.5    --        0      7,213
+12-24 03:45  top      sign-off, drc only  2a1f879     --      --      --      --        0      --
+                      on run G
+12-24 03:37  top      ECO, run J          2a1f879     +5.3    0       +6.3    --        16     --
+12-24 04:18  top      ECO, run M          2a1f879     +5.9    0       +5.0    --        16     (63.4%)
+12-24 04:40  top      sign-off, no drc,   2a1f879     +4.3    --      +4.1    --        0      --
+                      run M
+12-24 05:15  top      ECO, run P          2a1f879     +5.6    0       +5.4    --        15     7,350 (63.4%)
+12-24 06:03  top      ECO, run R (open-   2a1f879     +6.2    0       +4.7    --        0      --
+                      pin tile abstract)
+12-24 06:36  top      ECO, run S          2a1f879     +5.2    0       +6.5    --        17     --
+12-24 06:45  top      ECO, run T (= P)    2a1f879     +5.6    0       +5.4    --        15     7,350 (63.4%)
+12-24 06:40  top      sign-off, whole,    2a1f879     +3.7    --      +5.6    --        0      7,080.8
+                      run P
+12-24 07:49  top      sign-off, whole,    2a1f879     +3.7    --      +5.6    --        0      7,080.8
+                      run T
 ===========  =======  ==================  ==========  ======  ======  ======  ========  =====  ================
 
 Notes on the rows:
@@ -45,7 +64,7 @@ Notes on the rows:
   neighbours' threshold flavour; the fix was to offer fillers of all three
   flavours. Routing itself had ended with no marker.
 * 23:07: sign-off's cell area excludes the tap cells; its verdict and failing
-  items are in ``runs/pfe_tile_signoff.rst``.
+  items are in *Tile sign-off*.
 * 23:47: ``make ci-tile`` from an empty build folder, 3 min 0 s. The RTL change of
   72886b2 (the match stage) synthesizes to the same netlist as 7cdb6a7, and the
   flow gave a DEF identical to the 22:59 run's.
@@ -54,18 +73,26 @@ Notes on the rows:
   slack differs a little from the flow's.
 * From 00:18 the clock tree and global routing repairs aim 10 ps beyond zero
   setup slack, and the clock tree stage regroups the scan chains by leaf clock
-  net (``runs/pfe_tile_routing.rst``). The tile's RTL files are the same from
+  net (*Tile back end: scan chains, clock tree and routing*). The tile's RTL files are the same from
   7cdb6a7 to 2a1f879 for synthesis: every run has the same 41,743-cell netlist.
 * Top rows: slack of the routed top at SS and FF on its extracted parasitics, with
   the tiles by their Liberty views; overflow is the global router's count over its
   adjusted capacity; DRC is the router's own check after fill; area is the top's
   cells and taps, with the utilization of the whole core (tiles and SRAMs
-  included). The runs and their changes are in ``runs/pfe_top_route.rst``. The
+  included). The runs and their changes are in *Top clock tree and routing at full size*. The
   00:41 run kept rows in the tile channels and stopped in global routing
   (GRT-0116). The markers of the routed runs from 00:27 on all lie at tile pins,
   under obstructions of the tile's abstract; sign-off's routing check found none.
   The 00:34 whole sign-off judged the 00:27 layout and was stopped after 40
   minutes, when its drc check had done 41 of 614 windows. The 01:12 and 01:37
   sign-off rows judge the 00:54 and 01:35 layouts with every check but drc,
-  mutants and coverage (``runs/pfe_top_signoff.rst``); their area is sign-off's
+  mutants and coverage (*Top sign-off runs*); their area is sign-off's
   cell area.
+* Runs of 12-24 (*Top clock tree and routing at full size*, "Runs of 12-24"):
+  slack is after the ECO stage on the extracted layout. Run P was built on the
+  signed-off tile's merged abstract, and run T rebuilt it from synthesis with
+  the committed scripts, identical to the byte (final.def 946ac490). Run R used
+  the open-pin abstract and its sign-off routing check failed (2,014
+  end-of-line markers); run S, run R's clock-tree scripts on the merged
+  abstract, missed the SLVT limit (30.4%). The whole sign-off rows end at the
+  time given; their DRC is sign-off's drc check (on 396 of 1,980 windows).
