@@ -22,3 +22,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: the scan-swapped cell area (7,907.0 um2) at the starting
+# utilization of 64%, snapped to rows and sites: 136.134 x 90.990 um, die = core.
+[[goal]]
+figure = "die_area_um2"
+max = 12390.0

@@ -75,3 +75,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pairs_per_cycle"   # FIGURE pairs_per_cycle, printed by the bench's workload run
 min = 15.0                         # of the peak 16 pair forces per cycle (two force pipelines in each of eight tiles)
+
+# Outline at RTL freeze: tiles, SRAMs and the top's scan-swapped cells (120,678 um2) at
+# the starting utilization of 62%: core 594.756 x 327.240 um, die 596.916 x 329.400 um.
+[[goal]]
+figure = "die_area_um2"
+max = 196630.0
