@@ -7,6 +7,8 @@ include flow/pfe_tile.mk
 -include flow/pfe_top.mk
 include flow/pfe_top_scan.mk
 include flow/pfe_top_views.mk
+include flow/views_check.mk
+include flow/reset_check.mk
 include flow/ci.mk
 
 .PHONY: help
@@ -16,4 +18,6 @@ help:
 	@echo "      scan-test-tile signoff-tile ci-tile clean-tile"
 	@echo "top:  the targets of flow/pfe_top.mk, scan-test-top (flow/pfe_top_scan.mk) and"
 	@echo "      views-top, the hand-off views (flow/pfe_top_views.mk)"
+	@echo "both: views-check-tile views-check-top (flow/views_check.mk: shipped SDCs, views read"
+	@echo "      back), reset-check-tile reset-check-top (flow/reset_check.mk: four-state reset check)"
 	@echo "all:  ci (the landing checks), signoff (both levels, whole)"

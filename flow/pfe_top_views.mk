@@ -10,12 +10,13 @@
 #   pfe_top_ss.lib       Liberty model at each corner, each corner in a session of its own,
 #   pfe_top_tt.lib       from the functional constraints without their driving cell; the
 #   pfe_top_ff.lib       tiles and SRAMs by their own Liberty of that corner (the SRAMs have
-#                        a typical view only), the top's wires by their extraction
+#                        a typical view only), the top's wires by pfe_top.spef
 #   pfe_top.v            final netlist
-#   pfe_top.spef         extracted parasitics of the final layout
+#   pfe_top.spef         parasitics of the final layout as sign-off extracts them
+#                        (views-spef-top, flow/views_check.mk)
 #   pfe_top.gds          merged GDS (the top, the cells and the tiles; SRAMs as black boxes)
-#   pfe_top.func.sdc     constraints of the functional and the scan shift mode
-#   pfe_top.shift.sdc
+#   pfe_top.func.sdc     constraints of the functional and the scan shift mode, with the
+#   pfe_top.shift.sdc    port budgets' reference resolved into figures (views-sdc-top)
 # The models' setup and hold arcs hold the constraints' on-chip variation; their
 # clock-to-output arcs do not, so a reader applies its own cell derate to them, as the
 # top's constraints do for the tile's models. Read so, with the clock at its port, each
@@ -37,7 +38,7 @@ TOP_VIEW_LIBS_ss := $(SS_LIBS) $(SRAM_LIBS) $(TOP_TILE_VIEWS)/pfe_tile_ss.lib
 TOP_VIEW_LIBS_tt := $(TT_LIBS) $(SRAM_LIBS) $(TOP_TILE_VIEWS)/pfe_tile_tt.lib
 TOP_VIEW_LIBS_ff := $(FF_LIBS) $(SRAM_LIBS) $(TOP_TILE_VIEWS)/pfe_tile_ff.lib
 
-TOP_VIEW_INPUTS := $(TOP_STAGES)/final.odb $(TOP_STAGES)/final.spef flow/pfe_top/views.tcl \
+TOP_VIEW_INPUTS = $(TOP_STAGES)/final.odb $(TOP_VIEWS)/pfe_top.spef flow/pfe_top/views.tcl \
   flow/pfe_top/read.tcl $(TOP_FUNC_SDC)
 
 .PHONY: views-top views-top-ss views-top-tt views-top-ff views-top-abstract
@@ -48,18 +49,18 @@ $(TOP_VIEW_TARGETS): private PIN := taskset -c $(TOP_VIEWS_CPUS)
 # one corner's session: $(call top_view_corner,CORNER)
 top_view_corner = $(call top_run,views_$(1),$(TOP_VIEW_INPUTS) $(TOP_VIEW_LIBS_$(1)), \
   env $(top_session) TOP_THREADS=$(TOP_VIEWS_THREADS) TOP_LIBS="$(TOP_VIEW_LIBS_$(1))" \
-  TOP_INPUT=$(TOP_STAGES)/final.odb TOP_SPEF=$(TOP_STAGES)/final.spef TOP_CORNER=$(1) \
+  TOP_INPUT=$(TOP_STAGES)/final.odb TOP_SPEF=$(TOP_VIEWS)/pfe_top.spef TOP_CORNER=$(1) \
   TOP_VIEWS=$(TOP_VIEWS) TOP_ABSTRACT=$(TOP_ABSTRACT) $(call tool_layout,flow/pfe_top/views.tcl))
 
-views-top-ss: $(TOP_VIEWS_AFTER)
+views-top-ss: $(TOP_VIEWS_AFTER) views-spef-top
 	@$(call top_view_corner,ss)
 	@grep -E '^views:' $(TOP_LOGS)/views_ss.log
 
-views-top-tt: $(TOP_VIEWS_AFTER)
+views-top-tt: $(TOP_VIEWS_AFTER) views-spef-top
 	@$(call top_view_corner,tt)
 	@grep -E '^views:' $(TOP_LOGS)/views_tt.log
 
-views-top-ff: $(TOP_VIEWS_AFTER)
+views-top-ff: $(TOP_VIEWS_AFTER) views-spef-top
 	@$(call top_view_corner,ff)
 	@grep -E '^views:' $(TOP_LOGS)/views_ff.log
 
@@ -121,12 +122,9 @@ define top_views_summary
 	exit $$status
 endef
 
-views-top: views-top-abstract views-top-ss views-top-tt views-top-ff $(TOP_VIEWS_GDS_AFTER)
+views-top: views-top-abstract views-top-ss views-top-tt views-top-ff views-sdc-top $(TOP_VIEWS_GDS_AFTER)
 	@cp $(TOP_STAGES)/final.v $(TOP_VIEWS)/pfe_top.v
-	@cp $(TOP_STAGES)/final.spef $(TOP_VIEWS)/pfe_top.spef
 	@cp $(TOP_GDS) $(TOP_VIEWS)/pfe_top.gds
-	@cp $(TOP_FUNC_SDC) $(TOP_VIEWS)/pfe_top.func.sdc
-	@cp $(TOP_SHIFT_SDC) $(TOP_VIEWS)/pfe_top.shift.sdc
 	$(top_views_summary)
 
 .PHONY: views-top-summary

@@ -1,4 +1,9 @@
-# Flat timing of a hierarchy at one corner, from both levels' final netlists and parasitics
+# Flat timing of a hierarchy at one corner, from both levels' hand-off netlists and
+# parasitics, with the top's shipped constraints. Those count the port budgets from the
+# mean clock arrival at the top's own flops, as the top's sign-off does, where the tiles
+# are Liberty models and their registers are not among the top's; the shipped file holds
+# that arrival as a figure for each corner (pfe_corner selects it). So the port slacks
+# here are comparable with sign-off's, and the run compares them.
 
 source [file dirname [info script]]/timing_summary.tcl
 
@@ -15,7 +20,8 @@ read_verilog $env(FLAT_BLOCK_NETLIST)
 read_verilog $env(FLAT_TOP_NETLIST)
 link_design -hier $env(FLAT_TOP)
 
-set ::clock_tree_built 1
+set corner $env(FLAT_CORNER)
+set pfe_corner $corner
 read_sdc $env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
@@ -34,11 +40,10 @@ if {[llength $copies] == 0} {
 foreach copy $copies {
   read_spef -path $copy $env(FLAT_BLOCK_SPEF)
 }
-puts "flat timing: $env(FLAT_TOP) with [llength $copies] copies of $env(FLAT_BLOCK) at $env(FLAT_CORNER)"
+puts "flat timing: $env(FLAT_TOP) with [llength $copies] copies of $env(FLAT_BLOCK) at $corner"
 
 set reports $env(FLAT_REPORTS)
 file mkdir $reports
-set corner $env(FLAT_CORNER)
 set name $env(FLAT_TOP)
 
 # worst paths of each kind: hold and setup overall, and those that cross between the
@@ -80,9 +85,6 @@ set hold_failing [sta::endpoint_violation_count min]
 if {![string is double -strict $setup] || abs($setup) > 1e6} {
   error "flat timing: no timed path"
 }
-# Register to register apart: the port budgets count from the mean clock arrival at the
-# registers, which in a flat run takes in the block's registers too, so the ports' slack
-# here is not the one that the top's own timing gives them.
 set register_slacks {}
 foreach kind {max min} {
   set worst ""
@@ -95,12 +97,42 @@ foreach kind {max min} {
   lappend register_slacks [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
 }
 
+set level_slacks {}
+foreach kind {max min} {
+  set worst ""
+  foreach path [find_timing_paths -through $crossing_pins -path_delay $kind] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  lappend level_slacks [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+
 set misses {}
 foreach {kind slack} [list setup $setup hold $hold] {
   if {$slack < 0 && ![listed_as_pending $env(FLAT_PENDING) ${name}_flat_${corner}_$kind]} {
     lappend misses [format "%s slack %.1f ps" $kind $slack]
   }
 }
+
+# The worst port slacks against those of the top's sign-off of the same layout, within
+# 1 ps. A larger difference must be explained in the pending list (NAME_flat_CORNER_ports).
+set port_lines {}
+set port_differs 0
+set signoff [signoff_port_slacks $env(FLAT_SIGNOFF) $env(FLAT_DEF) func $corner]
+set flat [worst_port_slacks]
+foreach kind [port_slack_kinds] {
+  set line [compare_port_slack $kind [dict get $flat $kind] [dict get $signoff $kind] 1.0]
+  lappend port_lines $line
+  if {[string match "*FAIL*" $line]} {
+    set port_differs 1
+  }
+}
+if {$port_differs && ![listed_as_pending $env(FLAT_PENDING) ${name}_flat_${corner}_ports]} {
+  lappend misses "port slacks differ from sign-off's by more than 1 ps"
+}
+
 utl::teeStringBegin
 with_output_to_variable printed { check_setup -verbose }
 set setup_check "[utl::teeStringEnd]$printed"
@@ -110,12 +142,20 @@ puts $out "flat timing of $name with [llength $copies] copies of $env(FLAT_BLOCK
 puts $out [format "setup worst %.1f ps, total %.1f ps, %d failing ends; hold worst %.1f ps, %d failing ends" \
   $setup $tns $failing $hold $hold_failing]
 puts $out [format "register to register: setup worst %s ps, hold worst %s ps" {*}$register_slacks]
+puts $out [format "across a copy's pins: setup worst %s ps, hold worst %s ps" {*}$level_slacks]
+puts $out "ports, flat against the top's sign-off ($env(FLAT_SIGNOFF)):"
+foreach line $port_lines {
+  puts $out "  $line"
+}
 foreach miss $misses {
   puts $out "MISS $miss, not in the pending list"
 }
 puts $out "check_setup:"
 puts $out [string trim $setup_check]
 close $out
+foreach line $port_lines {
+  puts "flat timing, ports: $line"
+}
 if {[llength $misses] > 0} {
   error "flat timing at $corner: [join $misses {, }]"
 }

@@ -65,3 +65,106 @@ proc report_timing_summary {goal paths_file pending key {hold_goal ""} {hold_key
   }
   return $line
 }
+
+# Worst port slacks, in ps, for the comparison of a session with the level's sign-off:
+# paths from the data inputs (setup and hold) and paths to the outputs. Each kind is a
+# list {slack startpoint endpoint}, or empty where no path is timed.
+proc port_slack_kinds {} {
+  return {input_setup input_hold output_setup output_hold}
+}
+
+proc worst_port_slacks {} {
+  set found {}
+  foreach {kind side ends} [list input_setup max from input_hold min from output_setup max to output_hold min to] {
+    set ports [expr {$ends eq "from" ? [all_inputs -no_clocks] : [all_outputs]}]
+    set worst {}
+    foreach path [find_timing_paths -$ends $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        continue
+      }
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    dict set found $kind $worst
+  }
+  return $found
+}
+
+# The same figures from a sign-off run: its endpoint slacks of MODE and CORNER (ss, tt,
+# ff), after a check that the run judged the layout of DEF, whose content must be among
+# the inputs of its report.
+proc signoff_port_slacks {folder def mode corner} {
+  set report $folder/report.json
+  if {![file exists $report]} {
+    error "no sign-off report $report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set current [lindex [exec sha256sum $def] 0]
+  if {![regexp "\": \"$current\"" $text]} {
+    error "$report judged another layout than $def (sha256 [string range $current 0 7]): run the sign-off first"
+  }
+
+  set facts $folder/timing/$mode/[string toupper $corner]/sta.tsv
+  if {![file exists $facts]} {
+    error "no sign-off timing of $mode at $corner ($facts)"
+  }
+  set worst {}
+  foreach kind [port_slack_kinds] {
+    dict set worst $kind {}
+  }
+  set file [open $facts]
+  while {[gets $file line] >= 0} {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] ne "slack"} {
+      continue
+    }
+    lassign $fields - side role at_port slack end start
+    if {![string is double -strict $slack]} {
+      error "cannot read '$line' in $facts"
+    }
+    set slack [expr {$slack * 1000.0}]
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set kinds {}
+    if {$at_port eq "1"} {
+      lappend kinds output_$check
+    }
+    if {$start ne "" && [string first / $start] < 0} {
+      lappend kinds input_$check
+    }
+    foreach kind $kinds {
+      set now [dict get $worst $kind]
+      if {$now eq "" || $slack < [lindex $now 0]} {
+        dict set worst $kind [list $slack $start $end]
+      }
+    }
+  }
+  close $file
+  return $worst
+}
+
+# One line for one kind: both figures, their difference and PASS or FAIL against the
+# tolerance in ps.
+proc compare_port_slack {kind here there tolerance} {
+  set describe {{figure} {
+    if {$figure eq ""} {
+      return "none"
+    }
+    lassign $figure slack start end
+    return [format "%.2f ps (%s to %s)" $slack $start $end]
+  }}
+  set line "$kind: here [apply $describe $here], sign-off [apply $describe $there]"
+  if {$here eq "" && $there eq ""} {
+    return "$line: PASS"
+  }
+  if {$here eq "" || $there eq ""} {
+    return "$line: FAIL, timed on one side only"
+  }
+  set difference [expr {[lindex $here 0] - [lindex $there 0]}]
+  set verdict [expr {abs($difference) <= $tolerance ? "PASS" : "FAIL"}]
+  return [format "%s, difference %+.2f ps: %s" $line $difference $verdict]
+}

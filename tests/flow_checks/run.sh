@@ -224,15 +224,80 @@ flat_case() {
     FLAT_TOP_NETLIST="$CHECKS_CASES/pfe_node.v" FLAT_TOP_SPEF="$CHECKS_CASES/pfe_node.spef" FLAT_BLOCK=pfe_tile \
     FLAT_BLOCK_NETLIST="$CHECKS_CASES/pfe_tile.v" FLAT_BLOCK_SPEF="$CHECKS_CASES/pfe_tile.spef" \
     FLAT_SDC="$CHECKS_CASES/pfe_node.sdc" FLAT_REPORTS="$out/$name" FLAT_PENDING="$out/$name/pending" \
+    FLAT_SIGNOFF="$CHECKS_CASES/signoff_node" FLAT_DEF="$CHECKS_CASES/pfe_node.v" \
     PLATFORM_DIR="$PLATFORM_DIR" FLAT_LIBS="$CHECKS_LIBS" FLAT_CORNER=ss "$@" $LAYOUT "$flow/scripts/flat_timing.tcl"
 }
 flat_case flat_good pass '^flat timing: pfe_node with 2 copies of pfe_tile at ss'
 flat_case flat_setup fail 'flat timing at ss: setup slack -[0-9.]+ ps' FLAT_SDC="$CHECKS_CASES/pfe_node_tight.sdc"
 mkdir -p "$out/flat_setup_pending"
-printf 'pfe_node_flat_ss_setup   listed by the test\n' > "$out/flat_setup_pending/pending"
+printf 'pfe_node_flat_ss_setup   listed by the test\npfe_node_flat_ss_ports   listed by the test\n' \
+  > "$out/flat_setup_pending/pending"
 flat_case flat_setup_pending pass '^flat timing: pfe_node' FLAT_SDC="$CHECKS_CASES/pfe_node_tight.sdc"
 flat_case flat_no_copy fail 'flat timing: pfe_node holds no copy of pfe_spare' FLAT_BLOCK=pfe_spare
 flat_case flat_missing_spef fail 'missing.spef' FLAT_BLOCK_SPEF="$out/missing.spef"
+
+# The flat run's port slacks against sign-off's: a stand-in of a sign-off run that judged
+# pfe_node.v, with the port slacks that the flat run gives, and copies of it 2 ps off and
+# of another layout
+cp -r "$CHECKS_CASES/signoff_node" "$out/signoff_node_off"
+sed -i 's/\t0\.596240\t/\t0.594240\t/' "$out/signoff_node_off/timing/func/SS/sta.tsv"
+cp -r "$CHECKS_CASES/signoff_node" "$out/signoff_node_other"
+sed -i 's/"[0-9a-f]\{64\}"/"0000000000000000000000000000000000000000000000000000000000000000"/' "$out/signoff_node_other/report.json"
+flat_case flat_ports_agree pass '^flat timing, ports: input_setup: here 596\.2[0-9] ps .* difference [-+]0\.0[0-9] ps: PASS'
+flat_case flat_ports_differ fail 'port slacks differ from sign-off.s by more than 1 ps' FLAT_SIGNOFF="$out/signoff_node_off"
+mkdir -p "$out/flat_ports_pending"
+printf 'pfe_node_flat_ss_ports   listed by the test\n' > "$out/flat_ports_pending/pending"
+flat_case flat_ports_pending pass 'input_setup: .* difference \+2\.0[0-9] ps: FAIL' FLAT_SIGNOFF="$out/signoff_node_off"
+flat_case flat_signoff_other fail 'judged another layout than .*pfe_node\.v' FLAT_SIGNOFF="$out/signoff_node_other"
+flat_case flat_signoff_missing fail 'no sign-off report .*missing/report\.json' FLAT_SIGNOFF="$out/missing"
+
+# Constraints that ship with the views, from constraints with the procedure's reference: the
+# arrival measured on the small tile, then the file written; a reference used in a form
+# that the writer does not resolve, and figures without the clock, fail.
+python3 "$root/tests/flow_checks/lumped_spef.py" "$CHECKS_CASES/pfe_tile.v" pfe_tile > "$out/pfe_tile_lumped.spef"
+check_case ship_measure pass '^ship_sdc: measured ss' env SHIP_LEFS="$CHECKS_LEFS" SHIP_LIBS="$CHECKS_LIBS" \
+  SHIP_NETLIST="$CHECKS_CASES/pfe_tile.v" SHIP_TOP=pfe_tile SHIP_SPEF="$out/pfe_tile_lumped.spef" \
+  SHIP_SDC="$CHECKS_CASES/pfe_tile_budgets.sdc" SHIP_CORNER=ss SHIP_FIGURES="$out/arrival_ss.txt" \
+  $PIN openroad -exit -no_splash -no_init -threads 1 "$flow/scripts/ship_sdc.tcl"
+ship_case() {
+  local name=$1 outcome=$2 pattern=$3 sdc=$4 figures=$5
+  check_case "$name" "$outcome" "$pattern" env SHIP_SDC_IN="$sdc" SHIP_SDC_OUT="$out/$name.sdc" \
+    SHIP_FIGURES="$figures" SHIP_LAYOUT="the small tile" tclsh "$flow/scripts/ship_sdc.tcl"
+}
+ship_case ship_write pass '^ship_sdc: .*ship_write\.sdc: 4 port delays against clk at ss' \
+  "$CHECKS_CASES/pfe_tile_budgets.sdc" "$out/arrival_ss.txt"
+sed 's/^set_output_delay {\*}\$outside -max 300/set_output_delay {*}[at_mean_arrival clk] -max 300/' \
+  "$CHECKS_CASES/pfe_tile_budgets.sdc" > "$out/pfe_tile_unresolved.sdc"
+ship_case ship_unresolved fail "ship_sdc: cannot resolve 'set_output_delay" "$out/pfe_tile_unresolved.sdc" "$out/arrival_ss.txt"
+sed 's/^clock clk /clock cfg_clk /' "$out/arrival_ss.txt" > "$out/arrival_other_clock.txt"
+ship_case ship_no_figures fail 'ship_sdc: no figures for clk' "$CHECKS_CASES/pfe_tile_budgets.sdc" "$out/arrival_other_clock.txt"
+
+# Read-back of the small tile's views with the written constraints, against a stand-in of
+# its sign-off run: agreement; a constraint naming a missing port; the reference moved by
+# 5 ps; an output left without delay; parasitics that miss a net; another layout's sign-off.
+views_case() {
+  local name=$1 outcome=$2 pattern=$3
+  shift 3
+  check_case "$name" "$outcome" "$pattern" env CHECK_TOP=pfe_tile CHECK_LIBS="$CHECKS_LIBS" \
+    CHECK_NETLIST="$CHECKS_CASES/pfe_tile.v" CHECK_SPEF="$out/pfe_tile_lumped.spef" CHECK_SDC="$out/ship_write.sdc" \
+    CHECK_MODE=func CHECK_CORNER=ss CHECK_SIGNOFF="$CHECKS_CASES/signoff_tile" CHECK_DEF="$CHECKS_CASES/pfe_tile.v" \
+    CHECK_REPORT="$out/$name.txt" "$@" $PIN sta -no_init -no_splash -threads 1 -exit "$flow/scripts/views_check.tcl"
+}
+views_case views_good pass '^views check: PASS'
+{ cat "$out/ship_write.sdc"; echo 'set_output_delay -clock clk 0 [get_ports no_such_port]'; } > "$out/views_missing_port.sdc"
+views_case views_missing_port fail 'a constraint matches nothing: get_ports no_such_port' CHECK_SDC="$out/views_missing_port.sdc"
+sed 's/clk,early \([0-9.-]*\) clk,late \([0-9.-]*\)/clk,early 50.0 clk,late 50.0/' "$out/ship_write.sdc" > "$out/views_shifted.sdc"
+views_case views_shifted fail 'input_setup: .* difference -[0-9]+\.[0-9]+ ps: FAIL' CHECK_SDC="$out/views_shifted.sdc"
+grep -v 'set_output_delay' "$out/ship_write.sdc" > "$out/views_no_output_delay.sdc"
+views_case views_unconstrained fail 'check_setup is not clean' CHECK_SDC="$out/views_no_output_delay.sdc"
+views_case views_unannotated fail 'loaded nets without parasitics' CHECK_SPEF="$CHECKS_CASES/pfe_tile.spef"
+views_case views_signoff_other fail 'judged another layout than' CHECK_DEF="$CHECKS_CASES/pfe_node.v"
+views_case views_no_corner fail 'set pfe_corner to one of ss' CHECK_CORNER=ff
+
+# parasitics for the views: a rules file without cut resistances
+check_case extract_no_cuts fail 'extract: no cut resistance in .*pfe_tile_budgets\.sdc' env EXTRACT_LEFS="$CHECKS_LEFS" \
+  EXTRACT_DEF="$out/missing.def" EXTRACT_RULES="$PLATFORM_DIR/rcx_patterns.rules" EXTRACT_RC="$CHECKS_CASES/pfe_tile_budgets.sdc" \
+  EXTRACT_SPEF="$out/extract.spef" $PIN openroad -exit -no_splash -no_init -threads 1 "$flow/scripts/extract_spef.tcl"
 
 # GDS of the small tile (stream) and of the small top (merge), and the picture
 gds_libs="$PLATFORM_DIR/gds/asap7sc7p5t_28_L_220121a.gds $PLATFORM_DIR/gds/asap7sc7p5t_28_SL_220121a.gds $PLATFORM_DIR/gds/asap7sc7p5t_28_R_220121a.gds"
