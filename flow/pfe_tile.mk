@@ -73,7 +73,7 @@ outline-tile: synth-tile
 TILE_SETUP := flow/pfe_tile/setup.tcl $(TILE_SDC)
 
 floorplan-tile: synth-tile
-	@$(call stage,floorplan,$(TILE_BUILD),$(TILE_BUILD)/synth.v $(TILE_OUTLINE) flow/pfe_tile/floorplan.tcl $(TILE_SETUP),$(TILE_BUILD)/floorplan.log) \
+	@$(call stage,floorplan,$(TILE_BUILD),$(TILE_BUILD)/synth.v $(TILE_OUTLINE) flow/pfe_tile/floorplan.tcl flow/pfe_tile/pin_access.tcl $(TILE_SETUP),$(TILE_BUILD)/floorplan.log) \
 	  env $(TILE_ENV) $(call tool_layout,$(TILE_FLOW)/floorplan.tcl)
 	@$(call stage,scan,$(TILE_BUILD),$(TILE_BUILD)/floorplan.odb flow/pfe_tile/scan_swap.tcl $(TILE_SETUP),$(TILE_BUILD)/scan.log) \
 	  env $(TILE_ENV) $(call tool_layout,$(TILE_FLOW)/scan_swap.tcl)
@@ -84,7 +84,7 @@ floorplan-tile: synth-tile
 place-tile: floorplan-tile
 	@$(call stage,global,$(TILE_BUILD),$(TILE_BUILD)/pdn.odb flow/pfe_tile/place_global.tcl $(TILE_SETUP),$(TILE_BUILD)/global.log) \
 	  env $(TILE_ENV) $(call tool_layout,$(TILE_FLOW)/place_global.tcl)
-	@$(call stage,stitched,$(TILE_BUILD),$(TILE_BUILD)/global.odb flow/pfe_tile/scan_stitch.tcl $(TILE_SETUP),$(TILE_BUILD)/stitched.log) \
+	@$(call stage,stitched,$(TILE_BUILD),$(TILE_BUILD)/global.odb flow/pfe_tile/scan_stitch.tcl flow/scripts/scan_stitch.tcl $(TILE_SETUP),$(TILE_BUILD)/stitched.log) \
 	  env $(TILE_ENV) $(call tool_layout,$(TILE_FLOW)/scan_stitch.tcl)
 	@grep '^scan stitch: [0-9]' $(TILE_BUILD)/stitched.log
 	@$(call stage,placed,$(TILE_BUILD),$(TILE_BUILD)/stitched.odb flow/pfe_tile/place_detail.tcl $(TILE_SETUP),$(TILE_BUILD)/placed.log) \
@@ -110,13 +110,14 @@ TILE_ROUTE_ENV = $(TILE_ENV) FLOW_FAST_LIBS="$(FF_LIBS)" FLOW_MAX_SKEW=$(TILE_MA
   FLOW_ROUTE_TIME_LIMIT=$(TILE_ROUTE_TIME_LIMIT)
 
 cts-tile: place-tile
-	@$(call stage,cts,$(TILE_BUILD),$(TILE_BUILD)/placed.odb flow/pfe_tile/cts.tcl flow/pfe_tile/scan_reorder.tcl flow/scripts/scan_chain_check.tcl $(TILE_SETUP),$(TILE_BUILD)/cts.log) \
+	@$(call stage,cts,$(TILE_BUILD),$(TILE_BUILD)/placed.odb flow/pfe_tile/cts.tcl flow/pfe_tile/scan_reorder.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_chain_check.tcl $(TILE_SETUP),$(TILE_BUILD)/cts.log) \
 	  env $(TILE_ROUTE_ENV) $(call tool_layout,$(TILE_FLOW)/cts.tcl)
 	@grep -A1 -E '^after clock tree repair' $(TILE_BUILD)/cts.log
 
 global-route-tile: cts-tile
-	@$(call stage,global_route,$(TILE_BUILD),$(TILE_BUILD)/cts.odb flow/pfe_tile/global_route.tcl $(TILE_SETUP),$(TILE_BUILD)/global_route.log) \
+	@$(call stage,global_route,$(TILE_BUILD),$(TILE_BUILD)/cts.odb flow/pfe_tile/global_route.tcl flow/pfe_tile/pin_access.tcl $(TILE_SETUP),$(TILE_BUILD)/global_route.log) \
 	  env $(TILE_ROUTE_ENV) $(call tool_layout,$(TILE_FLOW)/global_route.tcl)
+	@grep '^pin access' $(TILE_BUILD)/global_route.log
 	@grep -A3 -E '^after global route repair' $(TILE_BUILD)/global_route.log
 
 # detailed route, fillers, final database, netlist and parasitics
@@ -156,22 +157,32 @@ picture-tile: route-tile
 	@grep '^picture' $(TILE_BUILD)/picture_final.log
 
 # Views for the top: LEF abstract and a Liberty model per corner, each corner in a session
-# of its own, from the routed database and its extracted parasitics; with them the
-# netlist, the parasitics and the constraints of both modes. The abstract is the layout
-# tool's, with its shapes grown and merged (flow/scripts/abstract_pin_access.py writes one
-# with open pins, which the flow does not use: see the pending list).
+# of its own, from the routed database and the parasitics that sign-off extracts
+# (views-spef-tile in flow/views_check.mk); with them the netlist, those parasitics and the
+# constraints of both modes with the port budgets' reference resolved into figures
+# (views-sdc-tile). The abstract is the layout
+# tool's, with its shapes grown and merged, opened over the pin access regions that the
+# tile's routing kept free; a check of the written LEF fails where an obstruction lies
+# within the layer's spacing of a pin's path from the edge.
 TILE_VIEWS := $(TILE_BUILD)/views
-TILE_VIEW_INPUTS := $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef flow/pfe_tile/views.tcl $(TILE_SETUP)
-TILE_VIEW_ENV = $(TILE_ENV) FLOW_STAGE=final FLOW_VIEWS=$(TILE_OUT)/views FLOW_SPEF=$(TILE_OUT)/final.spef
-views-tile: route-tile
+TILE_VIEW_INPUTS := $(TILE_BUILD)/final.odb $(TILE_VIEWS)/pfe_tile.spef flow/pfe_tile/views.tcl flow/pfe_tile/pin_access.tcl $(TILE_SETUP)
+TILE_VIEW_ENV = $(TILE_ENV) FLOW_STAGE=final FLOW_VIEWS=$(TILE_OUT)/views FLOW_SPEF=$(TILE_OUT)/views/pfe_tile.spef
+views-tile: route-tile views-spef-tile views-sdc-tile
 	@$(call stage,views_ss,$(TILE_BUILD),$(TILE_VIEW_INPUTS),$(TILE_BUILD)/views_ss.log) \
 	  env $(TILE_VIEW_ENV) FLOW_CORNER=ss $(call tool_layout,$(TILE_FLOW)/views.tcl)
+	@$(call stage,abstract,$(TILE_BUILD),$(TILE_BUILD)/abstract_merged.lef $(TILE_BUILD)/abstract_exact.lef $(TILE_BUILD)/pin_access_regions.txt flow/scripts/abstract_pin_access.py,$(TILE_BUILD)/abstract.log) \
+	  python3 flow/scripts/abstract_pin_access.py $(TILE_BUILD)/abstract_merged.lef $(TILE_BUILD)/abstract_exact.lef \
+	  $(TILE_BUILD)/pin_access_regions.txt $(TILE_VIEWS)/pfe_tile.lef
+	@grep '^abstract' $(TILE_BUILD)/abstract.log
+	@python3 flow/scripts/check_pin_access.py $(TECH_LEF) $(TILE_VIEWS)/pfe_tile.lef > $(TILE_BUILD)/pin_access.log 2>&1 \
+	  || { tail -5 $(TILE_BUILD)/pin_access.log; exit 1; }
+	@tail -1 $(TILE_BUILD)/pin_access.log
 	@$(call stage,views_tt,$(TILE_BUILD),$(TILE_VIEW_INPUTS),$(TILE_BUILD)/views_tt.log) \
 	  env $(TILE_VIEW_ENV) FLOW_LIBS="$(TT_LIBS)" FLOW_CORNER=tt $(call tool_layout,$(TILE_FLOW)/views.tcl)
 	@$(call stage,views_ff,$(TILE_BUILD),$(TILE_VIEW_INPUTS),$(TILE_BUILD)/views_ff.log) \
 	  env $(TILE_VIEW_ENV) FLOW_LIBS="$(FF_LIBS)" FLOW_CORNER=ff $(call tool_layout,$(TILE_FLOW)/views.tcl)
-	@cp $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef $(TILE_VIEWS)/
-	@cp constraints/pfe_tile.func.sdc constraints/pfe_tile.shift.sdc $(TILE_VIEWS)/
+	@cp $(TILE_BUILD)/final.v $(TILE_VIEWS)/
+	@rm -f $(TILE_VIEWS)/final.spef
 	@ls $(TILE_VIEWS)
 
 # GDS of the routed tile, with the kit's cell layouts
@@ -231,12 +242,15 @@ scan-test-tile: route-tile
 	@grep -q '^SCAN FLUSH FAIL' $(TILE_SCAN)/broken.log || { tail -20 $(TILE_SCAN)/broken.log; exit 1; }
 	@echo "cut chain: $$(cat $(TILE_SCAN)/break.log | cut -d: -f2-), $$(grep '^scan flush' $(TILE_SCAN)/broken.log)"
 
-# The whole sign-off of the routed tile, after the project's own checks. It takes 15 to
+# The whole sign-off of the routed tile, after the project's own checks; the read-back of
+# the views compares its port slacks with this run's and follows it, as does the
+# four-state reset check of the final netlist. It takes 15 to
 # 40 minutes and most of the machine's memory, so it is not part of ci-tile.
 # TILE_SIGNOFF_FLAGS=--record renews the tile's row of runs/signoff.csv.
 TILE_SIGNOFF_FLAGS ?=
 signoff-tile: gds-tile reports-tile views-tile scan-test-tile equiv-tile
 	$(PIN) $(SIGNOFF) run $(TILE_CONFIG) -j $(THREADS) $(TILE_SIGNOFF_FLAGS) --out $(TILE_BUILD)/signoff
+	@$(MAKE) --no-print-directory views-check-tile reset-check-tile
 
 # The tile's flow at full size through detailed routing and its checks. It fails on a
 # router marker or wiring fault (route-tile), on negative setup or hold slack of the

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/pfe_tile/setup.tcl
 source $::env(FLOW_DIR)/pfe_tile/outline.tcl
+source $::env(FLOW_DIR)/pfe_tile/pin_access.tcl
 
 read_verilog $::env(FLOW_NETLIST)
 link_design pfe_tile
@@ -63,6 +64,7 @@ proc on_track {layer position} {
 set chain_layer M4
 set chain_pitch 0.096
 set chain_start 4.0
+set chain_pin_size [list [pin_access_length $chain_layer] [microns [[[ord::get_db_tech] findLayer $chain_layer] getWidth]]]
 set chain_inputs [ports_of ch_in_*]
 set chain_outputs [ports_of ch_out_*]
 if {[llength $chain_inputs] != [llength $chain_outputs]} {
@@ -74,8 +76,8 @@ foreach input $chain_inputs output $chain_outputs {
     error "chain pins $input and $output do not pair"
   }
   set track [on_track $chain_layer $y]
-  place_pin -pin_name $input -layer $chain_layer -location [list 0 $track] -pin_size {0.192 0.024} -force_to_die_boundary
-  place_pin -pin_name $output -layer $chain_layer -location [list $tile_width $track] -pin_size {0.192 0.024} -force_to_die_boundary
+  place_pin -pin_name $input -layer $chain_layer -location [list 0 $track] -pin_size $chain_pin_size -force_to_die_boundary
+  place_pin -pin_name $output -layer $chain_layer -location [list $tile_width $track] -pin_size $chain_pin_size -force_to_die_boundary
   set y [expr {$y + $chain_pitch}]
 }
 
@@ -83,13 +85,14 @@ foreach input $chain_inputs output $chain_outputs {
 # and scan east of it. Every fourth M5 track, stepping over the M5 straps.
 set south_pitch 0.192
 set centre [expr {$tile_width / 2.0}]
+set ::south_pin_size [list [microns [[[ord::get_db_tech] findLayer M5] getWidth]] [pin_access_length M5]]
 
 proc place_south {port x} {
   while {![clear_of_m5_straps [on_track M5 $x]]} {
     set x [expr {$x + 0.048}]
   }
   set x [on_track M5 $x]
-  place_pin -pin_name $port -layer M5 -location [list $x 0] -pin_size {0.024 0.192} -force_to_die_boundary
+  place_pin -pin_name $port -layer M5 -location [list $x 0] -pin_size $::south_pin_size -force_to_die_boundary
   return $x
 }
 

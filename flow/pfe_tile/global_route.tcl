@@ -1,6 +1,7 @@
 # Global route of pfe_tile on M2 to M6, timing repair on the global routes and a second
 # route of what repair changed. The M6 corridors are obstructions of the floorplan, so
-# the router leaves them free for the top.
+# the router leaves them free for the top. The pin access regions become obstructions
+# here, after the power grid, which would otherwise stop at them.
 
 source $::env(FLOW_DIR)/pfe_tile/setup.tcl
 load_stage cts
@@ -9,6 +10,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_wires
 set_dont_use $::env(FLOW_DONT_USE)
+
+# Regions in front of the pins that the tile's wires keep out of, so that the top finds
+# each pin open
+source $::env(FLOW_DIR)/pfe_tile/pin_access.tcl
+block_pin_access
 
 # Layers. M1 holds the cells' pins and rails; clock nets keep to the thicker M4 to M6.
 set_routing_layers -signal M2-M6 -clock M4-M6

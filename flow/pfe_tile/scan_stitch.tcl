@@ -6,49 +6,12 @@
 # polarity at scan_out.
 
 source $::env(FLOW_DIR)/pfe_tile/setup.tcl
+source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 load_stage global
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
-
-# Clock source of a flop: the input port reached through buffers, inverters and gates
-proc clock_root {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set next ""
-    foreach pin {CLK A} {
-      set iterm [$driver findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        set next [$iterm getNet]
-        break
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set net $next
-  }
-  return ""
-}
-
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 # Flops ordered along y in bands of eight rows, alternating in x from band to band.
 # upward 0 walks the bands from the north down.
@@ -56,7 +19,7 @@ proc serpentine {flops upward} {
   set band [expr {round(8 * 0.27 * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set keyed {}
   foreach flop $flops {
-    lassign [centre_of $flop] x y
+    lassign [scan_centre $flop] x y
     set row [expr {$y / $band}]
     if {!$upward} {
       set row [expr {-$row}]
@@ -68,23 +31,13 @@ proc serpentine {flops upward} {
 }
 
 # scan flops, all on clk
-set flops {}
-foreach inst [$block getInsts] {
-  if {![string match "SDFH*" [[$inst getMaster] getName]]} {
-    continue
-  }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
-  if {$root ne "clk"} {
-    error "scan stitch: [$inst getName] is clocked from '$root', not clk"
-  }
-  lappend flops $inst
-}
+set flops [dict get [scan_flops_by_clock clk] clk]
 if {[llength $flops] < $chain_count} {
   error "scan stitch: only [llength $flops] scan flops"
 }
 
 # strips of equal count, from the west
-set by_x [lmap entry [lsort -integer -index 0 [lmap flop $flops { list [lindex [centre_of $flop] 0] $flop }]] { lindex $entry 1 }]
+set by_x [lmap entry [lsort -integer -index 0 [lmap flop $flops { list [lindex [scan_centre $flop] 0] $flop }]] { lindex $entry 1 }]
 set total [llength $by_x]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -130,13 +83,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan stitch: no port scan_in or scan_out \[$chain\]"
   }
 
-  set previous [port_buffer $input scan_in_buffer_$chain]
-  foreach flop $order {
-    set scan_input [$flop findITerm SI]
-    $scan_input disconnect
-    $scan_input connect $previous
-    set previous [[$flop findITerm QN] getNet]
-  }
+  set previous [scan_stitch $order [port_buffer $input scan_in_buffer_$chain]]
 
   # The port's buffer was driven by a tie cell until now
   set output_driver ""
@@ -158,8 +105,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   puts $list_file [format "%d %d %s %s" $chain [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
-  lassign [centre_of [lindex $order 0]] x0 y0
-  lassign [centre_of [lindex $order end]] x1 y1
+  lassign [scan_centre [lindex $order 0]] x0 y0
+  lassign [scan_centre [lindex $order end]] x1 y1
   puts [format "scan stitch: chain %d, %d flops, from (%.1f, %.1f) to (%.1f, %.1f) um" \
     $chain [llength $order] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
     [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
@@ -167,23 +114,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $list_file
 
 # tie cells that drove only the scan outputs
-foreach net [lsort -unique $ties] {
-  set loads 0
-  set tie ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set tie [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-    if {$tie ne "" && [string match "TIE*" [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-    }
-    odb::dbNet_destroy $net
-  }
-}
+scan_remove_ties $ties
 
 # every scan flop on exactly one chain
 set stitched 0

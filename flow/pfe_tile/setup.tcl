@@ -44,9 +44,12 @@ proc read_constraints {} {
   set_input_delay -clock clk [expr {0.20 * [get_property [get_clocks clk] period]}] [get_ports scan_en]
 }
 
-# Supply straps, shared by the grid and by the pin placement, which keeps M5 pins off them
+# Supply straps, shared by the grid and by the pin placement, which keeps M5 pins off them.
+# The first and the last M5 pair stand 0.18 um clear of the chain pins' access regions
+# (pin_access.tcl), so that each chain wire, which leaves its pin along its M4 track,
+# has room for its via beyond the region before the pair's M4 landing pads.
 set ::strap_pitch 5.4
-set ::m5_strap_offset 0.3
+set ::m5_strap_offset 0.47
 set ::m5_strap_width 0.12
 set ::m5_strap_spacing 0.072
 set ::m6_strap_offset 0.513

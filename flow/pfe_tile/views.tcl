@@ -9,16 +9,20 @@ load_stage $::env(FLOW_STAGE)
 set views $::env(FLOW_VIEWS)
 file mkdir $views
 
-# The M6 corridors keep the tile's own wires out; the top routes there, so they must not
-# come out as obstructions in the abstract.
+# The M6 corridors and the pin access regions keep the tile's own wires out; the top
+# routes there, so they must not come out as obstructions in the abstract.
 set block [ord::get_db_block]
 foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
-    odb::dbObstruction_destroy $obstruction
-  }
+  odb::dbObstruction_destroy $obstruction
 }
+
+# The abstract twice, merged as usual and with every shape as it is, and the regions
+# that flow/scripts/abstract_pin_access.py opens in the merged one
 if {$::env(FLOW_CORNER) eq "ss"} {
-  write_abstract_lef $views/pfe_tile.lef
+  source $::env(FLOW_DIR)/pfe_tile/pin_access.tcl
+  write_pin_access_regions $::env(FLOW_OUT)/pin_access_regions.txt
+  write_abstract_lef $::env(FLOW_OUT)/abstract_merged.lef
+  write_abstract_lef -bloat_factor 0 $::env(FLOW_OUT)/abstract_exact.lef
 }
 
 # The model must not count a driver of the constraints into every arc, since the top

@@ -1,19 +1,14 @@
-# Obstructions of a block's LEF abstract that keep clear of its signal pins
-# Run as: python3 abstract_pin_access.py MERGED.lef EXACT.lef OUT.lef, where MERGED.lef is the
-#   abstract as written and EXACT.lef the same with its shapes neither grown nor merged
+# Obstructions of a block's LEF abstract opened over the pin access regions of its layout
+# Run as: python3 abstract_pin_access.py MERGED.lef EXACT.lef REGIONS.txt OUT.lef, where
+#   MERGED.lef is the abstract as written, EXACT.lef the same with its shapes neither grown
+#   nor merged, and REGIONS.txt the regions in front of the signal pins, which the block's
+#   own wires keep out of but for each pin's own wire along its track
 import re
 import sys
 
 import klayout.db as db
 
-merged_path, exact_path, out_path = sys.argv[1:4]
-
-# A merged obstruction counts as wide metal, which keeps 0.072 um from other shapes on
-# M4 and M5; 0.1 um also clears the end-of-line windows of 0.04 um.
-CLEARANCE_UM = 0.1
-# The pin's own wires up to 0.5 um from its edge shape, so that the router's wire, which
-# may run over the whole edge shape, ends 0.3 um short of where they meet an obstruction.
-REACH_UM = 0.5
+merged_path, exact_path, regions_path, out_path = sys.argv[1:5]
 
 RECT = re.compile(r"^\s*RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;")
 SUPPLY = ("POWER", "GROUND")
@@ -81,84 +76,96 @@ def read_abstract(path, layers=None):
     return pins, obstructions
 
 
+# regions: pin layer edge region(x1 y1 x2 y2) pin(x1 y1 x2 y2)
+def read_regions(path):
+    regions = {}
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 11:
+                raise RuntimeError("%s: cannot read %s" % (path, line.strip()))
+            name, layer, edge = words[:3]
+            region = db.Box(*(nanometres(value) for value in words[3:7]))
+            pin = db.Box(*(nanometres(value) for value in words[7:11]))
+            regions.setdefault(name, []).append((layer, edge, region, pin))
+    return regions
+
+
+# The pin's own track through its region: the pin's width, the region's depth
+def lane(edge, region, pin):
+    if edge in ("west", "east"):
+        return db.Box(region.left, pin.bottom, region.right, pin.top)
+    return db.Box(pin.left, region.bottom, pin.right, region.top)
+
+
+regions = read_regions(regions_path)
 pins, merged = read_abstract(merged_path)
 signal_pins = {name: pin for name, pin in pins.items() if pin["use"] not in SUPPLY}
-pin_layers = sorted({layer for pin in signal_pins.values() for layer in pin["shapes"]})
-if not pin_layers:
-    raise RuntimeError("%s has no signal pin" % merged_path)
+if set(signal_pins) != set(regions):
+    missing = sorted(set(signal_pins) ^ set(regions))
+    raise RuntimeError("the abstract's signal pins and the regions differ, such as %s" % missing[:5])
+pin_layers = sorted({entry[0] for entries in regions.values() for entry in entries})
 exact_pins, exact = read_abstract(exact_path, set(pin_layers))
 if set(exact_pins) != set(pins):
     raise RuntimeError("%s and %s have different pins" % (merged_path, exact_path))
 
 # The writer grows and merges every shape, so the wires that leave a row of edge pins
-# close over the pins and their gaps into one wide obstruction. On the pin layers, the
-# merged obstructions stay only beyond a clearance around the pins, with the exact shapes
-# inside it, and every shape of the layout stays under an obstruction or a pin.
-clearance = nanometres(CLEARANCE_UM)
-reach = nanometres(REACH_UM)
+# close over the pins and their gaps into one wide obstruction. The regions are opened,
+# so that each pin has the region's depth ahead and its clearance beside it free.
 new_obstructions = {}
-pin_additions = {}
+hidden_pins = 0
 for layer in pin_layers:
     shapes = exact.get(layer, db.Region()).merged()
-
-    # Each pin's own wires: the exact shapes that touch it. Within the reach they join the
-    # pin; beyond it they stay obstructions and meet the pin's added shapes there.
+    opened = db.Region()
+    lanes = db.Region()
     pin_region = db.Region()
-    beyond_reach = db.Region()
-    owner = {}
-    for name, pin in signal_pins.items():
-        for box in pin["shapes"].get(layer, []):
-            own = shapes.interacting(db.Region(box))
-            for polygon in own.each():
-                if owner.setdefault(str(polygon), name) != name:
-                    raise RuntimeError("%s: the shape at %s touches pins %s and %s"
-                                       % (layer, polygon.bbox(), owner[str(polygon)], name))
-            near = own & db.Region(box.enlarged(reach, reach))
-            pin_additions.setdefault((name, layer), db.Region()).insert(near - db.Region(box))
-            pin_region.insert(box)
-            pin_region.insert(near)
-            beyond_reach.insert(own - near)
-    pin_region.merge()
+    for name, entries in regions.items():
+        for entry_layer, edge, region, pin in entries:
+            if entry_layer != layer:
+                continue
+            if pin not in signal_pins[name]["shapes"].get(layer, []):
+                raise RuntimeError("%s: the pin %s of the regions is not in the abstract" % (name, pin))
+            opened.insert(region)
+            lanes.insert(lane(edge, region, pin))
+            pin_region.insert(pin)
+            if not (shapes & db.Region(lane(edge, region, pin)) - db.Region(pin)).is_empty():
+                hidden_pins += 1
+    opened.merge()
 
-    # merged obstructions beyond the clearance, exact shapes within it
-    band = pin_region.sized(clearance)
-    others = shapes.not_interacting(pin_region)
-    obstruction = (merged.get(layer, db.Region()) - band) + others + (beyond_reach - pin_region)
+    # Inside a region the layout may hold only the pin's own wire along its track
+    foreign = (shapes & opened) - lanes
+    if not foreign.is_empty():
+        raise RuntimeError("%s: %d shapes lie in a pin access region off the pins' tracks, such as %s"
+                           % (layer, foreign.count(), foreign.bbox()))
+
+    obstruction = merged.get(layer, db.Region()) - opened
     obstruction.merge()
-
     if not (obstruction & pin_region).is_empty():
         raise RuntimeError("%s: an obstruction still overlaps a pin" % layer)
-    uncovered = shapes - obstruction - pin_region
+    uncovered = shapes - obstruction - opened
     if not uncovered.is_empty():
-        raise RuntimeError("%s: %d shapes of the layout lie under no obstruction or pin, such as %s"
+        raise RuntimeError("%s: %d shapes of the layout lie under no obstruction or region, such as %s"
                            % (layer, uncovered.count(), uncovered.bbox()))
     new_obstructions[layer] = rectangles(obstruction)
 
-# The merged abstract again, with the pin layers' obstructions replaced, and each pin's
-# added shapes after its edge shape
-added = sum(1 for region in pin_additions.values() if not region.is_empty())
+# The merged abstract again, with the pin layers' obstructions replaced
 written = set()
 output = []
 section = None
-name = None
 layer = None
-indent = "        "
 with open(merged_path) as lef:
     for line in lef:
         words = line.split()
         if words and words[0] == "PIN":
             section = "pin"
-            name = words[1]
         elif words and words[0] == "OBS":
             section = "obs"
-        elif words and words[0] == "END" and section == "pin" and words[1:] == [name]:
-            section = None
         elif words == ["END"] and section == "obs":
             section = None
-        elif words == ["END"] and section == "pin" and (name, layer) in pin_additions:
-            output.extend(rectangle_line(indent, box) for box in rectangles(pin_additions.pop((name, layer))))
-        elif words and words[0] == "RECT" and section == "pin":
-            indent = line[:len(line) - len(line.lstrip())]
+        elif words and words[0] == "END" and section == "pin" and len(words) == 2:
+            section = None
         elif words and words[0] == "RECT" and section == "obs" and layer in written:
             continue
         elif words and words[0] == "LAYER" and section in ("pin", "obs"):
@@ -175,5 +182,5 @@ if new_obstructions:
 
 with open(out_path, "w") as out:
     out.write("".join(output))
-print("abstract: %s, %d signal pins on %s, obstructions %.3f um clear of them, %d pins with their own wires"
-      " up to %.3f um" % (out_path, len(signal_pins), ", ".join(pin_layers), CLEARANCE_UM, added, REACH_UM))
+print("abstract: %s, %d signal pins on %s, regions open, %d pins with their own wire in the region"
+      % (out_path, len(signal_pins), ", ".join(pin_layers), hidden_pins))
