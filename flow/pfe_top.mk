@@ -9,8 +9,10 @@ TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_LOGS := $(TOP_BUILD)/logs
 
 # The top runs beside the tile's flow on its own cores; sign-off runs at most four jobs.
-TOP_THREADS := 8
-TOP_CPUS := 3-10
+# The layout depends on the thread count, so the count is fixed: the final layout was
+# built and judged at 4 threads.
+TOP_THREADS := 4
+TOP_CPUS := 3-6
 TOP_SIGNOFF_JOBS := 4
 
 # the top's own RTL; the tiles come in as hardened blocks
@@ -113,7 +115,8 @@ grid-top: scan-top
 	@$(call top_stage,grid,power_grid.tcl,$(TOP_STAGES)/scan.odb)
 
 global-top: grid-top
-	@$(call top_stage,global,global_place.tcl,$(TOP_STAGES)/grid.odb,flow/pfe_top/strips.tcl flow/pfe_top/pins.tcl flow/pfe_top/scan_stitch.tcl)
+	@$(call top_stage,global,global_place.tcl,$(TOP_STAGES)/grid.odb,flow/pfe_top/strips.tcl flow/pfe_top/pins.tcl flow/pfe_top/scan_stitch.tcl \
+	  flow/scripts/scan_stitch.tcl)
 
 resize-top: global-top
 	@$(call top_stage,resize,repair_design.tcl,$(TOP_STAGES)/global.odb)
@@ -168,7 +171,7 @@ top_late_stage = $(call top_run,$(1),$(3) flow/pfe_top/$(2) flow/pfe_top/read.tc
 
 clock-tree-top: place-top
 	@$(call top_late_stage,clock_tree,clock_tree.tcl,$(TOP_STAGES)/placed.odb,flow/pfe_top/clock_latency.tcl \
-	  flow/pfe_top/scan_reorder.tcl flow/scripts/scan_chain_check.tcl)
+	  flow/pfe_top/scan_reorder.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_chain_check.tcl)
 	@grep -E '^clock tree: legal places' $(TOP_LOGS)/clock_tree.log
 	@grep -A3 -E '^after clock tree repair' $(TOP_LOGS)/clock_tree.log
 
@@ -243,17 +246,21 @@ gds-top: eco-top
 	  -rd black_boxes="fakeram_*" -rd def=$(ROOT)/$(TOP_STAGES)/final.def -rd top=pfe_top -rd out=$(ROOT)/$(TOP_GDS))
 	@grep '^merge' $(TOP_LOGS)/gds.log
 
-# Flat timing of the whole hierarchy at SS and FF: both levels' final netlists, the top's
-# parasitics and the tile's for each of its eight copies
-TOP_FLAT_INPUTS := $(TOP_STAGES)/final.v $(TOP_STAGES)/final.spef $(TOP_TILE_VIEWS)/final.v \
-  $(TOP_TILE_VIEWS)/final.spef flow/scripts/flat_timing.tcl flow/scripts/timing_summary.tcl $(TOP_FUNC_SDC) \
-  $(wildcard signoff/pending)
+# Flat timing of the whole hierarchy at SS and FF: both levels' hand-off netlists and
+# parasitics (the top's, and the tile's for each of its eight copies) with the top's
+# shipped constraints. Its port slacks are compared with those of the top's sign-off of
+# the same layout, which must have run before.
+TOP_FLAT_SIGNOFF ?= $(TOP_BUILD)/signoff
+TOP_FLAT_INPUTS = $(TOP_STAGES)/final.v $(TOP_VIEWS)/pfe_top.spef $(TOP_VIEWS)/pfe_top.func.sdc \
+  $(TOP_TILE_VIEWS)/final.v $(TOP_TILE_VIEWS)/pfe_tile.spef flow/scripts/flat_timing.tcl flow/scripts/timing_summary.tcl \
+  $(TOP_FLAT_SIGNOFF)/report.json $(wildcard signoff/pending)
 top_flat_session = FLAT_TECH_LEF=$(TECH_LEF) FLAT_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" FLAT_TOP=pfe_top \
-  FLAT_TOP_NETLIST=$(TOP_STAGES)/final.v FLAT_TOP_SPEF=$(TOP_STAGES)/final.spef FLAT_BLOCK=pfe_tile \
-  FLAT_BLOCK_NETLIST=$(TOP_TILE_VIEWS)/final.v FLAT_BLOCK_SPEF=$(TOP_TILE_VIEWS)/final.spef \
-  FLAT_SDC=$(TOP_FUNC_SDC) FLAT_REPORTS=$(TOP_REPORTS)/flat FLAT_PENDING=signoff/pending PLATFORM_DIR=$(PLATFORM_DIR)
+  FLAT_TOP_NETLIST=$(TOP_STAGES)/final.v FLAT_TOP_SPEF=$(TOP_VIEWS)/pfe_top.spef FLAT_BLOCK=pfe_tile \
+  FLAT_BLOCK_NETLIST=$(TOP_TILE_VIEWS)/final.v FLAT_BLOCK_SPEF=$(TOP_TILE_VIEWS)/pfe_tile.spef \
+  FLAT_SDC=$(TOP_VIEWS)/pfe_top.func.sdc FLAT_SIGNOFF=$(TOP_FLAT_SIGNOFF) FLAT_DEF=$(TOP_STAGES)/final.def \
+  FLAT_REPORTS=$(TOP_REPORTS)/flat FLAT_PENDING=signoff/pending PLATFORM_DIR=$(PLATFORM_DIR)
 
-flat-timing: eco-top
+flat-timing: views-sdc-top
 	@$(call top_run,flat_ss,$(TOP_FLAT_INPUTS), \
 	  env $(top_flat_session) FLAT_LIBS="$(SS_LIBS) $(SRAM_LIBS)" FLAT_CORNER=ss $(call tool_layout,flow/scripts/flat_timing.tcl))
 	@cat $(TOP_REPORTS)/flat/flat_ss_summary.txt
@@ -261,11 +268,17 @@ flat-timing: eco-top
 	  env $(top_flat_session) FLAT_LIBS="$(FF_LIBS) $(SRAM_LIBS)" FLAT_CORNER=ff $(call tool_layout,flow/scripts/flat_timing.tcl))
 	@cat $(TOP_REPORTS)/flat/flat_ff_summary.txt
 
-# The whole sign-off of the routed top. Its drc check alone takes about four hours on
-# the top's 614 windows at 4 jobs, so it is not part of ci-top; the tile's own run must
-# have passed for the check of the levels.
-signoff-top: gds-top reports-top flat-timing scan-test-top views-top
-	$(PIN) $(SIGNOFF) run signoff/pfe_top.toml -j $(TOP_SIGNOFF_JOBS) -D tile_views=$(TOP_TILE_VIEWS) --out $(TOP_BUILD)/signoff
+# The whole sign-off of the routed top, after the project's own checks. It takes about
+# an hour, most of it in drc, so it is not part of ci-top; the tile's own run must have
+# passed for the check of the levels. Flat timing and the read-back of the views compare
+# their port slacks with this run's, so they follow it, and so does the four-state reset
+# check of the final netlist. TOP_SIGNOFF_FLAGS=--record renews the top's row of
+# runs/signoff.csv.
+TOP_SIGNOFF_FLAGS ?=
+signoff-top: gds-top reports-top scan-test-top views-top
+	$(PIN) $(SIGNOFF) run signoff/pfe_top.toml -j $(TOP_SIGNOFF_JOBS) -D tile_views=$(TOP_TILE_VIEWS) \
+	  $(TOP_SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff
+	@$(MAKE) --no-print-directory flat-timing views-check-top reset-check-top
 
 # Feed points of the grid for sign-off: a generated file, committed. sources-top writes
 # it; check-sources-top fails when the committed copy no longer matches the grid.

@@ -75,6 +75,52 @@ foreach iterm $tile_pins {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -max_skew $env(TOP_MAX_SKEW) -max_slew $env(TOP_CLOCK_SLEW) -no_inverters {*}$env(TOP_CTS_OPTIONS)
+
+# The tree builder places its buffers where the legalizer leaves them, and a strip's
+# region admits only its own group: the buffers of a strip's registers then land just
+# outside the strip's ends and drive registers up to 80 um away. A clock buffer whose
+# loads all belong to one region's group joins that group, at the middle of its loads;
+# buffers above join once all their loads have, so a strip's subtree moves in whole.
+set joined 1
+set strip_buffers 0
+while {$joined} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match "clkbuf_*" [$inst getName]]} {
+      continue
+    }
+    set group ""
+    set x 0.0
+    set y 0.0
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load_group [[$iterm getInst] getGroup]
+      if {$load_group eq "NULL" || ($group ne "" && $load_group ne $group)} {
+        set group ""
+        break
+      }
+      set group $load_group
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      incr loads
+    }
+    if {$group eq ""} {
+      continue
+    }
+    $group addInst $inst
+    set middle_x [um [expr {$x / $loads}]]
+    set middle_y [um [expr {$y / $loads}]]
+    $inst setLocation [database_units [expr {round($middle_x / $site_width) * $site_width}]] \
+      [database_units [expr {round($middle_y / $row_height) * $row_height}]]
+    incr strip_buffers
+    incr joined
+  }
+}
+puts "clock tree: $strip_buffers clock buffers join the strip of their registers"
 set register_roots {}
 foreach iterm [$clock_net getITerms] {
   lappend register_roots [$iterm getInst]
@@ -421,12 +467,35 @@ puts "after the clock tree"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Setup at the slow corner with scan_en held at 0, then hold at both corners with
-# scan_en free, so that the shift paths through the scan inputs get hold repair too.
+# Setup at the slow corner with scan_en held at 0, LVT first and then SLVT (as at
+# placement), then hold at both corners with scan_en free, so that the shift paths
+# through the scan inputs get hold repair too. With SLVT free from the start, the
+# repair of run T turned 1,717 cells SLVT, most on paths that met.
+set_dont_use {*_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 0
+puts "after LVT repair"
+report_worst_slack -max -digits 1
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use $env(TOP_REPAIR_DONT_USE)
+repair_timing -setup -setup_margin 0
+
+# Hold with LVT cells and the kit's delay cells (HB1 to HB4), which the dont-use list bars
+# for congestion with every other xp size: an input port needs 40 to 60 ps of padding
+# at the fast corner, which took six BUFx2 a bit in run T and takes two or three delay
+# cells. No SLVT cell pads hold.
+set_dont_use {*_ASAP7_75t_SL}
+unset_dont_use {HB*xp67_ASAP7_75t_L}
 free_scan_enable
+# No mode times scan_en's own paths: both sign-off modes hold it constant, and the
+# integration notes ("Scan") have it change only while the test clock stands still,
+# between shift and capture. Its paths to the SE pins therefore get no hold padding
+# (run T padded them with 13 buffers); it is free here only for the shift paths.
+set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin $env(TOP_HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
+set_dont_use {HB*xp67_ASAP7_75t_L}
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use $env(TOP_REPAIR_DONT_USE)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

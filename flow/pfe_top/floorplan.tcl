@@ -203,8 +203,8 @@ foreach inst [concat $tiles $bead_banks $force_banks] {
 
 # Keep-outs: rows are cut a halo away from every macro, so that no cell sits against a
 # macro edge and its pins stay reachable. The row pieces in the tile channels and side
-# margins are too short for a tap and are dropped, so those stay wiring only: kept, they
-# took cells that then closed the channels to the buses for the south edge.
+# margins are too short for a tap and are dropped, so those stay wiring only. The grid
+# stage puts empty rows back there, under placement blockages (power_grid.tcl).
 tapcell -distance 25 -tapcell_master $env(TOP_TAP_CELL) -endcap_master $env(TOP_TAP_CELL) \
   -halo_width_x $macro_halo -halo_width_y $row_halo -row_min_width 14.0
 

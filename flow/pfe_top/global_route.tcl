@@ -34,6 +34,11 @@ set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 free_scan_enable
+# No mode times scan_en's own paths: both sign-off modes hold it constant, and the
+# integration notes ("Scan") have it change only while the test clock stands still,
+# between shift and capture. Its paths to the SE pins therefore get no hold padding;
+# it is free here only so that the shift paths get their hold repair.
+set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin $env(TOP_HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0

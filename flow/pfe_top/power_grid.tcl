@@ -80,4 +80,77 @@ proc remove_overlapping_v6 {net_name} {
 remove_overlapping_v6 VDD
 remove_overlapping_v6 VSS
 
+# Rows in the channels and side margins beside the tile rows, each under a hard
+# placement blockage. They hold no cell, so they need no tap, fill or rail, and are
+# made after the grid so that they get none. The tiles and their channels take the whole
+# width of the core at those heights, and a placement check that numbers rows by
+# height stops where a height has no row. Left open, such rows filled with logic that
+# closed the channel between two tiles to the buses for the south edge.
+set row_site [[lindex [$block getRows] 0] getSite]
+set site_width [$row_site getWidth]
+set row_height [$row_site getHeight]
+set core [$block getCoreArea]
+set macro_halo [expr {round(2.0 * $dbu)}]
+set shortest_row [expr {round(5.0 * $dbu)}]
+
+set row_heights {}
+foreach row [$block getRows] {
+  dict set row_heights [lindex [$row getOrigin] 1] 1
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+set channel_rows 0
+set index 0
+for {set y [$core yMin]} {$y + $row_height <= [$core yMax]} {incr y $row_height; incr index} {
+  if {[dict exists $row_heights $y]} {
+    continue
+  }
+
+  # the stretches of this height that no macro or halo covers
+  set free [list [list [$core xMin] [$core xMax]]]
+  foreach box $macro_boxes {
+    if {[$box yMax] <= $y || [$box yMin] >= $y + $row_height} {
+      continue
+    }
+    set low [expr {[$box xMin] - $macro_halo}]
+    set high [expr {[$box xMax] + $macro_halo}]
+    set pieces {}
+    foreach piece $free {
+      lassign $piece start end
+      if {$high <= $start || $low >= $end} {
+        lappend pieces $piece
+        continue
+      }
+      if {$low > $start} {
+        lappend pieces [list $start $low]
+      }
+      if {$high < $end} {
+        lappend pieces [list $high $end]
+      }
+    }
+    set free $pieces
+  }
+
+  # on the site grid, every other row flipped as in the core's own rows
+  foreach piece $free {
+    lassign $piece start end
+    set start [expr {[$core xMin] + int(ceil(double($start - [$core xMin]) / $site_width)) * $site_width}]
+    set end [expr {[$core xMin] + int(floor(double($end - [$core xMin]) / $site_width)) * $site_width}]
+    if {$end - $start < $shortest_row} {
+      continue
+    }
+    set orientation [expr {$index % 2 ? "MX" : "R0"}]
+    odb::dbRow_create $block CHANNEL_ROW_$channel_rows $row_site $start $y $orientation HORIZONTAL \
+      [expr {($end - $start) / $site_width}] $site_width
+    odb::dbBlockage_create $block $start $y $end [expr {$y + $row_height}]
+    incr channel_rows
+  }
+}
+puts "power grid: $channel_rows rows under blockages in the channels and margins"
+
 save_stage grid
