@@ -84,11 +84,11 @@ top_stage = $(call top_run,$(1),$(3) flow/pfe_top/$(2) flow/pfe_top/read.tcl $(T
 
 .PHONY: synth-top floorplan-top scan-top grid-top global-top resize-top place-top \
         report-top built-sources-top sources-top check-sources-top early-top equiv-top ci-top \
-        clock-tree-top global-route-top route-top eco-top reports-top gds-top flat-timing signoff-top
+        clock-tree-top global-route-top route-top eco-top reports-top cells-top gds-top flat-timing signoff-top
 
 TOP_TARGETS := synth-top floorplan-top scan-top grid-top global-top resize-top place-top report-top \
   built-sources-top sources-top check-sources-top early-top equiv-top ci-top \
-  clock-tree-top global-route-top route-top eco-top reports-top gds-top flat-timing signoff-top
+  clock-tree-top global-route-top route-top eco-top reports-top cells-top gds-top flat-timing signoff-top
 $(TOP_TARGETS): private THREADS := $(TOP_THREADS)
 $(TOP_TARGETS): private PIN := taskset -c $(TOP_CPUS)
 
@@ -233,6 +233,20 @@ reports-top: eco-top
 	else \
 	  cp $(TOP_REPORTS)/pfe_top_routed_full.png $(TOP_REPORTS)/pfe_top_routed.png; \
 	fi
+
+# The cells that the layout stages add to the synthesized netlist, by class and by the
+# stage that added them, the SLVT cells by the setup slack through them, and the hold
+# buffers by the mode and the path that need them (reports/added_cells.txt)
+TOP_STAGE_ORDER := floorplan scan global resized placed clock_tree global_route routed
+TOP_STAGE_DEFS := $(foreach stage,$(TOP_STAGE_ORDER),$(TOP_STAGES)/$(stage).def)
+cells-top: eco-top
+	@$(call top_run,added_cells,$(TOP_STAGES)/final.odb $(TOP_STAGES)/final.spef $(TOP_STAGE_DEFS) \
+	  flow/scripts/added_cells.tcl flow/pfe_top/read.tcl $(TOP_FUNC_SDC), \
+	  env $(top_session) TOP_SPEF=$(TOP_STAGES)/final.spef TOP_STAGE_NAME=final \
+	  TOP_STAGE_DEFS="$(foreach stage,$(TOP_STAGE_ORDER),$(stage)=$(TOP_STAGES)/$(stage).def)" \
+	  TOP_CELL_REPORT=$(TOP_REPORTS)/added_cells.txt TOP_INPUT=$(TOP_STAGES)/final.odb \
+	  $(call tool_layout,flow/scripts/added_cells.tcl))
+	@sed -n '/^class/,/^SLVT/p' $(TOP_REPORTS)/added_cells.txt
 
 # GDS of the routed top, with the kit's cell layouts and the tile's GDS; the SRAMs stay
 # black boxes, as in the kit's own flow
