@@ -189,3 +189,21 @@ plusarg.
        ends, before IDLE takes any record.
      - ``review`` (halo records and a home record of the next step waiting
        during OUTPUT), and ``link``.
+   * - S6
+     - With both resets asserted together at their earlier minimum lengths
+       (8 clk and 4 cfg_clk cycles), the clk side of the register
+       handshake, which only ``cfg_rst_n``'s two synchronizers clear, can
+       still hold its power-up state when the clk-domain logic leaves reset
+       at the fourth clk edge after ``rst_n`` rises; one register access
+       with unknown fields can then be performed.
+     - high
+     - A power-up rule in *Elvan-PFE interface*, "Resets": both resets are
+       asserted together at power-up, and ``rst_n`` stays low for at least
+       8 clk cycles and until at least 3 cfg_clk cycles after
+       ``cfg_rst_n`` falls. The RTL is unchanged: no logic can clear the
+       handshake before its own reset arrives, and ``rst_n`` alone must
+       not clear it (R7).
+     - The four-state reset check of the top's final netlist (make
+       reset-check-top): the power-up at ten cfg_clk phases at the new
+       minimum, and the run ``below_power_up_minimum`` (``rst_n`` at 8 clk
+       cycles), which must show the unknown ``ie_in_ready``.

@@ -1,185 +1,415 @@
 Elvan-PFE integration notes
 ===========================
 
-These notes are for the chip team that places ``pfe_top`` in a node. The
-ports, records, flits and registers are specified in *Elvan-PFE interface*.
-The inside of the block is described in *Elvan-PFE plan*. Here we give what
-the chip needs around the block: the views, the clocks and resets at its
-edge, the port budgets, the power feed, the tile's M6 corridors and the
-contract of the link tag.
+``pfe_top`` is one node's pair-force engine, a hard block of 596.9 x 329.4 um
+on ASAP7 with eight copies of the hardened tile ``pfe_tile`` and 16 SRAM
+macros inside it. The chip places it once per node, feeds its supply from the
+chip's M8 straps, brings ``clk``, ``cfg_clk`` and both resets to its west
+edge, and wires its three ports: the neighbor link on the north edge, the
+integration engine on the south edge and the register port on the west edge.
+What is seen at the ports and registers is specified in *Elvan-PFE
+interface*, and the inside of the block in *Elvan-PFE plan*. These notes give
+what the chip needs around the block.
+
+Every figure names the layout and the run that gave it. The top's figures are
+those of run Z, the top's release layout of 12-24 12:49, built by the
+committed flow on the tile's views of 09:46, and of its whole sign-off
+(*Closure runs of 12-24*). The tile's figures are those of its routed layout
+of 12-24 09:41 and of its whole sign-off of 10:09 (*Tile sign-off*). Both
+levels have the RTL of 2a1f879. The runs are recorded in runs/ (*Runs*).
 
 Hand-off views
 --------------
 
-The block is handed over as the views below, for both levels. The top's
-views treat each tile as a macro, so the chip needs the tile's views as well
-as the top's. In this revision both levels are routed. ``make views-tile`` and
-``make gds-tile`` write the tile's LEF abstract, Liberty models (SS, TT and
-FF), routed netlist, SPEF and GDS from the routed tile. ``make gds-top``
-writes the top's GDS, with the tiles' GDS merged in and the SRAMs left as
-black boxes, whose layouts the kit supplies, and ``make views-top`` writes the
-top's LEF abstract, its Liberty models (SS, TT and FF, each in a session of its
-own, with the tiles and SRAMs by their own models of that corner), its routed
-netlist, SPEF, GDS and both modes' constraints into build/pfe_top/views. Both
-abstracts are the layout tool's, with shapes grown and merged, so that their
-obstructions reach over the pin rows: a router that meets a pin from outside
-keeps the wide-metal spacing to them.
+``make views-tile`` and ``make views-top`` write the views of each level from
+its routed layout, into build/pfe_tile/views and build/pfe_top/views. The
+top's views treat each tile as a macro, so the chip needs the tile's views as
+well as the top's wherever it looks inside the block. The top's GDS already
+holds the tiles' layout.
 
-The top's Liberty models hold the constraints' on-chip variation in their setup
-and hold arcs but not in their clock-to-output arcs, so the chip applies its own
-cell derate to them, as the top does to the tile's models. Their input hold
-values are large (about 335 ps at SS), because the top's clock insertion delay
-lies inside the model: the chip clocks the top early by about that much, as the
-port budgets, which count from the mean clock arrival at the registers, assume.
-The models leave out the constraints' exceptions that name a path's end or a
-point on it (the clk and cfg_clk crossings), so they are tighter there than the
-constraints.
+==========  ================================  ================================
+view        pfe_tile                          pfe_top
+==========  ================================  ================================
+GDS         routed layout                     routed layout, with the tiles'
+                                              GDS merged in and the SRAMs as
+                                              empty cells of the kit's names
+                                              (see below)
+LEF         abstract, signal pins on M4 and   abstract, signal pins on M4 and
+            M5, supply pins on M6, the M6     M5, supply pins on M7,
+            corridors free                    obstructions on M1 to M7
+Liberty     SS (0.63 V, 100 C), TT and FF,    SS, TT and FF, one session a
+            one session a corner              corner, with the tiles and SRAMs
+                                              by their own models
+netlist     Verilog, routed                   Verilog, routed, tiles and SRAMs
+                                              as cells
+SPEF        ``pfe_tile.spef``, parasitics     ``pfe_top.spef``, parasitics of
+            of the routed layout              the top's own wires
+SDC         ``func`` and ``shift`` modes      ``func`` and ``shift`` modes
+registers   *Elvan-PFE interface*, "Tile      *Elvan-PFE interface*,
+            state"                            "Register map"
+==========  ================================  ================================
 
-=================  ==============================  ===========================
-view               pfe_tile                        pfe_top
-=================  ==============================  ===========================
-GDS                tile layout                     top layout, tiles as
-                                                   instances of the tile's GDS
-LEF                abstract, supply pins on M6,    abstract, supply pins on
-                   the M6 corridors free           M7, the top as one macro
-Liberty            SS (0.63 V, 100 C), TT and FF   SS, TT and FF, timing model
-                                                   of the top with its tiles
-netlist            Verilog, routed                 Verilog, routed, tiles as
-                                                   cells
-SPEF               SS and FF extraction            SS and FF extraction
-SDC                func and shift modes            func and shift modes
-register map       (none)                          *Elvan-PFE interface*,
-                                                   "Register map"
-=================  ==============================  ===========================
+Each SPEF is extracted from the final layout with the kit's rules in
+OpenROAD, as sign-off extracts it, so that a timer that reads the views sees
+sign-off's wires. ``make views-check-tile`` and ``make views-check-top`` read
+each level's netlist, SPEF, Liberty and shipped SDCs back in a fresh timing
+session and compare the port slacks with that level's sign-off at every mode
+and corner. On run T and the tile views of that day both agreed with
+sign-off to 0.00 ps. The rules have one RC corner, so one SPEF serves SS, TT and
+FF. The SRAM macros (``fakeram_256x128``, ``fakeram_256x64``) come from
+the ASAP7 kit, which ships their LEF, Liberty and a simulation model but no
+layout. They stand in the top's GDS as empty cells of those names, as in the
+kit's own flow, and the chip must treat them as the kit's abstracts.
 
-The SRAM macros (``fakeram_256x128`` and ``fakeram_256x64``) come from the
-ASAP7 kit and are not part of the views. Their timing view is typical only,
-so every figure of a path through them is an estimate.
+The shipped SDCs stand alone. A script of the flow
+(``flow/scripts/ship_sdc.tcl``) writes them from the committed constraints,
+with the reference of the port budgets resolved to figures measured on the
+final layout (see Port budgets). A reader sets the Tcl variable
+``pfe_corner`` to ``ss``, ``tt`` or ``ff`` before reading one, and the file
+stops with an error otherwise.
 
-Pins by edge
-------------
+Both LEF abstracts are the layout tool's, with shapes grown and merged, so
+that a router that reaches a pin from outside keeps the wide-metal spacing to
+the obstructions beside it. The tile's abstract leaves a pin access region
+open in front of each signal pin: the pin at its drawn size (0.096 um long)
+and, inside the tile, 0.144 um beyond its inner end and 0.072 um to each side,
+which the tile's own wires and vias keep clear of. The top's router reaches
+every tile pin there with no marker (run Z). The top's abstract
+obstructs M1 to M7 over its whole outline. The chip may route over the block on M8 and M9, where it also
+runs its supply straps (see Power).
 
-=======  ==================================================================
-edge     ports
-=======  ==================================================================
-north    ``nl_*`` neighbor link, east of 45% of the width, above the link
-         logic
-south    ``ie_in_*`` on the west half, ``ie_out_*`` on the east half
-west     ``clk`` at the centre line of the central band, and ``cfg_*``,
-         ``rst_n``, ``cfg_rst_n``, ``cfg_clk`` and ``scan_*`` beside the band
-east     none
-=======  ==================================================================
+Timing models of the top
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Signal pins are on M5 on the north and south edges and on M4 on the west
-edge. Every port except the clocks and resets has a register at the block
-edge, so the chip's wiring to a port sees one flop and a buffer inside the
-block.
+The top's Liberty models (``pfe_top_ss.lib``, ``pfe_top_tt.lib``,
+``pfe_top_ff.lib``) are timing models of the whole block, tiles included,
+written from the routed layout with propagated clocks (run Z). A user must
+know five things about them:
 
-Port budgets
-------------
+* The insertion delay of ``clk`` lies inside the model. Its clock tree path
+  from the pin to the registers is 458.5 to 540.1 ps at SS and 284.3 to
+  349.4 ps at FF (smallest slew of the model's table). The models' input
+  hold values are therefore large (371 ps at SS for the median input) and
+  their setup values negative. The chip clocks the block early by about this delay, as
+  the port budgets assume.
+* The setup and hold arcs carry the constraints' on-chip variation (5% on
+  cells and nets), but the clock-to-output arcs do not. The chip applies its
+  own cell derate to them, as the top does to the tile's models.
+* The models leave out the constraints' exceptions that name a path's end or
+  a point on it. Inside the block these are the five crossings between
+  ``clk`` and ``cfg_clk`` (the request flag and fields, the cfg_clk-domain
+  reset, the acknowledge flag and the read data, each bounded to 740.7 ps
+  with no hold check). The model holds no arc for them and no path between
+  the two clocks, so only the top's sign-off has checked them. The chip must
+  treat ``clk`` and ``cfg_clk`` as asynchronous (clock groups, or the same
+  exceptions), never as related clocks.
+* At the ports the same loss shows on the reset pins. The constraints time
+  ``rst_n`` and ``cfg_rst_n`` as asynchronous inputs (a delay bound of one
+  clk period to the first synchronizer stage and no hold check), and the
+  models give each a plain setup arc to its clock instead (-403 ps for
+  ``rst_n`` at SS, about the insertion delay) and no hold arc. A chip that drives a
+  reset from another clock or from a pad should constrain it as
+  asynchronous, with its own delay bound or a false path, rather than close
+  it against that arc, since the block synchronizes both resets.
+* The SRAMs have a typical timing view only (218 ps clock-to-output, 50 ps
+  setup and hold), which the kit supplies and the block uses at every corner.
+  The top's constraints double the cell derate on the SRAMs (10%) to stand in
+  for the missing corners. Every path through an SRAM, and each figure that
+  rests on one, is an estimate. No port path passes through an SRAM, since
+  every port is registered, so the models' port arcs do not depend on them.
+  The model's minimum period of ``clk`` may: at SS it is 683.9 ps (run Z),
+  and in run T (726.8 ps) it came from the worst internal path, which ended
+  at an SRAM data input. The
+  block's internal timing through the SRAMs must be judged again when SS and
+  FF views of the macros are available.
 
-The budgets below are the part of the clock period that lies outside the
-block, counted from the mean clock arrival at the block's port registers. An
-input may arrive up to its budget after the clock edge, and an output leaves
-the block in time for the chip's wiring to take up to its budget before the
-next edge. Hold is checked with no delay outside (a minimum of 0 ps).
+The timing models of both levels are of the functional mode, with
+``scan_en`` held at 0, and give ``scan_en`` no arc. Shift mode is timed from
+the netlists, the SPEF and the shift SDCs, and it needs care in OpenSTA,
+which sign-off uses. The kit's Liberty of
+its clock gate (ICG) puts a condition on the clock arc under which OpenSTA
+passes no clock edge while the gate's SE pin is 1, so every register behind a
+clock gate goes untimed in shift mode (14,956 unconstrained endpoints in the
+tile). A chip that times shift mode must read copies of the kit's sequential
+Liberty without that condition on the timing arcs, as sign-off and the
+read-back do.
 
-===============  ===========  =========  ===================================
-ports            clock        budget     reason
-===============  ===========  =========  ===================================
-``nl_*``         clk          400 ps     routers across the die
-``ie_*``         clk          300 ps     integration engine adjacent
-``cfg_*``        cfg_clk      2 ns       register port, slow handshake
-``scan_*``       own chain's  20% of     test clock at 100 MHz in shift
-                 clock        period
-===============  ===========  =========  ===================================
+The tile's models have only ``clk``, and every tile port is registered at its
+edge. Their clock tree path is 183.7 to 224.2 ps at SS and 112.3 to 136.0 ps
+at FF (tile views of 12-24 09:46, from the layout of 09:41).
 
-The block's SDC takes every input as driven by a ``BUFx4_ASAP7_75t_R`` and
-every output as loaded by 10 fF. In shift mode every functional port has a
-2 ns budget against the 100 MHz test clock.
+Outline and pins
+----------------
 
-Clocks and resets at the boundary
----------------------------------
+=====  ======================  ======================  ===================
+level  die (um)                core (um)               area (um2)
+=====  ======================  ======================  ===================
+tile   136.134 x 90.990        136.134 x 90.990        12,386.8 (goal at
+                                                       most 12,390)
+top    596.916 x 329.400       594.756 x 327.240       196,624 (goal at
+                                                       most 196,630)
+=====  ======================  ======================  ===================
 
-==============  ===========  ===============================================
-pin             frequency    requirement
-==============  ===========  ===============================================
-``clk``         1.35 GHz     period 740.7 ps, 25 ps setup and 8 ps hold
-                             uncertainty, enters on the west edge
-``cfg_clk``     200 MHz      asynchronous to ``clk``, same uncertainty
-``rst_n``       (reset)      active low, may be asserted and released at any
-                             time, at least 8 clk cycles low
-``cfg_rst_n``   (reset)      active low, at any time, at least 4 cfg_clk
-                             cycles low
-``scan_en``     (static)     0 in functional mode, 1 in shift mode, when
-                             every clock runs at 100 MHz
-==============  ===========  ===============================================
+The top's signal pins are placed as below (run Z's LEF). Distances are from
+the lower left corner of the die. Every port but the clocks, the resets and
+the scan ports has a register at the block edge, so the chip's wiring to a
+port sees one flop and a buffer inside the block.
 
-Both resets are synchronized inside the block, for assertion and for release,
-so the chip may drive them from any source without a synchronizer of its own.
-Both clocks must run while either reset is low. What each reset does at the
-ports is specified in *Elvan-PFE interface*, "Resets".
+=======  =====  ===================================  ==============================
+edge     layer  ports                                span
+=======  =====  ===================================  ==============================
+north    M5     ``nl_*``, above the link logic       x = 315.1 to 424.6 um
+south    M5     ``ie_in_*``, toward the bead store   x = 121.8 to 177.7 um
+south    M5     ``ie_out_*``, toward the force       x = 419.2 to 446.4 um
+                store
+west     M4     ``clk``, at the central band's       y = 166.7 um
+                centre line
+west     M4     ``cfg_*``, ``cfg_clk``, ``rst_n``,   y = 101.1 to 167.1 um
+                ``cfg_rst_n``
+west     M4     ``scan_*``                           y = 100.2 to 229.2 um
+east     --     none
+=======  =====  ===================================  ==============================
 
-The block's clock tree starts at the ``clk`` pin. The top's tree runs along
-the band's centre line to the tiles' clock pins and balances the top's own
-flops and SRAMs to the tiles' registers, so the port registers of the block
-sit at one insertion delay behind the pin. That delay belongs in the top's
-timing model, which is not written yet, and the chip's tree must balance the
-block's clock pin with it in mind.
+In the tile, ``ch_in_*`` lie on the west edge and ``ch_out_*`` on the east
+edge, on M4 and bit for bit at the same heights near the south edge. ``clk``
+sits at the centre of the south edge, with ``rt_*`` west of it and ``rst_n``
+and ``scan_*`` east of it, on M5. The tiles of the lower row are turned by 180
+degrees, so their south edges face the central band as well.
 
-Scan
-----
+M6 and M7 over the tiles
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top has 9 scan chains. ``scan_in[7:0]`` and ``scan_out[7:0]`` are clk
-chains, and ``scan_in[8]`` and ``scan_out[8]`` is the cfg_clk chain. Clk chain
-k runs through a piece of the top's own flops and then through chain k of
-every tile, from tile 0 to tile 7, so each tile's 8 chains are joined in the
-chain's order. Chains never mix clocks, and every flop of the block is on a
-chain. Shift runs at 100 MHz with ``scan_en`` at 1, which also opens every
-clock gate. The scan flops have only an inverted output, so a chain inverts
-at every flop.
+Each tile leaves three horizontal M6 corridors free of its own wires and
+straps, at 10.11 to 20.22, 40.44 to 50.55 and 70.77 to 80.88 um above its
+south edge (a ninth of its height each, together a third of its M6 tracks).
+They are obstructions in the tile's own flow and are absent from its LEF, so
+that the top's router uses them for its buses to the far tiles. M7 over the
+tiles belongs to the top, for its north and south buses and its supply
+straps. Both lie inside the top's outline, so the chip needs neither.
 
 Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V nominal
-(0.63 V at the slow corner). The top's grid ends in M7 straps that run north to
-south over the whole block, tiles included: a VDD and a VSS strap, each 0.544
-um wide (the widest strap that M7 allows), in every 5.4 um of width. These
-straps are the block's supply pins.
-The chip feeds them from its M8 straps, which run east to west, with a via
-stack at every crossing.
+(0.63 V at the slow corner). The top's grid ends in M7 straps that run from
+south to north over the whole core, tiles included: a VDD and a VSS strap,
+each 0.544 um wide, in every 5.4 um of width (110 of each). These straps are
+the block's supply pins. The chip feeds them from its M8 straps, which run
+from west to east, with a via stack at every crossing.
 
-The block assumes chip M8 straps every 43.2 um (eight 5.4 um rail pitches),
-the first 21.6 um above the lower edge of the top's core. Its drop analysis
-takes every crossing of such a strap with an M7 strap as a source, for VDD
-and VSS alike, so the feed points lie on a grid of 5.4 um by 43.2 um
-(flow/pfe_top/power_sources.tcl writes them). A chip grid with a wider M8
-pitch, or with its M8 straps elsewhere, must be checked for drop again with
-the block's sources at its own crossings.
+The block assumes chip M8 straps every 43.2 um (eight 5.4 um pitches), with
+the first 21.6 um above the lower edge of the top's core, that is at
+y = 22.68 um in the die and then every 43.2 um up to y = 325.08 um. Its drop
+analysis takes every crossing of such a strap with an M7 strap of the same
+net as a source: 880 points for VDD and 880 for VSS, which
+``flow/pfe_top/power_sources.tcl`` writes into the sign-off configuration. A
+chip grid with a wider M8 pitch, or with its M8 straps elsewhere, must have
+the block's drop analysed again with sources at its own crossings.
 
-The static drop limit is 3% of the supply per rail, shared between the levels
-because their drops add. The tile takes 1% (7 mV of 0.7 V) from its M6 pins
-to its cells, and the top takes 2% (14 mV) from the feed points to the
-tile pins and its own cells. The chip's grid above M7 is not part of either
-share. The SRAMs are estimated at 6 mW per 256 x 128 and 4 mW per 256 x 64
-macro.
+The static drop limit of the specification is 3% of the supply per rail,
+shared between the levels because their drops add:
 
-Tile M6 corridors
------------------
+=====  =========  ===============================  ==========================
+level  share      measured                         run
+=====  =========  ===============================  ==========================
+tile   1%, 7 mV   0.95% (6.6 mV), from its M6      tile sign-off, 12-24 10:09
+                  supply pins
+top    2%, 14 mV  1.53% (10.7 mV),                 top sign-off, run Z
+                  from the feed points to the
+                  tile pins and its cells
+=====  =========  ===============================  ==========================
 
-Inside each tile, three horizontal M6 corridors are left free of the tile's own
-wires and straps. Each is a ninth of the tile's height (10.11 um of the present
-90.99 um), centred at a sixth, a half and five sixths of the height, so that
-together they hold a third of the tile's M6 tracks. They are obstructions in
-the tile's own flow, which keeps its router out of them, and the tile's LEF
-must show them free of M6 obstruction, so that the top's router may use them.
-The tile's flow takes them out of the abstract, and no M6 obstruction of the
-LEF of the placed tile of 22:29 lies inside a corridor
-(*Tile placement at full size*). The top routes its buses to the far tiles
-through them, and M7 over the tiles belongs to the top. A chip that places the
-top needs no access to these corridors, since they lie inside the top's
-outline.
+The feed points are ideal sources in these analyses. Any drop in the chip's
+M8 and above comes on top of the block's 3% and is the chip's to budget. The
+power of the workload run at TT is 433.7 mW for the block
+(run Z), and 35.4 mW for one tile (tile sign-off, 10:09). The SRAMs are counted at the specification's
+estimates of 6 mW per 256 x 128 and 4 mW per 256 x 64 macro.
+
+Clocks
+------
+
+==============  ===========  ==============================================
+pin             frequency    requirement
+==============  ===========  ==============================================
+``clk``         1.35 GHz     period 740.7 ps, 25 ps setup and 8 ps hold
+                             uncertainty; enters on the west edge
+``cfg_clk``     200 MHz      asynchronous to ``clk``, same uncertainty
+both, shift     100 MHz      in shift mode (``scan_en`` at 1) every clock
+                             runs at 10 ns
+==============  ===========  ==============================================
+
+``clk`` enters at the west edge on the central band's centre line. A spine of
+the block's own runs along that line to the tile columns and drives each
+tile's ``clk`` pin through a buffer beside it. The layout tool's tree drives
+the top's own flops, clock gates and SRAMs from the same pin, balanced to the
+tiles' registers. ``cfg_clk`` has a small tree near the west edge. The
+insertion delays, from each level's clock pin to its registers:
+
+==================================  =========  =========  =====================
+path                                SS (ps)    FF (ps)    run
+==================================  =========  =========  =====================
+tile: ``clk`` pin to its            227.9      131.8      tile sign-off, 10:09
+registers, mean
+top: ``clk`` pin to the tiles'      313.8 to   206.0 to   run Z, clock levels
+``clk`` pins                        324.5      214.0      report
+top: ``clk`` pin to its flops,      501.7      307.4      run Z, views
+mean
+top: ``cfg_clk`` pin to its         108.6      63.1       run Z, views
+flops, mean
+==================================  =========  =========  =====================
+
+The means of the top's flops are measured as sign-off measures them, with its
+extraction, when the shipped SDCs are written. In run Z the tiles' registers
+come 1.8 ps before (SS) and 15.5 ps after (FF) the mean of the top's own
+flops, and 10.8 ps (SS) and 8.1 ps (FF) lie between the earliest and the
+latest tile (clock levels report of ``make reports-top``). Sign-off measured a
+clock skew of 56.0 ps over the whole top, 22.8 ps at the port registers against its limit of 37.0 ps, and a clock
+pin slew of 33.6 ps at TT (run Z). The constraints set no
+slew limit on clock paths.
+
+Port budgets
+------------
+
+A port budget is the part of the clock period that lies outside the block. It
+counts from the mean clock arrival at the top's own flops, with its SRAMs and
+the tiles' registers left out, which sign-off measures on the layout. An input
+may change up to its budget after the clock edge at those flops, and an output
+leaves the block in time for the chip's wiring to take up to its budget before
+the next edge. Hold is checked with no delay outside (a minimum of 0 ps).
+
+===============  ==============  =========  ================================
+ports            clock           budget     reason
+===============  ==============  =========  ================================
+``nl_*``         clk             400 ps     routers across the die
+``ie_*``         clk             300 ps     integration engine adjacent
+``cfg_*``        cfg_clk         2 ns       register port, slow handshake
+``scan_in``,     the chain's     20% of     test clock at 100 MHz in shift
+``scan_out``,    clock           period
+``scan_en``
+all functional   their clock     2 ns       shift mode, against the 10 ns
+ports, shift                                test clock
+===============  ==============  =========  ================================
+
+The reference is the mean clock arrival at the top's flops: 501.7 ps at SS,
+377.9 ps at TT and 307.4 ps at FF for ``clk``, and 108.6, 79.1 and 63.1 ps for
+``cfg_clk`` (run Z). A chip that balances its own registers to the
+block's registers must therefore bring the clock edge to the block's ``clk``
+pin about that much earlier than to its own registers. The constraints take
+every input as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded by
+10 fF. ``scan_in[8]`` and ``scan_out[8]`` belong to ``cfg_clk``, the other
+scan ports and ``scan_en`` to ``clk``.
+
+The shipped SDCs resolve the reference into figures for each corner. The flop
+nearest the mean is the reference register, and its early arrival counts for
+the minimum delays and its late arrival for the maximum delays, as sign-off's
+timer reads a reference register:
+
+=======  ===========  =========  =========  =========
+corner   clock        mean       early      late
+=======  ===========  =========  =========  =========
+SS       ``clk``      501.7 ps   464.7 ps   538.8 ps
+SS       ``cfg_clk``  108.6 ps   100.4 ps   116.7 ps
+TT       ``clk``      377.9 ps   351.7 ps   404.1 ps
+TT       ``cfg_clk``  79.1 ps    73.3 ps    84.9 ps
+FF       ``clk``      307.4 ps   287.7 ps   327.1 ps
+FF       ``cfg_clk``  63.1 ps    58.6 ps    67.5 ps
+=======  ===========  =========  =========  =========
+
+These are the top's, from run Z's layout with the extraction that sign-off
+uses. For the tile the mean is 227.9 ps at SS,
+166.1 ps at TT and 131.8 ps at FF, and the reference register's early and
+late arrivals are 210.0 and 245.8 ps, 152.7 and 179.6 ps, and 122.3 and
+141.3 ps (tile layout of 12-24 09:41).
+
+Resets
+------
+
+=================  ========================  ======================================
+pin                minimum low time          requirement
+=================  ========================  ======================================
+``rst_n``          8 clk cycles              active low, asserted and released at
+                                             any time, with both clocks running
+``cfg_rst_n``      4 cfg_clk cycles          active low, at any time, with both
+                                             clocks running
+both, at power-up  ``rst_n``: 8 clk cycles,  asserted together, so that the clk
+                   and at least 3 cfg_clk    side of the register handshake, which
+                   cycles after              only ``cfg_rst_n`` clears, is idle
+                   ``cfg_rst_n`` falls       before the clk-domain logic leaves
+                                             reset
+=================  ========================  ======================================
+
+Both resets are synchronized inside the block, for assertion and for release,
+so the chip may drive them from any source without a synchronizer of its own.
+The minimum lengths cover the synchronizers, the clk reset's distribution to
+the tiles and every flop behind a clock gate. What each reset does alone and
+together, and what happens to a register access or a link transfer that meets
+one, is specified in *Elvan-PFE interface*, "Resets". A reset of one node's
+``rst_n`` is seen by its link peer through ``nl_up``, and flits in flight
+across it are lost (*Elvan-PFE interface*, "Neighbor link").
+
+Scan
+----
+
+Every flop of the block is a mux-D scan flop, and shift runs at 100 MHz on
+both clocks with ``scan_en`` at 1, which also opens every clock gate. The top
+has nine chains:
+
+=======  ===========  ============================================  ========
+chain    clock        route                                         flops
+=======  ===========  ============================================  ========
+0 to 7   ``clk``      ``scan_in[k]``, chain k of tiles 0 to 7 in    12,272
+                      turn (1,389 or 1,390 flops each), then a      to
+                      piece of the top's own flops, to              12,280
+                      ``scan_out[k]``
+8        ``cfg_clk``  ``scan_in[8]`` through the register port's    74
+                      cfg_clk flops to ``scan_out[8]``
+=======  ===========  ============================================  ========
+
+The lengths are those of run Z's routed netlist, traced by ``make
+scan-test-top``, which also shifts a pattern through all nine chains of the
+routed netlist with its eight routed tiles. Chains never mix clocks, so
+``clk`` and ``cfg_clk`` need not be in phase during shift. The scan flops have
+only an inverted output, so a chain inverts at every flop; each chain has an
+even number of inversions from input to output. The tile has 8 chains of
+1,389 or 1,390 flops on ``scan_in[7:0]`` and ``scan_out[7:0]``. No ATPG
+patterns are part of this hand-off.
+
+Open items
+----------
+
+The top's whole sign-off is that of run Z (12-24 13:31-14:09): SIGNOFF OPEN pfe_top, 28 passed; open: lvs (the wells item, a 'tool:' row).
+Every miss stands in signoff/pending with its figure and cause. What each
+open row means for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - row
+     - what it is
+     - what it means for the chip
+   * - ``pfe_top:lvs:wells`` (``tool:``)
+     - Sign-off's wells item counts the tiles' 1,352 n-well strips (8 x 169)
+       as reaching no tap, while its note says that the tiles are not checked
+       inside. The tile's own sign-off passes wells on the same tile GDS and
+       stands in.
+     - None expected: the taps are in the tile's GDS. A chip-level check
+       that reads the tiles' GDS sees them directly.
+   * - ``early/pfe_top:placement:tapped_rows``
+     - The early sign-off run on the placed top finds 13.3% of its rows over
+       30 um from a tap. They are the empty rows in the tile channels and
+       side margins, under hard placement blockages and without rails, which
+       let the placement check give a verdict on the top. The whole run's
+       placement check, which measures each cell's distance to a tap, passes
+       on the routed top (the farthest cell 12.42 um from a tap).
+     - None: the rows hold no cell and no well. A chip-level check of tap
+       distance per row, rather than per cell, reports them too.
+
+Run T's open rows are closed in run Z: the top's router markers at tile pins
+(0, by the tile's pin access regions), the placement check's missing verdict
+(rows in the channels), and the flat timing misses at the ports (the reference
+now counts from the top's own flops, as sign-off does) (*Closure runs of
+12-24*).
 
 Link tag contract
 -----------------

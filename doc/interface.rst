@@ -81,7 +81,8 @@ scan_in                in    9      scan inputs: 7:0 clk chains, 8 cfg_clk chain
 scan_out               out   9      scan outputs
 =====================  ====  =====  ======================================
 
-Every port except the clocks and resets is registered at the block edge.
+Every port except the clocks, the resets and the scan ports is registered at
+the block edge.
 ``ie_*`` and ``nl_*`` are timed against ``clk`` and ``cfg_*`` against
 ``cfg_clk``.
 
@@ -180,61 +181,152 @@ The register port is a four-phase request/acknowledge handshake on
 
 The request is synchronized into ``clk``, the access is made in the clk domain,
 and the read data is captured in cfg_clk flops after the synchronized
-acknowledge. An access takes about 4 cfg_clk cycles from request to
-acknowledge.
+acknowledge. ``cfg_ack`` rises at the fourth cfg_clk edge after the edge that
+first samples ``cfg_req`` high, or at the fifth when the acknowledge's
+synchronizer misses an edge. The clk side takes under one cfg_clk cycle of
+that, since ``clk`` is almost seven times faster.
 
 Register map
 ------------
 
-Addresses are word addresses on ``cfg_addr``. Unused bits read 0. A read of an
-unmapped address returns 0; a write to it, or to a read-only register, is
-ignored.
+Addresses are word addresses on ``cfg_addr``. The registers live in the clk
+domain and take one access at a time, in the clk cycle in which the
+synchronized request is performed. Bits outside a register's fields read 0,
+and write data outside them (``cfg_wdata[31:24]`` always) is ignored. No read
+has a side effect. Every register takes its reset value under ``rst_n``;
+``cfg_rst_n`` alone resets none of them. "In a step" means that STATUS.busy
+is 1, from the cycle after the START write until OUTPUT ends.
 
-=======  ============  ====  ===============================================
-address  register      type  content
-=======  ============  ====  ===============================================
-0x00     CTRL          W     bit 0 START: start a step; reads 0
-0x01     STATUS        R     bit 0 busy, bit 1 done, bits 3:2 phase
-                             (0 IDLE, 1 CLEAR, 2 BATCH, 3 OUTPUT),
-                             bit 4 nl_up, bit 5 nl_peer_up
-0x02     ERROR         W1C   bit 0 START_BUSY, bit 1 PARAM_BUSY,
-                             bit 2 LINK_LOST, bit 3 HALO_OVERFLOW,
-                             bit 4 BAD_FLIT; writing 1 clears a bit
-0x03     STEP          RW    bits 23:0 step number for the random term
-0x04     HOME_COUNT    R     bits 10:0 home records stored
-0x05     HALO_COUNT    R     bits 10:0 halo records stored
-0x06     GAMMA         RW    bits 7:0 dissipative coefficient
-0x07     SIGMA         RW    bits 7:0 random coefficient
-0x08     A_IJ0         RW    bits 7:0 conservative coefficient, types 0-0
-0x09     A_IJ1         RW    types 0-1
-0x0A     A_IJ2         RW    types 0-2
-0x0B     A_IJ3         RW    types 0-3
-0x0C     A_IJ4         RW    types 1-1
-0x0D     A_IJ5         RW    types 1-2
-0x0E     A_IJ6         RW    types 1-3
-0x0F     A_IJ7         RW    types 2-2
-0x10     A_IJ8         RW    types 2-3
-0x11     A_IJ9         RW    types 3-3
-0x12     CYCLES        R     cycles from START to the end of OUTPUT
-0x13     PAIRS         R     pairs computed in the step
-0x14     STALL_CYCLES  R     BATCH cycles in which a candidate was due but a
-                             tile had no free slot
-0x15     CAND_CYCLES   R     cycles from each batch's first CAND issued to its
-                             last PARTIAL merged, summed over the batches
-=======  ============  ====  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 30 7 9 32
 
-The counters are cleared when a step starts and hold their values after it.
-HOME_COUNT and HALO_COUNT count the records stored since the last step ended.
+   * - address
+     - register
+     - fields
+     - access
+     - reset
+     - in a step
+   * - 0x00
+     - CTRL
+     - bit 0 START: 1 starts a step
+     - W
+     - reads 0
+     - START is refused and sets ERROR.START_BUSY. A write with bit 0 at 0
+       does nothing, in a step or not.
+   * - 0x01
+     - STATUS
+     - bit 0 busy; bit 1 done, set when OUTPUT ends and cleared by START;
+       bits 3:2 phase (0 IDLE, 1 CLEAR, 2 BATCH, 3 OUTPUT); bit 4 the value
+       of ``nl_up``; bit 5 ``nl_peer_up``, registered once
+     - R
+     - 0x00
+     - Reads busy 1, done 0 and the present phase.
+   * - 0x02
+     - ERROR
+     - bit 0 START_BUSY, bit 1 PARAM_BUSY, bit 2 LINK_LOST, bit 3
+       HALO_OVERFLOW, bit 4 BAD_FLIT; each bit stays set until cleared
+     - R, W1C
+     - 0x00
+     - Writing 1 to a bit clears it, in a step or not. A bit that is set by
+       its event in the cycle of the clearing write stays set.
+   * - 0x03
+     - STEP
+     - bits 23:0 step number, an input of the random term's hash
+     - RW
+     - 0
+     - A write is refused and sets ERROR.PARAM_BUSY. A read returns the
+       value that the step uses.
+   * - 0x04
+     - HOME_COUNT
+     - bits 10:0 home records stored, 0 to 1,024
+     - R
+     - 0
+     - Holds the step's count, since ``ie_in`` is closed. Returns to 0 in
+       the cycle in which OUTPUT ends.
+   * - 0x05
+     - HALO_COUNT
+     - bits 10:0 halo records stored, 0 to 1,024
+     - R
+     - 0
+     - As HOME_COUNT. Halo records that arrive in a step wait in the class 0
+       buffer and are not counted.
+   * - 0x06
+     - GAMMA
+     - bits 7:0 dissipative coefficient
+     - RW
+     - 0
+     - As STEP.
+   * - 0x07
+     - SIGMA
+     - bits 7:0 random coefficient
+     - RW
+     - 0
+     - As STEP.
+   * - 0x08 to 0x11
+     - A_IJ0 to A_IJ9
+     - bits 7:0 conservative coefficient of one unordered type pair, in the
+       order 0-0, 0-1, 0-2, 0-3, 1-1, 1-2, 1-3, 2-2, 2-3, 3-3 (A_IJ0 at
+       0x08, A_IJ9 at 0x11)
+     - RW
+     - 0
+     - As STEP.
+   * - 0x12
+     - CYCLES
+     - bits 31:0 cycles in which the controller is not in IDLE
+     - R
+     - 0
+     - Cleared by START, counts up through CLEAR, BATCH and OUTPUT, and
+       holds its value after the step. A read returns the count so far.
+   * - 0x13
+     - PAIRS
+     - bits 31:0 pairs computed, beyond the fine cutoff included
+     - R
+     - 0
+     - Cleared by START. Each candidate's pairs, summed over the eight
+       tiles, are added when its partial forces are merged.
+   * - 0x14
+     - STALL_CYCLES
+     - bits 31:0 BATCH cycles in which a candidate was due but a tile had
+       no free slot
+     - R
+     - 0
+     - Cleared by START, counts during BATCH.
+   * - 0x15
+     - CAND_CYCLES
+     - bits 31:0 cycles from each batch's first CAND issued to its last
+       PARTIAL merged, summed over the batches
+     - R
+     - 0
+     - Cleared by START, counts during BATCH.
+   * - 0x16 to 0xFF
+     - (unmapped)
+     - none
+     - --
+     - reads 0
+     - A write is ignored and sets no error bit.
+
+The workload figure of the specification is PAIRS over CAND_CYCLES. The
+counters are 32 bits wide and do not saturate. A full step takes about 68,000
+cycles, far below their range.
+
+Between steps every RW register may be written in any order. The feeder puts
+STEP, GAMMA, SIGMA and A_IJ0 to A_IJ9 into the PARAM record of every batch
+(see "Tile ports"), and because writes to them are refused in a step, every
+batch of a step uses the values that stood at its START.
 
 Step sequence
 -------------
 
 1. IDLE. Home records arrive on ``ie_in`` and halo records on ``nl_rx``, in
    any order and in any mix.
-2. A write of CTRL.START in IDLE starts the step with the counts as they are
-   in the cycle of the write. ``ie_in_ready`` is 0 from the next cycle, and
-   halo records wait in the class 0 buffer. The controller enters CLEAR and
-   zeroes the force store (256 cycles).
+2. A write of CTRL.START in IDLE starts the step. The step takes every home
+   record accepted on ``ie_in`` up to and including the clk cycle of the
+   write (HOME_COUNT counts the last of them up to two cycles later), and
+   every halo record taken from the class 0 buffer before that cycle.
+   ``ie_in_ready`` is 0 from the next cycle, and later halo records wait in
+   the class 0 buffer. The controller enters CLEAR and zeroes the force
+   store (256 cycles).
 3. BATCH. The step runs ceil(HOME_COUNT / 128) batches; with no home beads it
    runs none. Batch b loads home beads 128b to 128b + 127 (those below
    HOME_COUNT) and then streams, as candidates, the home beads from 128b + 1
@@ -262,6 +354,11 @@ Where requests meet
   sets ERROR.PARAM_BUSY, so every batch of a step uses the values of the START.
 * A write to ERROR that meets a new error in the same cycle leaves the new
   error set.
+* Register accesses never meet one another, since the handshake carries one
+  at a time.
+* A home record accepted in the cycle of the START write belongs to the step,
+  and a halo record still in the class 0 buffer in that cycle belongs to the
+  next one (item 2 above).
 * A home record and a halo record arriving in the same cycle are both stored;
   they use different index ranges, and their order is free.
 * A remote force that arrives while ``ie_out`` is busy waits in the class 1
@@ -300,15 +397,28 @@ already reached the clk domain has taken effect; one that had not is lost. The
 requester must lower ``cfg_req`` during ``cfg_rst_n``. The clk-domain logic
 and the step carry on.
 
-=========  =============================  ===================================
-reset      minimum low time               what it must clear
-=========  =============================  ===================================
-rst_n      8 clk cycles                   synchronizer (2), reset distribution
-                                          to the tiles (2), every flop behind
-                                          a clock gate (1)
-cfg_rst_n  4 cfg_clk cycles               synchronizer (2), the clk side's
-                                          synchronizer (under 1 cfg_clk cycle)
-=========  =============================  ===================================
+At power-up both resets are asserted together. ``rst_n`` then stays low for at
+least 8 clk cycles and until at least 3 cfg_clk cycles after ``cfg_rst_n``
+falls, so that the clk side of the handshake is idle before the clk-domain
+logic leaves reset. Only ``cfg_rst_n`` clears that side, through its own
+synchronizer and a second one in clk. If ``rst_n`` rose first, that side could
+still hold its power-up state and perform one register access with unknown
+fields.
+
+=====================  ===============================  ==================================
+reset                  minimum low time                 what it must clear
+=====================  ===============================  ==================================
+rst_n                  8 clk cycles                     synchronizer (2), reset
+                                                        distribution to the tiles (2),
+                                                        every flop behind a clock gate (1)
+cfg_rst_n              4 cfg_clk cycles                 synchronizer (2), the clk side's
+                                                        synchronizer (under 1 cfg_clk
+                                                        cycle)
+rst_n with cfg_rst_n   8 clk cycles, and 3 cfg_clk      the clk side of the register
+(power-up)             cycles after ``cfg_rst_n``       handshake, through cfg_rst_n's
+                       falls                            synchronizers (2 cfg_clk edges,
+                                                        then up to 3 clk edges)
+=====================  ===============================  ==================================
 
 Tile ports
 ----------
@@ -364,3 +474,47 @@ index and accumulated force.
 
 ``rt_*`` is a valid/ready port. While ``rt_ready`` is 0 the tile keeps its
 finished slots, and the chain still moves.
+
+The tile's ``rst_n`` is a synchronous reset, timed as data. The tile registers
+it once, so its logic enters and leaves reset one edge after the pin, and it
+must be low for at least 2 clk cycles: the tile's own reset register (1) and
+one edge that clears every flop, those behind a clock gate included (1). In
+``pfe_top`` it comes from the top's reset distribution and is low for at least
+as long as ``rst_n`` at the top's pin. While the tile is in reset,
+``ch_out_valid`` and ``rt_valid`` are 0, and records at ``ch_in`` are
+dropped.
+
+Tile state
+~~~~~~~~~~
+
+The tile has no register port. Its only settable state is what a PARAM record
+writes, and the entries' valid bits, which PARAM clears and LOAD sets. None of
+it can be read at the tile's ports. It shows only in the records that the tile
+returns.
+
+============  =======  ============================  ===========
+state         bits     written from                  reset value
+============  =======  ============================  ===========
+tile number   3        PARAM, ``ch_in_index[2:0]``   none
+A_IJ0-A_IJ9   10 x 8   PARAM, bead bits 79:0         none
+GAMMA         8        PARAM, bead bits 87:80        none
+SIGMA         8        PARAM, bead bits 95:88        none
+STEP          24       PARAM, bead bits 119:96       none
+entry valid   16 x 1   cleared by PARAM, set by      0
+                       LOAD of the entry
+accumulator   16 x 63  cleared by LOAD               0
+============  =======  ============================  ===========
+
+The tile number is taken from index bits 2:0 alone (the record leaves with
+the whole index plus one), and bead bits 121:120 of a PARAM record are not
+used. The PARAM registers have no reset value. While ``rst_n`` is low they load
+whatever the chain's input register holds, so after a reset they are
+undefined until the first PARAM. Every batch begins with a PARAM, which writes
+them before any LOAD or CAND of the batch reads them. The outcome of a LOAD or
+CAND that reaches a tile after a reset and before its first PARAM is not
+specified. The feeder never sends one.
+
+PARAM comes only at the start of a batch. A PARAM, LOAD or CAND that arrives
+after a FLUSH and before the tile's last UNLOAD of that batch, and a LOAD
+while any candidate slot is in use, are protocol errors, which the tile's
+assertions report. Their outcome is not specified.

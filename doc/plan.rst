@@ -563,8 +563,16 @@ which takes under one cfg_clk cycle because clk is almost seven times faster.
 
 Asserted together, the two resets clear everything that either clears
 alone, and an access in progress is abandoned. Both clocks must run during a
-reset. The bead store and the force store are not reset, since the next step
-writes every entry before it reads it.
+reset. At power-up both are asserted together, and ``rst_n`` then stays low
+until at least 3 cfg_clk cycles after ``cfg_rst_n`` falls (and at least its
+own 8 clk cycles): the clk side of the handshake is cleared only through
+``cfg_rst_n``'s two synchronizers (2 cfg_clk edges, then up to 3 clk edges),
+and with ``rst_n`` at 8 clk cycles alone it could still be unknown when the
+clk-domain logic left reset, so that one register access with unknown fields
+could be performed. The four-state reset check of the top's netlist found
+this case (*Elvan-PFE interface*, "Resets", gives the rule). The bead store
+and the force store are not reset, since the next step writes every entry
+before it reads it.
 
 Clocks
 ------
@@ -623,6 +631,101 @@ Sign-off's crossing check on the top (``signoff run signoff/pfe_top.toml
 --only crossings``, 22:46) found exactly these crossings and no other: 2 from
 the reset pins, 3 synchronized signals (the request and acknowledge flags and
 the cfg_clk-domain reset) and 3,179 qualified bits.
+
+Port budgets
+------------
+
+Every input and output delay of both levels is a budget: the part of the
+cycle that lies outside the level. The budget counts from the mean clock
+arrival at the level's own flops, so an outside register is taken to be
+clocked like the average register inside. At the top that mean is taken over
+the top's flops alone. The SRAMs are left out, and so are the tiles' registers,
+because the top is timed with each tile as its Liberty model, whose registers
+are not among the top's. In the tile it is taken over the tile's flops. A port
+register's own offset from the mean becomes part of its path, and sign-off
+bounds it (5% of the period at clk, 37 ps).
+
+==================  =========  ==========  ======================================
+ports               clock      budget      reason
+==================  =========  ==========  ======================================
+top ``nl_*``        clk        400 ps      routers across the die
+top ``ie_*``        clk        300 ps      integration engine adjacent
+top ``cfg_*``       cfg_clk    2 ns        register port
+``scan_*``          its chain  20%         of the chain's clock period
+tile ports          clk        see below   the tile's share of a hop (Floorplan)
+shift mode          as above   2 ns        functional ports, 10 ns test clock
+==================  =========  ==========  ======================================
+
+Inputs are held for hold with a budget of 0 ps at both levels. In the committed
+constraints the reference is found while the constraints are read: a procedure of
+the sign-off installation puts every delay against the register nearest the
+mean at the corner being timed, and the timer then takes that register's late
+arrival for a maximum delay and its early arrival for a minimum one.
+
+The constraints that ship with each level's views (``make views-sdc-tile``,
+``views-sdc-top``, flow/scripts/ship_sdc.tcl) hold the reference as figures.
+For every corner, the early and late arrival of that same register are
+measured on the final layout with the parasitics of the views, and each delay
+becomes its budget plus the arrival for an input and minus the arrival for an
+output. A reader sets ``pfe_corner`` to ``ss``, ``tt`` or ``ff`` first. We do
+not ship a ``-reference_pin``, because timers read it differently. For the
+output ``nl_up`` of run T the layout tool's timer took the register's early
+arrival with a common-path credit, and sign-off's took the late one without
+it, which was 37 ps apart. The figures of run T at SS were:
+
+=====  =======  ========  ===========  ==========  =============
+level  clock    flops     mean         early       late
+=====  =======  ========  ===========  ==========  =============
+top    clk      9,274     484.6 ps     449.5 ps    519.7 ps
+top    cfg_clk  74        107.0 ps     99.1 ps     115.0 ps
+tile   clk      11,115    222.5 ps     203.7 ps    241.4 ps
+=====  =======  ========  ===========  ==========  =============
+
+The views' parasitics are those that sign-off extracts, OpenRCX with the kit's
+rules and cut resistances, written by flow/scripts/extract_spef.tcl from the
+final DEF. The layout tool's own extraction put the top's clk mean 7 ps
+earlier at SS and moved its worst port slacks by up to 6.7 ps. With the
+extracted parasitics and the shipped constraints, every mode and corner of
+each level, read back from its views alone (``make views-check-tile``,
+``views-check-top``), gives the worst input and output slacks of sign-off to
+within 1 ps.
+
+Flat timing
+-----------
+
+Sign-off times the top with each tile as its Liberty model. The flat run
+(``make flat-timing``, flow/scripts/flat_timing.tcl) times the whole hierarchy
+at SS and FF instead: the top's and the tile's hand-off netlists, the top's
+parasitics, the tile's parasitics for each of the eight copies, and the top's
+shipped constraints of the functional mode. It shows every path that crosses a
+tile's pins (the chain hops, the returns into the merge and the tile's
+inputs from the top) with the wiring on both sides, and writes the worst
+paths of each kind to reports/flat.
+
+Since the budgets count from the mean at the top's own flops in both, the
+flat run's port slacks are sign-off's. The run compares its worst input and
+output slacks, setup and hold, with those of the top's sign-off of the same
+layout, and fails on a difference above 1 ps that the pending list does not
+explain, and on a negative slack. An earlier form of the run read the
+committed constraints, whose procedure then took the mean over the tiles'
+registers as well. Those lie 5 to 15 ps after the top's flops, and the run
+showed port misses of up to 21.7 ps that were not real.
+
+======  =========  ========  ===================  ===================  ===========
+corner  setup      hold      register to          across a tile's      ports, off
+                             register (setup)     pins (setup, hold)   sign-off by
+======  =========  ========  ===================  ===================  ===========
+SS      +3.8 ps    +17.0 ps  +13.9 ps             +103.4, +29.8 ps     0.24 ps
+FF      +149.0 ps  +5.7 ps   +247.7 ps            +333.2, +19.3 ps     0.10 ps
+======  =========  ========  ===================  ===================  ===========
+
+These are run T with the tile of 12-24 03:22. The flat run uses the layout
+tool's timer, which takes under half a minute a corner. On a few paths through complex
+cells it differs from sign-off's timer by up to 7 ps of setup and 11 ps of hold
+(``ie_out_ready`` into the ``ie_out_data`` registers), so the comparison is
+made on the worst slack of each kind and not path by path. Sign-off's timer
+gave the same flat run within 0.16 ps of sign-off at every port endpoint at
+SS, in 15 minutes.
 
 Scan
 ----
@@ -823,7 +926,8 @@ the width, above the link logic, ``ie_in_*`` on the south edge's west half
 toward the bead store, ``ie_out_*`` on its east half toward the force store,
 and ``clk`` on the west edge at the band's centre line, with ``cfg_*``,
 ``rst_n``, ``cfg_rst_n`` and ``scan_*`` on the west edge beside the band.
-Every port of both levels is registered at the edge, and the
+Every port of both levels but the clocks, the resets and the scan ports is
+registered at the edge, and the
 feeder-to-tile-0, tile-3-to-tile-4 and far-tile return wires each have a full
 cycle, flop to flop. The tile's constraints give each port the part of the
 cycle that lies outside the tile:
@@ -893,33 +997,35 @@ taking what is left after the tiles and the port strips.
 Implementation status
 ---------------------
 
-Both levels are routed at full size and have had a whole sign-off run. Timing is
-at SS for setup and at FF for hold, with scan flops, clock gates, 5% derates, 25
-ps of setup and 8 ps of hold uncertainty, propagated clocks and extracted
-parasitics, as sign-off measured it:
+Both levels are routed at full size and have had a whole sign-off run on their
+final layouts. Timing is at SS for setup and at FF for hold, with scan flops,
+clock gates, 5% derates, 25 ps of setup and 8 ps of hold uncertainty,
+propagated clocks and extracted parasitics, as sign-off measured it:
 
 =====  ========  =======  ======  =====  ===  =====  =============================================
 level  setup     hold     util    SLVT   DRC  drop   run
 =====  ========  =======  ======  =====  ===  =====  =============================================
-tile   +13.1 ps  +6.1 ps  67.8%   9.6%   0    0.94%  whole sign-off of the tile (12-24 07:44),
-                                                     SIGNOFF PASS
-top    +3.7 ps   +5.6 ps  63.4%   22.9%  0    1.51%  whole sign-off of the top, run P (12-24),
-                                                     SIGNOFF OPEN, 27 passed
+tile   +12.2 ps  +4.7 ps  67.9%   8.5%   0    0.95%  whole sign-off of the tile (12-24 10:09),
+                                                     SIGNOFF PASS, 28 passed
+top    +5.3 ps   +4.0 ps  63.3%   12.9%  0    1.53%  whole sign-off of the top, run Z (12-24 13:31),
+                                                     SIGNOFF OPEN, 28 passed (open: lvs)
 =====  ========  =======  ======  =====  ===  =====  =============================================
 
-The top's open items are two rows of the sign-off command's own (its placement
-check gives no verdict on the top's rows, and its wells item counts the tiles'
-n-wells but not their taps), 15 router markers of the flow's own check at tile
-pins, where the tile's merged abstract covers its pin rows (sign-off's routing
-check finds none), and the port paths in flat timing of both levels, where the
-mean clock arrival taken over the tiles' registers too makes the input budgets
-miss by 19.0 ps at SS and the output hold budgets by 21.7 ps at FF; each stands in
-the pending list with its cause. The top's paths through the SRAMs rest on their
-typical-only view, so its figures there are estimates.
+The tile's pins reach the top through pin access regions that the tile's
+routing keeps free, so the top routes with no router marker at the tiles; the
+top's empty rows in the channels, under hard placement blockages, let sign-off's
+placement check give its verdict; and flat timing counts the top's port
+budgets from the mean arrival at the top's own registers, as the top's sign-off
+does. The top's open item is a row of the sign-off command's own (its wells
+item counts the tiles' n-wells but not their taps; the tile's own run stands
+in), with one row for the early run only (its tap rule counts the empty channel
+rows). The top's paths through the SRAMs rest on their typical-only view, so
+its figures there are estimates.
 
 The RTL is that of commit 2a1f879 for both levels, and these runs called for no
-change to it: every failing check of the top on 12-23 was closed or explained
-by the flow, the constraints or the tests.
+change to it. The four-state reset check found that the reset table's minimum
+lengths did not cover the power-up with both resets (see "Resets"); the rule
+for it is in the interface, and the RTL is unchanged.
 
 Sizing and verification
 -----------------------

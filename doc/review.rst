@@ -12,8 +12,8 @@ The testbench results are those of sign-off's bench check
 2026-12-23, 23:37), where all ten runs passed, and of runs of ``reset_min``
 from a random start state in the two-state simulator on the RTL of 00:25
 (``+verilator+rand+reset+2`` with seeds 7, 11 and 31, all BENCH PASS). Sign-off
-itself runs ``reset_min`` from a zero start state only, because the design's
-bench description does not give the random-start plusargs.
+itself runs ``reset_min`` from a random start state too: the design's bench
+description gives ``+verilator+rand+reset+2 +verilator+seed+7`` for that run.
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +54,8 @@ bench description does not give the random-start plusargs.
    * - R7
      - register access that meets ``rst_n``
      - bench ``reset_min`` from a random start state
-     - pass, from a zero start in sign-off and from random starts with
-       seeds 7, 11 and 31. Before the RTL's assertions waited for four
+     - pass, in sign-off from a random start (seed 7) and by hand from
+       random starts with seeds 7, 11 and 31. Before the RTL's assertions waited for four
        cycles of reset, the random-start run stopped on a tile assertion at
        time 0.
    * - R8
@@ -116,3 +116,12 @@ bench description does not give the random-start plusargs.
      - next step's halo records lost at the end of OUTPUT
      - bench ``review`` and ``link``
      - pass
+   * - S6
+     - both resets at power-up: the handshake's clk side still unknown
+     - four-state reset check of the top's final netlist (make
+       reset-check-top)
+     - found by the check's first version (12-24 09:12: ``ie_in_ready``
+       unknown from clk edge 13 with the first cfg_clk edge 2.2 to 4.9 ns
+       after the resets fall); with the power-up rule every power-up run
+       passes and ``below_power_up_minimum`` fails as it must (make
+       reset-check-top on run Z's netlist, 12-24 13:45)

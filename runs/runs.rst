@@ -55,6 +55,48 @@ date, time   level    stage reached       RTL         WNS     TNS     hold    ov
                       run P
 12-24 07:49  top      sign-off, whole,    2a1f879     +3.7    --      +5.6    --        0      7,080.8
                       run T
+12-24 09:13  tile     detailed route,     2a1f879     --      --      --      --        32     --
+                      failed (pin access
+                      run 2)
+12-24 09:17  tile     routed, extracted   2a1f879     +9.6    0       +5.0    --        0      --
+                      (pin access run 3)
+12-24 09:43  tile     routed, extracted,  2a1f879     +9.6    0       +5.8    33        0      8,410.9 (67.9%)
+                      pin access regions
+12-24 10:09  tile     sign-off, whole,    2a1f879     +12.2   --      +4.7    --        0      8,366.5
+                      pin access regions
+12-24 09:17  top      global route,       2a1f879     -3.7    -15.0   +3.0    1,678     --     --
+                      BASE (4 threads)
+12-24 09:29  top      ECO, ROWS (rows     2a1f879     +5.6    0       +8.1    1,895     16     --
+                      under blockages)
+12-24 09:35  top      ECO, on the tile    2a1f879     +5.3    0       +7.0    --        0      (62.9%)
+                      views of run 3
+12-24 09:47  top      ECO, MERGED         2a1f879     +2.2    0       +5.6    --        15     --
+12-24 09:48  top      ECO, run U          2a1f879     +1.2    0       +3.5    --        15     (63.3%)
+12-24 09:58  top      sign-off subset,    2a1f879     -1.4    --      +3.3    --        --     --
+                      run U
+12-24 10:03  top      ECO, run V          2a1f879     +5.1    0       +3.5    --        15     (63.3%)
+12-24 10:13  top      sign-off subset,    2a1f879     +2.0    --      +3.3    --        --     --
+                      run V
+12-24 10:22  top      ECO, run W          2a1f879     +6.0    0       +3.7    --        15     (63.3%)
+12-24 10:25  top      global route,       2a1f879     -94.9   -5,370  -11.0   2,012     --     (63.1%)
+                      NEWVIEWS, stopped
+12-24 10:30  top      global route,       2a1f879     -26.0   -52.5   +7.7    --        --     --
+                      MERGED2
+12-24 10:31  top      sign-off subset,    2a1f879     +1.4    --      +0.3    --        --     --
+                      run W
+12-24 10:36  top      ECO, run X          2a1f879     +4.9    0       +3.7    --        15     --
+12-24 10:52  top      sign-off subset,    2a1f879     +10.8   --      +0.3    --        --     --
+                      run X
+12-24 10:55  top      ECO, run Y          2a1f879     +6.4    0       +3.7    --        15     --
+12-24 10:58  top      sign-off subset,    2a1f879     +8.8    --      +3.4    --        --     --
+                      run Y
+12-24 11:00  top      ECO failed,         2a1f879     --      --      --      --        1      --
+                      MERGED2 (reroute
+                      of the hold trim)
+12-24 11:13  top      ECO, MERGED2 with   2a1f879     +5.3    0       +3.3    --        0      --
+                      the committed ECO
+12-24 12:49  top      ECO, run Z          2a1f879     +5.3    0       +3.3    1,774     0      7,162 (63.3%)
+                      (release layout)
 ===========  =======  ==================  ==========  ======  ======  ======  ========  =====  ================
 
 Notes on the rows:
@@ -96,3 +138,12 @@ Notes on the rows:
   end-of-line markers); run S, run R's clock-tree scripts on the merged
   abstract, missed the SLVT limit (30.4%). The whole sign-off rows end at the
   time given; their DRC is sign-off's drc check (on 396 of 1,980 windows).
+* Runs of 12-24 from 09:13 (*Closure runs of 12-24*): the tile rows from
+  09:43 are the tile with pin access regions, built by the committed flow.
+  The top rows named BASE to MERGED2 and U to Y were made at 4 threads in
+  scratch folders, from copies of the scripts of their step. BASE, ROWS, MERGED and U to Y used
+  run T's tile views, NEWVIEWS and MERGED2 the tile views of 09:46, and the
+  09:35 row those of the tile's pin access run 3. A sign-off
+  subset row gives the slack of ``--only slack,clocks,electrical``. Run Z is
+  the top's release layout, built by the committed flow at 4 threads
+  (*Closure runs of 12-24*, "Final top run"); its whole sign-off row follows.

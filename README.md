@@ -3,69 +3,72 @@
 Elvan-PFE is the pair-force engine of one node of a dissipative particle
 dynamics (DPD) simulation chip. It loads up to 1,024 home beads from the
 integration engine and up to 1,024 halo beads from the neighbor link, streams
-every candidate bead through a chain of eight hardened tiles, computes each
-matched pair's DPD force once in the tiles' force pipelines, and returns one
+every candidate bead through a chain of eight hardened tiles, computes the DPD
+force of each matched pair once in the tiles' force pipelines, and returns one
 force per home bead to the integration engine and one partial force per halo
-bead to the link. It is built on the ASAP7 kit for 1.35 GHz: eight copies of
-`pfe_tile` and a top, `pfe_top`, with 16 SRAM macros.
+bead to the link. It is built on the ASAP7 kit for 1.35 GHz as eight copies of
+the tile `pfe_tile` and a top, `pfe_top`, with 16 SRAM macros.
 
-![The routed top (run P): eight tiles in two rows around the band of bead-store and force-store SRAMs; the top's M7 buses run over tiles 2, 5 and 4](runs/pfe_top_routed.png)
-
-The specification is the plan (*Elvan-PFE plan*: design, floorplan and
-clocking) and the interface (*Elvan-PFE interface*: ports, records, flits and
-registers), both in `doc/`, with the integration notes for the chip team
-(*Elvan-PFE integration notes*), the design review's findings (*Elvan-PFE
-design review*) and the test or run that covers each (*Elvan-PFE review
-table*).
+![The routed top (run Z): eight tiles in two rows around the band of bead-store and force-store SRAMs](runs/pfe_top_routed.png)
 
 ## Targets and results
 
-Figures name the run that made them; commit hashes are of this repository, and
-the runs are recorded in `runs/`. Slack is in ps at the slow corner (SS, 0.63 V,
-100 C) with 25 ps of setup uncertainty and 5% derates, hold at the fast corner
-(FF) with 8 ps, both from sign-off's whole runs on the routed layouts.
+Slack is at the slow corner (SS, 0.63 V, 100 C) with 25 ps of setup
+uncertainty and 5% derates, hold at the fast corner (FF) with 8 ps, as
+sign-off measured them on the routed layouts. The tile's figures come from its
+whole sign-off of 12-24 10:09 on its layout of 09:41, and the top's from run
+Z, its layout of 12-24 12:49 built on those tile views, and from the whole
+sign-off of run Z. The tile's layout is that of commit f2952e9 and the top's
+that of commit 63801e7, and both levels have the RTL of 2a1f879. The runs are recorded
+in `runs/`.
 
-| target (specification) | tile | top | run |
+| target (specification) | pfe_tile | pfe_top | run |
 |---|---|---|---|
-| clk 1.35 GHz (740.7 ps), setup at SS | +13.1 ps | +3.7 ps | whole sign-off: tile 12-24 07:44, top 12-24 07:49 on run T, rebuilt identical to run P (*Tile sign-off*, *Top sign-off runs*) |
-| hold at FF | +6.1 ps | +5.6 ps | as above |
-| whole sign-off | SIGNOFF PASS, 27 checks | SIGNOFF OPEN: 27 checks pass, 2 open on `tool:` rows | as above; open rows in `signoff/pending` |
-| pairs per cycle, at least 15.0 | 15.222 (PAIRS 466,752 / CAND_CYCLES 30,663) | | bench run `+test=workload`, sign-off bench check |
-| cells: tile about 38,000, top about 25,000 of its own | 41,743 synthesized (two pipelines; one would give 26,270) | 20,689 synthesized, 41,539 placed with scan, buffers and taps | *Tile cell counts for one and two force pipelines*, *Top sign-off runs* |
-| SLVT at most 25% of cells | 9.6% | 22.9% | flow reports of the routed levels |
-| utilization at the start: tile 64%, top 62% | 64.0% placed, 67.8% routed | 62.9% placed, 63.4% routed | *Elvan-PFE plan*, "Utilization" |
-| tile channels at most 12 um | | 10.07 um | `make reports-top` |
-| layers: tile M1 to M6, top to M7 | M2 to M6, corridors on M6 free | M2 to M7 | sign-off routing check |
-| static IR drop: tile 1%, top 2% of the 3% per rail | 0.94% | 1.51% | whole sign-off runs |
-| port register skew (sign-off, ASAP7: 5% of the period or 30 ps; 37.0 ps at the top) | 9.3 ps | 34.8 ps | whole sign-off runs |
-| drc and routing markers | 0 (drc on 36 of 140 windows) | 0 (drc on 396 of 1,980 windows) | whole sign-off runs |
-| coverage 90% lines and branches | 99.7% / 99.5% | 99.8% / 99.8% | whole sign-off runs |
-| mutants: 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 28 of 30, 18 of 20 | *pfe_top testbench*, "Mutants" |
+| whole sign-off | SIGNOFF PASS, 28 checks | SIGNOFF OPEN, 28 passed; open: lvs (tool: row) | tile 10:09, top run Z |
+| clk 1.35 GHz (740.7 ps), setup at SS | +12.2 ps | +5.3 ps | tile 10:09, top run Z |
+| hold at FF | +4.7 ps | +4.0 ps | tile 10:09, top run Z |
+| cfg_clk 200 MHz; scan shift 100 MHz, setup at SS | (no cfg_clk); shift +7,765.9 ps | shift +180.5 ps | tile 10:09, top run Z |
+| port budgets: links 400 ps, engine 300 ps, register port 2 ns | partition budgets met; port register skew 15.0 ps (limit 30.0) | port register skew 22.8 ps (limit 37.0) | tile 10:09, top run Z |
+| pairs per cycle, at least 15.0 | | 15.222 (PAIRS 466,752 / CAND_CYCLES 30,663) | bench `+test=workload` |
+| cells: tile about 38,000, top about 25,000 of its own | 41,743 synthesized, 48,955 placed | 20,623 synthesized, 39,422 placed | tile 10:09, top run Z |
+| SLVT at most 25% of cells | 8.5% | 12.9% | the flow's routed reports, tile of 09:41, top run Z |
+| utilization at the start: tile 64%, top 62% | 64.1% placed (67.9% routed) | 63.1% placed (63.3% routed) | the flow's placed and routed reports, tile of 09:41, top run Z |
+| outline goal: tile at most 12,390 um2, top at most 196,630 um2 | 12,386.8 um2 | 196,624 um2 | tile 10:09, top run Z |
+| tile channels at most 12 um | | 10.07 um | top run Z, `make reports-top` |
+| layers: tile M1 to M6, top M1 to M7 | met | met (routing 6 of 6) | sign-off routing check |
+| static IR drop 3% per rail: tile 1%, top 2% | 0.95% | 1.53% (10.7 mV) | tile 10:09, top run Z |
+| DRC | 0 judged markers (36 of 140 windows) | 0 judged markers | sign-off drc check, on the windows it draws |
+| router markers | 0 | 0 | the flow's router check, tile of 09:41, top run Z |
+| coverage 90% lines and branches | 99.7% / 99.5% | 99.8% / 99.8% | tile 10:09, top run Z |
+| mutants: 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 28 of 30, 18 of 20 | tile 10:09, top run Z |
 
 ## Status
 
-Both levels are built at full size from the RTL of commit 2a1f879 and have had
-a whole sign-off run. The tile gives SIGNOFF PASS. The top gives SIGNOFF OPEN: 27 checks pass, and
-the two that do not are open on rows of the pending list whose reason is the
-sign-off command's own; the top is therefore not signed off.
+The tile is signed off: its whole sign-off gives SIGNOFF PASS. The top's
+status is that of the whole sign-off of run Z (12-24 13:31-14:09, commit
+f596004): SIGNOFF OPEN pfe_top, 28 passed; open: lvs, whose wells item counts
+the tiles' n-wells without their taps (a 'tool:' row; the tile's own whole run,
+which passes that item on the same tile GDS, stands in). The top is therefore
+not signed off. A level that gives anything but SIGNOFF PASS is not
+signed off.
 
-Two of the top's open items are the sign-off command's own, and stand as
-`tool:` rows in `signoff/pending`, each with the smallest check that stands in:
+Open items stand in `signoff/pending`, each with its figure and cause. Where
+the sign-off command cannot judge the design, the row's reason starts with
+`tool:` and the smallest check of the project's own stands in. The lvs wells
+item counts the tiles' n-wells (1,352 = 8 x 169) as reaching no tap, while
+its note says that the tiles are not checked inside; the tile's own sign-off,
+which passes wells on the same tile GDS, stands in. What each open item means
+for the chip is in *Elvan-PFE integration notes*, "Open items", and the
+release's contents and known weaknesses in *Elvan-PFE release 1.0*.
 
-* its placement check gives no verdict on the top (a range error inside
-  OpenROAD's check_placement on the top's rows, which stop at the tiles); the
-  flow's own `check_placement -verbose`, which passes at every stage, stands in;
-* its lvs wells item counts every n-well inside the eight tiles (1,352 = 8 x
-  169 strips) as reaching no tap, while its own note says that the tiles are
-  not checked inside; the tile's own whole sign-off, which passes wells on the
-  same tile GDS, stands in.
+## Documents
 
-The project's own checks leave two misses, also listed there: 15 router
-markers at tile pins, where the tile's merged abstract covers its pin rows
-(sign-off's routing check finds none), and the port paths in flat timing of
-both levels, which take the mean clock arrival over the tiles' registers too
-(-19.0 ps setup at SS, -21.7 ps hold at FF). Each of the project's own checks is
-seen to fail on a bad input by `tests/flow_checks/run.sh`.
+The specification is the plan (*Elvan-PFE plan*: design, floorplan and
+clocking) and the interface (*Elvan-PFE interface*: ports, records, flits and
+registers), both in `doc/`. Beside them stand the integration notes for the
+chip team, the release notes, the design review's findings (*Elvan-PFE
+design review*) and the test or run that covers each (*Elvan-PFE review
+table*). The testbench is described in *pfe_top testbench* (in `tb/`).
 
 ## Running it
 
@@ -73,27 +76,30 @@ The landing checks, which CI runs on a clean checkout through `.ci/run`:
 
     make ci
 
-This runs the reference model's self-test, the pipe and tile unit checks, the
+It runs the reference model's self-test, the pipe and tile unit checks, the
 flow's own checks on bad inputs, sign-off's function checks of both levels
-(lock, design, bench, coverage, mutants), and both levels' implementation flows
-at full size through routing, with early sign-off, equivalence and the scan
-flush of the routed netlists at each level. It prints one line per step and
-closes with `ci: N passed, M failed`. Other targets are listed by `make help`;
-`make views-tile` and `make views-top` write the hand-off views (GDS, LEF,
-Liberty for SS, TT and FF, netlist, SPEF, SDC), and `make signoff` rebuilds
-both levels from a clean build and runs the whole sign-off of each.
+(lock, design, bench, coverage, mutants), and both levels' flows at full size
+through routing, with early sign-off, equivalence, the scan flush and the
+four-state reset check of each routed netlist. Its steps run in three lanes
+side by side, and it ends with `ci: N passed, M failed`.
 
-`build/` holds every result. On a development machine we keep it as a link to
-a folder under `/var/cache`, made by hand and never committed.
+    make signoff
+
+rebuilds both levels from a clean build to GDS and the hand-off views (GDS,
+LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) and runs the whole
+sign-off of each, the tile first. After each level's sign-off it reads that
+level's views back in a fresh timing session and compares their port slacks
+with sign-off's, runs the four-state reset check, and, for the top, times both
+levels flat. `make views-tile` and `make views-top` write
+the views alone, and `make help` lists the other targets. `build/` holds every
+result; on a development machine it is a link to a folder outside the
+repository, never committed.
 
 ## Tools
 
-The project needs the `signoff` command (the sign-off checks, configured in
-`signoff/`), the synthesis, place-and-route, simulation and equivalence tools
-that *Tools* (in `tools/`) lists with their versions and the step each runs,
-Verilator, OpenROAD and KLayout (pictures and GDS), and Python 3 with pytest
-(installed by `.ci/run`). Everything that names those four tools stands in
-`tools/`.
-
-Items that are not met yet stand in `signoff/pending`, each with its figure and
-reason.
+The project needs the `signoff` command, which holds the sign-off checks
+(configured in `signoff/`); only its SIGNOFF PASS verdict signs a level off.
+It also needs the synthesis, place-and-route, simulation and equivalence
+tools that *Tools* (in `tools/`) lists with their versions and the step each
+runs, Verilator, OpenROAD, KLayout and Python 3 with pytest (installed by
+`.ci/run`). Every file that names those four tools stands in `tools/`.
