@@ -58,6 +58,13 @@ The tile's release run is its whole sign-off of 12-24 10:09 (SIGNOFF PASS,
 its layout of 12-24 12:49, which a clean clone's build reproduces byte for
 byte.
 
+The release bars (``signoff run --release``, nothing may be open) were run on
+the tile at 14:13 (build/pfe_tile/signoff-release): SIGNOFF PASS pfe_tile, 28
+passed. They were not run on the top, whose whole run is OPEN on the lvs wells
+'tool:' row, so the top is not released. ``make signoff`` from a clean checkout
+of the release commit was not run; the clean clone of the landing checks
+rebuilt both layouts byte for byte.
+
 Open rows
 ---------
 

@@ -439,3 +439,28 @@ A dry run of ``make ci`` from a clean clone of 431aaa6, in three lanes, took
 1,764 s: 9 steps passed and flow-top failed, on the early run's tap rule for
 the new empty rows, which the pending row ``early/pfe_top:placement:tapped_rows``
 now lists.
+
+Checks after the whole sign-off of run Z
+----------------------------------------
+
+Run after the top's whole sign-off (12-24 14:10-14:21, ``make flat-timing
+views-check-top reset-check-top``), on run Z and the tile layout of 09:41:
+
+- Flat timing of both levels (both final netlists, sign-off's extraction):
+  SS setup +5.4 ps, hold +11.9 ps; FF setup +156.4 ps, hold +4.0 ps; 0
+  failing ends. Register to register: SS setup +18.3 ps, FF hold +4.0 ps.
+  Worst port slacks against the top's sign-off: within 0.38 ps at SS (input
+  hold 47.58 against 47.96 ps) and 0.13 ps at FF.
+- Read-back of the views (``views-check-top``): 6 of 6 mode and corner
+  sessions pass, every worst port slack equal to sign-off's within 0.01 ps.
+  The tile's (``views-check-tile``, 13:45): 6 of 6 pass.
+- Four-state reset check: top 16 runs in 23 s, all power-up runs pass,
+  ``below_power_up_minimum`` (204 errors) and the cut copy (30 errors) fail as
+  they must; tile 3 runs, the cut copy fails as it must.
+- ``signoff run signoff/pfe_tile.toml --release`` on the tile (from 14:13,
+  build/pfe_tile/signoff-release): SIGNOFF PASS pfe_tile, 28 passed (rc 0, 14:28). The top's
+  release run was not made: its whole run is OPEN (lvs wells, a 'tool:' row),
+  and the release bars allow nothing open.
+- ``make signoff`` from a clean checkout was not run in this session. The
+  clean clone of the CI dry run rebuilt both layouts byte for byte (tile
+  final.def 16e8127c, top final.def 25390654).

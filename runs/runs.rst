@@ -97,6 +97,10 @@ date, time   level    stage reached       RTL         WNS     TNS     hold    ov
                       the committed ECO
 12-24 12:49  top      ECO, run Z          2a1f879     +5.3    0       +3.3    1,774     0      7,162 (63.3%)
                       (release layout)
+12-24 13:31  top      sign-off, whole,    2a1f879     +5.3    --      +4.0    --        0      6,892.8
+                      run Z, OPEN (lvs)
+12-24 14:13  tile     sign-off,           2a1f879     +12.2   --      +4.7    --        0      8,366.5
+                      --release, PASS
 ===========  =======  ==================  ==========  ======  ======  ======  ========  =====  ================
 
 Notes on the rows:
