@@ -20,4 +20,5 @@ help:
 	@echo "      views-top, the hand-off views (flow/pfe_top_views.mk)"
 	@echo "both: views-check-tile views-check-top (flow/views_check.mk: shipped SDCs, views read"
 	@echo "      back), reset-check-tile reset-check-top (flow/reset_check.mk: four-state reset check)"
-	@echo "all:  ci (the landing checks), signoff (both levels, whole)"
+	@echo "all:  ci (the landing checks), signoff (both levels, whole, and bench-full: the"
+	@echo "      testbench's run with both bead stores full in one step)"

@@ -54,7 +54,11 @@ TILE_LIB_SS := $(TOP_TILE_VIEWS)/pfe_tile_ss.lib
 
 TOP_LEFS := $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF)
 TOP_LIBS := $(SS_LIBS) $(SRAM_LIBS) $(TILE_LIB_SS)
-TOP_TAP_CELL := TAPCELL_ASAP7_75t_L
+# The tile's tap cell. Sign-off's wells item takes as taps the cells of the tap masters
+# that the judged level places, so the tiles' taps inside the merged GDS count only when
+# the top places the same master (TAPCELL_ASAP7_75t_L there left 1,352 tile n-wells
+# without a tap). The two masters differ only in their threshold layers.
+TOP_TAP_CELL := TAPCELL_ASAP7_75t_R
 
 TOP_NETLIST := $(TOP_BUILD)/synth/synth.v
 TOP_SCAN_SWAP := flow/pfe_tile/scan_swap.tcl

@@ -237,6 +237,7 @@ CASE_LIST = [
     ("count_129_7", 22, case_spread(129, 7, 3000)),
     ("count_130_2", 23, case_dense(130, 2)),
     ("count_1024_8", 42, case_batches(1024, 8)),
+    ("count_1024_1024", 43, case_batches(1024, 1024)),
     ("distinct", 28, case_distinct),
     ("wrap", 29, case_wrap),
     ("link_a", 30, case_spread(100, 60, 4000)),

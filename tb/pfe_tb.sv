@@ -943,6 +943,17 @@ module pfe_tb;
     check_link_idle("counts_large");
   endtask
 
+  // Both bead stores full in one step: 1,024 home and 1,024 halo beads, with
+  // back-pressure on ie_out and credits held back. Outside sign-off's bench
+  // runs for its length (make bench-full).
+  task automatic test_full_stores();
+    ie_out_stall_percent = 20;
+    credit_hold_percent = 20;
+    run_case("count_1024_1024");
+    expect_register(REG_ERROR, 32'h0, "ERROR after a step with both stores full");
+    check_link_idle("full_stores");
+  endtask
+
   task automatic test_distinct();
     ie_out_stall_percent = 20;
     credit_hold_percent = 20;
@@ -1697,6 +1708,7 @@ module pfe_tb;
       "workload": return 90000;
       "counts_small": return 60000;
       "counts_large": return 80000;
+      "full_stores": return 250000;
       "reset": return 60000;
       "reset_min": return 120000;
       default: return 40000;
@@ -1729,6 +1741,7 @@ module pfe_tb;
       "workload": test_workload();
       "counts_small": test_counts_small();
       "counts_large": test_counts_large();
+      "full_stores": test_full_stores();
       "distinct": test_distinct();
       "link": test_link();
       "reset": test_reset();
