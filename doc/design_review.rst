@@ -207,3 +207,14 @@ plusarg.
        reset-check-top): the power-up at ten cfg_clk phases at the new
        minimum, and the run ``below_power_up_minimum`` (``rst_n`` at 8 clk
        cycles), which must show the unknown ``ie_in_ready``.
+   * - S7
+     - The tile's rows hold ``TAPCELL_ASAP7_75t_R`` and the top's
+       ``TAPCELL_ASAP7_75t_L``, two masters of the same class and
+       footprint. A well check that takes as taps the cells of the masters
+       that the judged level places finds no tap for any n-well inside the
+       tiles of the merged top.
+     - medium
+     - Both levels place the tile's tap cell (``TOP_TAP_CELL`` in the top's
+       flow); the tile and its views are unchanged.
+     - Sign-off's lvs check of the top: its wells item (1,352 n-wells
+       without a tap on run Z, 0 on run Z1).

@@ -11,12 +11,17 @@ What is seen at the ports and registers is specified in *Elvan-PFE
 interface*, and the inside of the block in *Elvan-PFE plan*. These notes give
 what the chip needs around the block.
 
-Every figure names the layout and the run that gave it. The top's figures are
-those of run Z, the top's release layout of 12-24 12:49, built by the
-committed flow on the tile's views of 09:46, and of its whole sign-off
-(*Closure runs of 12-24*). The tile's figures are those of its routed layout
-of 12-24 09:41 and of its whole sign-off of 10:09 (*Tile sign-off*). Both
-levels have the RTL of 2a1f879. The runs are recorded in runs/ (*Runs*).
+Every figure names the layout and the run that gave it. The top's release
+layout is run Z1 (commit 47425fa, *Release 1.0 runs of 12-24*): run Z, the
+top's layout of 12-24 12:49 built by the committed flow on the tile's views
+of 09:46 (*Closure runs of 12-24*), with the tile's tap cell in place of the
+top's own. Run Z1 differs from run Z only in the master of its taps and the
+threshold flavour of 106,395 fill and decap cells beside them, so every
+figure below that names run Z holds for run Z1; sign-off gave the same
+figures on both. The tile's figures are those of its routed layout of 12-24
+09:41 (commit f2952e9), of its whole sign-off of 10:09 (*Tile sign-off*) and
+of its release run of 15:50. Both levels have the RTL of 2a1f879. The runs are
+recorded in runs/ (*Runs*).
 
 Hand-off views
 --------------
@@ -186,6 +191,22 @@ They are obstructions in the tile's own flow and are absent from its LEF, so
 that the top's router uses them for its buses to the far tiles. M7 over the
 tiles belongs to the top, for its north and south buses and its supply
 straps. Both lie inside the top's outline, so the chip needs neither.
+
+Rows and taps
+~~~~~~~~~~~~~
+
+Both levels place one tap cell, ``TAPCELL_ASAP7_75t_R`` (CORE WELLTAP, 0.108
+x 0.27 um, on the kit's RVT layers), as end caps and every 25 um along each
+row, offset in alternate rows, so that every cell lies within 12.5 um of a tap
+along its well (the kit allows 30 um). The tile's taps are inside its GDS. A
+chip-level well check that takes as taps the cells of the tap masters placed
+in the block finds the tiles' taps with the top's, since both are cells of
+the same master; with the top on ``TAPCELL_ASAP7_75t_L``, sign-off's wells
+item had counted all 1,352 n-well strips of the tiles as untapped (*Release
+1.0 runs of 12-24*). The top's rows stop a halo away from each macro. The row
+pieces in the tile channels and side margins are empty rows under hard
+placement blockages, with no cell, rail or well (see Open items). Fill and
+decap cells take the threshold flavour of the cell on their left in the row.
 
 Power
 -----
@@ -377,9 +398,10 @@ patterns are part of this hand-off.
 Open items
 ----------
 
-The top's whole sign-off is that of run Z (12-24 13:31-14:09): SIGNOFF OPEN pfe_top, 28 passed; open: lvs (the wells item, a 'tool:' row).
-Every miss stands in signoff/pending with its figure and cause. What each
-open row means for the chip:
+Both levels are signed off on commit 47425fa: ``signoff run --release``
+gives SIGNOFF PASS on the tile (28 passed) and on the top (30 passed), see
+*Release 1.0 runs of 12-24*. The one row left in signoff/pending is the early
+run's, which the whole and release runs do not count:
 
 .. list-table::
    :header-rows: 1
@@ -388,13 +410,6 @@ open row means for the chip:
    * - row
      - what it is
      - what it means for the chip
-   * - ``pfe_top:lvs:wells`` (``tool:``)
-     - Sign-off's wells item counts the tiles' 1,352 n-well strips (8 x 169)
-       as reaching no tap, while its note says that the tiles are not checked
-       inside. The tile's own sign-off passes wells on the same tile GDS and
-       stands in.
-     - None expected: the taps are in the tile's GDS. A chip-level check
-       that reads the tiles' GDS sees them directly.
    * - ``early/pfe_top:placement:tapped_rows``
      - The early sign-off run on the placed top finds 13.3% of its rows over
        30 um from a tap. They are the empty rows in the tile channels and
@@ -409,7 +424,8 @@ Run T's open rows are closed in run Z: the top's router markers at tile pins
 (0, by the tile's pin access regions), the placement check's missing verdict
 (rows in the channels), and the flat timing misses at the ports (the reference
 now counts from the top's own flops, as sign-off does) (*Closure runs of
-12-24*).
+12-24*). Run Z's lvs wells item is closed in run Z1, by one tap cell at both
+levels (see Rows and taps).
 
 Link tag contract
 -----------------

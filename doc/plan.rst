@@ -917,6 +917,16 @@ at each side for the chain's entry, its exit and the hop from tile 3 to tile
 are set in flow/pfe_top/floorplan.tcl, which finds the tiles, the SRAMs and
 the chain's order by query.
 
+Both levels place the same tap cell, ``TAPCELL_ASAP7_75t_R``, as end caps and
+every 25 um along each row, offset in alternate rows. The top's rows stop a
+halo away from each macro, and the pieces in the tile channels and side
+margins, too short for a tap, are left empty under hard placement blockages,
+so that sign-off's placement check finds a row at every height. One master at
+both levels matters because sign-off's wells item takes as taps the cells of
+the masters that the judged level places: with the top on
+``TAPCELL_ASAP7_75t_L`` it counted every n-well inside the tiles as reaching
+no tap (*Release 1.0 runs of 12-24*).
+
 In the latest top placement (run I of *Top placement at full size*, with the
 tile's own views from its placed layout) the die is 596.9 x 329.4 um, the
 band 129.0 um high, and the tile channels 10.03 to 10.07 um wide.
@@ -997,30 +1007,30 @@ taking what is left after the tiles and the port strips.
 Implementation status
 ---------------------
 
-Both levels are routed at full size and have had a whole sign-off run on their
-final layouts. Timing is at SS for setup and at FF for hold, with scan flops,
+Both levels are routed at full size and signed off for release 1.0 (commit
+47425fa). Timing is at SS for setup and at FF for hold, with scan flops,
 clock gates, 5% derates, 25 ps of setup and 8 ps of hold uncertainty,
-propagated clocks and extracted parasitics, as sign-off measured it:
+propagated clocks and extracted parasitics, as sign-off measured it in the
+release runs (*Release 1.0 runs of 12-24*):
 
 =====  ========  =======  ======  =====  ===  =====  =============================================
 level  setup     hold     util    SLVT   DRC  drop   run
 =====  ========  =======  ======  =====  ===  =====  =============================================
-tile   +12.2 ps  +4.7 ps  67.9%   8.5%   0    0.95%  whole sign-off of the tile (12-24 10:09),
-                                                     SIGNOFF PASS, 28 passed
-top    +5.3 ps   +4.0 ps  63.3%   12.9%  0    1.53%  whole sign-off of the top, run Z (12-24 13:31),
-                                                     SIGNOFF OPEN, 28 passed (open: lvs)
+tile   +12.2 ps  +4.7 ps  67.9%   8.5%   0    0.95%  ``signoff run --release`` of the tile (12-24
+                                                     15:50), SIGNOFF PASS, 28 passed
+top    +5.3 ps   +4.0 ps  63.3%   12.9%  0    1.53%  ``signoff run --release`` of the top, run Z1
+                                                     (12-24 16:11), SIGNOFF PASS, 30 passed
 =====  ========  =======  ======  =====  ===  =====  =============================================
 
 The tile's pins reach the top through pin access regions that the tile's
 routing keeps free, so the top routes with no router marker at the tiles; the
 top's empty rows in the channels, under hard placement blockages, let sign-off's
-placement check give its verdict; and flat timing counts the top's port
-budgets from the mean arrival at the top's own registers, as the top's sign-off
-does. The top's open item is a row of the sign-off command's own (its wells
-item counts the tiles' n-wells but not their taps; the tile's own run stands
-in), with one row for the early run only (its tap rule counts the empty channel
-rows). The top's paths through the SRAMs rest on their typical-only view, so
-its figures there are estimates.
+placement check give its verdict; flat timing counts the top's port budgets
+from the mean arrival at the top's own registers, as the top's sign-off does;
+and both levels place the same tap cell, so that sign-off's wells item finds
+the tiles' taps in the top. One row stands for the early run only (its tap
+rule counts the empty channel rows). The top's paths through the SRAMs rest on
+their typical-only view, so its figures there are estimates.
 
 The RTL is that of commit 2a1f879 for both levels, and these runs called for no
 change to it. The four-state reset check found that the reset table's minimum

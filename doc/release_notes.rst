@@ -13,8 +13,9 @@ Delivered
 The repository builds every view from its own checkout and the installed
 tools. ``make signoff`` rebuilds both levels from a clean build folder to GDS,
 writes the views below and runs the whole sign-off of each level, the tile
-first, since the top reads the tile's views and its sign-off report. The
-views themselves are never committed.
+first, since the top reads the tile's views and its sign-off report, and then
+the testbench's run with both bead stores full. The views themselves are
+never committed.
 
 ==========  ===================================  ===================================
 view        pfe_tile (build/pfe_tile/views)      pfe_top (build/pfe_top/views)
@@ -42,55 +43,49 @@ model/ and the tests of the project's own checks in tests/.
 Verdicts
 --------
 
-Only SIGNOFF PASS of the ``signoff`` command signs a level off.
+Release 1.0 is commit 47425fa: both levels' layouts, views and sign-off
+inputs are those of that commit, and both levels are signed off. Only SIGNOFF
+PASS of the ``signoff`` command signs a level off. The runs are recorded in
+*Release 1.0 runs of 12-24*.
 
-=========  ==============================  ==============================  ====================
-level      verdict                         sign-off run                    commit
-=========  ==============================  ==============================  ====================
-pfe_tile   SIGNOFF PASS, 28 checks         12-24 10:09,                    f2952e9
-                                           build/pfe_tile/signoff
-pfe_top    SIGNOFF OPEN, 28 passed;        12-24 13:31-14:09,              f596004
-           open: lvs (tool: row)           build/pfe_top/signoff
-=========  ==============================  ==============================  ====================
+=========  ===================================  ==============================
+level      run on commit 47425fa                verdict
+=========  ===================================  ==============================
+pfe_tile   ``signoff run --release``, 12-24     SIGNOFF PASS, 28 passed
+           15:50-16:11
+pfe_top    ``signoff run --release``, 12-24     SIGNOFF PASS, 30 passed
+           16:11-17:11
+pfe_tile   whole sign-off in ``make signoff``   SIGNOFF PASS, 27 passed
+           from a clean checkout (--record),
+           15:49-18:16; record not
+           applicable while recording
+pfe_top    whole sign-off in ``make signoff``   SIGNOFF PASS, 29 passed
+           from a clean checkout (--record)
+both       ``make bench-full`` in ``make        BENCH PASS, cycle 78,529
+           signoff``: both stores full
+=========  ===================================  ==============================
 
-The tile's release run is its whole sign-off of 12-24 10:09 (SIGNOFF PASS,
-28 checks, on its layout of 09:41). The top's is the whole sign-off of run Z,
-its layout of 12-24 12:49, which a clean clone's build reproduces byte for
-byte.
-
-The release bars (``signoff run --release``, nothing may be open) were run on
-the tile at 14:13 (build/pfe_tile/signoff-release): SIGNOFF PASS pfe_tile, 28
-passed. They were not run on the top, whose whole run is OPEN on the lvs wells
-'tool:' row, so the top is not released. ``make signoff`` from a clean checkout
-of the release commit was not run; the clean clone of the landing checks
-rebuilt both layouts byte for byte.
+The top's layout is run Z1: run Z with the tile's tap cell,
+``TAPCELL_ASAP7_75t_R``, at both levels. With the top on
+``TAPCELL_ASAP7_75t_L``, sign-off's wells item had counted the tiles'
+1,352 n-well strips as reaching no tap, and the top was OPEN on that item.
+Run Z1 differs from run Z only in the master of its taps and in the threshold
+flavour of 106,395 fill and decap cells beside them; its timing is run Z's.
+``make signoff`` from a clean checkout of 47425fa rebuilt both layouts byte
+for byte (tile final DEF md5 16e8127c, top e1c660ec).
 
 Open rows
 ---------
 
-Each row of signoff/pending stands with its figure and cause. A row whose
-reason starts with ``tool:`` is a fault of the sign-off command on this
-design, and the smallest check of the project's own stands in:
-
-=====================  ===================================  ===================================
-row                    what the command does                check that stands in
-=====================  ===================================  ===================================
-``pfe_top:lvs:wells``  its wells item counts the tiles'     the tile's own whole sign-off,
-                       1,352 n-well strips as reaching no   whose wells item passes on the
-                       tap, while its note says that the    same tile GDS
-                       tiles are not checked inside
-=====================  ===================================  ===================================
-
-The other row is the early run's: ``early/pfe_top:placement:tapped_rows``.
-The early sign-off of the placed top finds 13.3% of its rows over 30 um from a
-tap. They are the empty rows that the floorplan adds in the tile channels and
-side margins, under hard placement blockages and without rails, so that the
-placement check gives a verdict on the top. The whole run's placement check,
-which measures each cell's distance to a tap, passes. Taps in those rows
-would need rails there and were not tried.
-
-What each row means for the chip is in *Elvan-PFE integration notes*, "Open
-items".
+signoff/pending holds one row, for the early run only:
+``early/pfe_top:placement:tapped_rows``. The early sign-off of the placed top
+finds 13.3% of its rows over 30 um from a tap. They are the empty rows that
+the floorplan adds in the tile channels and side margins, under hard
+placement blockages and without rails, so that the placement check gives a
+verdict on the top. The whole run's placement check, which measures each
+cell's distance to a tap, passes. Taps in those rows would need rails there
+and were not tried. What the row means for the chip is in *Elvan-PFE
+integration notes*, "Open items".
 
 Known weaknesses
 ----------------
@@ -101,8 +96,9 @@ design.
 
 Testbench runs trimmed for time (*pfe_top testbench*, "Trimmed for time"):
 
-* Both bead stores full in the same step (1,024 home and 1,024 halo beads) is
-  not run. Each store is filled in a step of its own.
+* Both bead stores full in the same step (1,024 home and 1,024 halo beads)
+  is not among sign-off's bench runs. It runs as ``make bench-full``, in
+  ``make signoff``, and passed on the release commit.
 * The peer's reset in the reset run uses a step of 130 home and 50 halo
   beads, not 300 and 100.
 * The reset_min run starts ``cfg_rst_n`` in every sixth clk cycle of an

@@ -35,8 +35,10 @@ description gives ``+verilator+rand+reset+2 +verilator+seed+7`` for that run.
      - pass
    * - R3
      - part batches compute phantom or repeated pairs
-     - bench ``counts_small`` and ``counts_large``
-     - pass
+     - bench ``counts_small`` and ``counts_large``, and ``full_stores``
+       (both stores full in one step, ``make bench-full``)
+     - pass; ``full_stores`` passed on 12-24 at 15:45 (BENCH PASS at cycle
+       78,529)
    * - R4
      - force-store bank conflicts
      - bench ``counts_small`` (``count_2_0``, ``count_9_3``,
@@ -125,3 +127,11 @@ description gives ``+verilator+rand+reset+2 +verilator+seed+7`` for that run.
        after the resets fall); with the power-up rule every power-up run
        passes and ``below_power_up_minimum`` fails as it must (make
        reset-check-top on run Z's netlist, 12-24 13:45)
+   * - S7
+     - the two levels placed different tap cells, so sign-off's wells item
+       at the top found no tap for the tiles' n-wells
+     - sign-off's lvs check of the top (``signoff run signoff/pfe_top.toml
+       --only lvs``)
+     - found as the open wells item of run Z (1,352 n-wells reach no tap);
+       with the tile's tap cell at both levels, lvs passed 7 of 7 on run Z1
+       (12-24 15:46: 0 n-wells reach no tap)

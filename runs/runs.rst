@@ -96,15 +96,31 @@ date, time   level    stage reached       RTL         WNS     TNS     hold    ov
 12-24 11:13  top      ECO, MERGED2 with   2a1f879     +5.3    0       +3.3    --        0      --
                       the committed ECO
 12-24 12:49  top      ECO, run Z          2a1f879     +5.3    0       +3.3    1,774     0      7,162 (63.3%)
-                      (release layout)
 12-24 13:31  top      sign-off, whole,    2a1f879     +5.3    --      +4.0    --        0      6,892.8
                       run Z, OPEN (lvs)
 12-24 14:13  tile     sign-off,           2a1f879     +12.2   --      +4.7    --        0      8,366.5
                       --release, PASS
+12-24 15:41  top      ECO, run Z1 (the    2a1f879     +5.3    0       +3.3    --        0      7,162 (63.3%)
+                      tile's tap cell),
+                      release layout
+12-24 15:46  top      sign-off, lvs       2a1f879     --      --      --      --        --     --
+                      only, run Z1, 7 of
+                      7 (wells passes)
+12-24 16:11  tile     sign-off,           2a1f879     +12.2   --      +4.7    --        0      8,366.5
+                      --release, PASS,
+                      47425fa
+12-24 17:11  top      sign-off,           2a1f879     +5.3    --      +4.0    --        0      6,892.8
+                      --release, run Z1,
+                      PASS, 47425fa
+12-24 18:16  both     make signoff,       2a1f879     +12.2,  --      +4.7,   --        0      --
+                      clean checkout of               +5.3            +4.0
+                      47425fa, PASS both
 ===========  =======  ==================  ==========  ======  ======  ======  ========  =====  ================
 
 Notes on the rows:
 
+* 15:41 to 18:16: the times are those at which each run ended; the runs are
+  described in *Release 1.0 runs of 12-24*.
 * 22:58: fillers failed with ``DPL-0050 No fillers found for RVTN``. The rows
   hold RVT tap cells, and the filler placer fills each gap with fillers of its
   neighbours' threshold flavour; the fix was to offer fillers of all three

@@ -2,18 +2,18 @@ name,figure,value
 pfe_tile,bench_cycles,33810
 pfe_tile,bench_pairs_per_cycle,15.222
 pfe_tile,bench_stall_cycles,15123
-pfe_tile,cell_area_um2,8357.69
+pfe_tile,cell_area_um2,8366.53
 pfe_tile,core_area_um2,12386.8
 pfe_tile,die_area_um2,12386.8
 pfe_tile,excepted_endpoints,0
 pfe_tile,exceptions,2
-pfe_tile,hold_slack_ns,0.00605
+pfe_tile,hold_slack_ns,0.004694
 pfe_tile,period_ns,0.7407
-pfe_tile,power_mw,35.1013
-pfe_tile,setup_slack_ns,0.013137
+pfe_tile,power_mw,35.4312
+pfe_tile,setup_slack_ns,0.012205
 pfe_tile,synth_cells,41743
 pfe_tile,timed_endpoints,45084
-pfe_tile,wire_length_um,279991
+pfe_tile,wire_length_um,281868
 pfe_top,bench_cycles,33810
 pfe_top,bench_pairs_per_cycle,15.222
 pfe_top,bench_stall_cycles,15123
