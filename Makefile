@@ -9,6 +9,7 @@ include flow/pfe_top_scan.mk
 include flow/pfe_top_views.mk
 include flow/views_check.mk
 include flow/reset_check.mk
+include flow/release.mk
 include flow/ci.mk
 
 .PHONY: help

@@ -119,7 +119,7 @@ grid-top: scan-top
 	@$(call top_stage,grid,power_grid.tcl,$(TOP_STAGES)/scan.odb)
 
 global-top: grid-top
-	@$(call top_stage,global,global_place.tcl,$(TOP_STAGES)/grid.odb,flow/pfe_top/strips.tcl flow/pfe_top/pins.tcl flow/pfe_top/scan_stitch.tcl \
+	@$(call top_stage,global,global_place.tcl,$(TOP_STAGES)/grid.odb,flow/pfe_top/strips.tcl flow/pfe_top/pins.tcl flow/pfe_top/released_pins.tcl flow/pfe_top/scan_stitch.tcl \
 	  flow/scripts/scan_stitch.tcl)
 
 resize-top: global-top
@@ -160,13 +160,12 @@ TOP_CTS_OPTIONS := -no_timing
 TOP_LEVEL_TOLERANCE := 15
 TOP_HOLD_MARGIN := 5
 TOP_LAYER_ADJUSTMENT := 0.25
-TOP_ROUTE_TIME_LIMIT ?= 1800
 TOP_SCAN_WINDOW := 64
 
 top_late_session = TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_MAX_SKEW=$(TOP_MAX_SKEW) \
                    TOP_CLOCK_SLEW=$(TOP_CLOCK_SLEW) TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
                    TOP_LEVEL_TOLERANCE=$(TOP_LEVEL_TOLERANCE) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-                   TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) \
+                   TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
                    TOP_SCAN_WINDOW=$(TOP_SCAN_WINDOW)
 
 # $(call top_late_stage,NAME,SCRIPT,INPUT,MORE_INPUTS,MORE_ENVIRONMENT)
@@ -288,12 +287,13 @@ flat-timing: views-sdc-top
 
 # The whole sign-off of the routed top, after the project's own checks. It takes about
 # an hour, most of it in drc, so it is not part of ci-top; the tile's own run must have
-# passed for the check of the levels. Flat timing and the read-back of the views compare
-# their port slacks with this run's, so they follow it, and so does the four-state reset
-# check of the final netlist. TOP_SIGNOFF_FLAGS=--record renews the top's row of
+# passed for the check of the levels, and release 1.0's placement must be built for the
+# frozen check (check-pins-top builds it and compares the released pins with it). Flat
+# timing and the read-back of the views compare their port slacks with this run's, so
+# they follow it, and so does the four-state reset check of the final netlist. TOP_SIGNOFF_FLAGS=--record renews the top's row of
 # runs/signoff.csv.
 TOP_SIGNOFF_FLAGS ?=
-signoff-top: gds-top reports-top scan-test-top views-top
+signoff-top: gds-top reports-top scan-test-top views-top check-pins-top
 	$(PIN) $(SIGNOFF) run signoff/pfe_top.toml -j $(TOP_SIGNOFF_JOBS) -D tile_views=$(TOP_TILE_VIEWS) \
 	  $(TOP_SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff
 	@$(MAKE) --no-print-directory flat-timing views-check-top reset-check-top

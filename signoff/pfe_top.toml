@@ -7,6 +7,8 @@ design = "design.json"
 tile_views = "build/pfe_tile/views"
 tile_report = "build/pfe_tile/signoff/report.json"
 top_build = "build/pfe_top"
+# release 1.0's global placement, rebuilt from its commit (make placement-release-1.0)
+release_placement = "build/release-1.0/build/pfe_top/stages/global.def"
 
 [files]
 synth = "$top_build/synth/synth.v"
@@ -99,6 +101,14 @@ scheme = "qualified"
 from = ["u_cfg_bridge.held_read_data*"]
 modes = ["func"]
 reason = "read data, written before the acknowledge rises and captured in cfg_clk after the synchronized acknowledge"
+
+# The top's hand-off abstract stays that of release 1.0: outline, pins, pin order and
+# ports as in release 1.0's global placement (its pins move no more after it), built
+# from that release's own scripts
+[frozen]
+start = "$release_placement"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = "release 1.1 rebuilds the top from placement on; the chip keeps release 1.0's abstract of the top"
 
 [power]
 mode = "func"

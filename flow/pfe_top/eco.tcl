@@ -72,7 +72,7 @@ free_scan_enable
 repair_routed_timing -setup_margin $env(TOP_ECO_SETUP_MARGIN) -hold_margin $env(TOP_ECO_HOLD_MARGIN) -skip_design \
   -all_gains -rounds 10 -more_rounds -repair_args {-skip_buffer_removal} \
   -extract_args [list -ext_model_file $env(TOP_PLATFORM_DIR)/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit $env(TOP_ROUTE_TIME_LIMIT)]
+  -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 set_case_analysis 0 [get_ports scan_en]
 
 # Slew and capacitance by the libraries' limits. The repair above leaves them alone
@@ -172,7 +172,7 @@ for {set step 0} {$step < 3} {incr step} {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit $env(TOP_ROUTE_TIME_LIMIT)
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7
   extract_parasitics -ext_model_file $env(TOP_PLATFORM_DIR)/rcx_patterns.rules
 }
 puts "eco: $sized drivers sized up or buffered for the libraries' limits, [llength [limit_violators]] pins left over a limit"

@@ -8,8 +8,11 @@ set_dont_use $env(TOP_REPAIR_DONT_USE)
 
 global_placement -timing_driven -density $env(TOP_PLACE_DENSITY) -pad_left 1 -pad_right 1
 
-# pins in order beside their registers, then the cells again from there
-source [file dirname [info script]]/pins.tcl
+# The pins as released, then the cells again from there. The floorplan puts each group
+# of pins on its stretch of an edge; release 1.0 then placed each pin beside the register
+# that it serves, and release 1.1 keeps release 1.0's abstract of the top, so every
+# signal pin takes the layer, place and size that it had there.
+source [file dirname [info script]]/released_pins.tcl
 global_placement -incremental -timing_driven -density $env(TOP_PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # Chains before port buffers, so that scan_in[8] and scan_out[8], which the RTL leaves

@@ -1,6 +1,7 @@
-# Pins of the top, sourced by the floorplan and again after the first global placement,
-# when each pin takes its place within its stretch beside the register it serves.
-# The stretches stay the same.
+# Pins of the top, sourced by the floorplan: each group of pins on its stretch of an
+# edge. After the first global placement the pins take their released places
+# (released_pins.tcl, from release 1.0, whose global placement ran this file again to put
+# each pin beside the register that it serves).
 
 # The neighbor links use the north edge east of the middle, toward the link logic at
 # the band's east end, the integration engine the south edge (home records in the west

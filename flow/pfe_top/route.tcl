@@ -10,8 +10,7 @@ set_propagated_clock [all_clocks]
 set reports $env(TOP_REPORTS)/route
 file mkdir $reports
 detailed_route -output_drc $reports/drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_time_limit $env(TOP_ROUTE_TIME_LIMIT) -verbose 1
+  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 source [file dirname [info script]]/route_finish.tcl
 end_route_stage $reports routed

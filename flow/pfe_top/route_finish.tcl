@@ -57,8 +57,7 @@ proc end_route_stage {reports name} {
   for {set pass 1} {$pass <= 2 && $markers > 0} {incr pass} {
     puts "route: $markers router markers after the check, pass $pass again"
     detailed_route -output_drc $reports/drc_pass_$pass.rpt \
-      -bottom_routing_layer M2 -top_routing_layer M7 \
-      -droute_time_limit $::env(TOP_ROUTE_TIME_LIMIT) -verbose 1
+      -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
     set before $markers
     set markers [router_markers $reports/check.rpt]
     if {$markers >= $before} {

@@ -1,0 +1,38 @@
+# Release 1.0 of pfe_top (commit 47425fa), rebuilt from its own scripts as far as its
+# global placement, after which its pins no longer move. Its global placement database
+# is the start of sign-off's frozen check, which shows that the top's outline, pins, pin
+# order and ports stay as released, and the source of the released pin list that the
+# floorplan places (flow/pfe_top/released_pins.tcl). The commit's files are unpacked
+# into their own folder and built there with their own makefiles, on the tile's views of
+# this build (the tile's layout and views are those of release 1.0). make signoff runs
+# it; CI does not. The whole of release 1.0 builds the same way: see the README.
+
+RELEASE_1_0 := 47425fa
+RELEASE_1_0_DIR := $(BUILD)/release-1.0
+RELEASE_1_0_PLACEMENT := $(RELEASE_1_0_DIR)/build/pfe_top/stages/global.def
+RELEASED_PINS := flow/pfe_top/released_pins.tcl
+RELEASED_PINS_BUILT := $(BUILD)/pfe_top/released_pins.tcl
+
+.PHONY: placement-release-1.0 built-pins-top pins-top check-pins-top
+placement-release-1.0: $(TOP_TILE_TARGET)
+	@rm -rf $(RELEASE_1_0_DIR)/source
+	@mkdir -p $(RELEASE_1_0_DIR)/source
+	@git -C $(ROOT) archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)/source
+	@$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR)/source global-top \
+	  BUILD=$(abspath $(RELEASE_1_0_DIR)/build) TOP_TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) TOP_TILE_TARGET=
+	@echo "release 1.0 placement: $(RELEASE_1_0_PLACEMENT), md5 $$(md5sum < $(RELEASE_1_0_PLACEMENT) | cut -d' ' -f1)"
+
+# The released pin list: built from release 1.0's placement; pins-top writes the committed
+# copy, and check-pins-top fails when that copy no longer matches release 1.0.
+built-pins-top: placement-release-1.0
+	@mkdir -p $(dir $(RELEASED_PINS_BUILT))
+	@python3 flow/scripts/pin_list.py $(RELEASE_1_0_PLACEMENT) $(RELEASED_PINS_BUILT) \
+	  "release 1.0's global placement (commit $(RELEASE_1_0), make built-pins-top)"
+
+pins-top: built-pins-top
+	@cp $(RELEASED_PINS_BUILT) $(RELEASED_PINS)
+
+check-pins-top: built-pins-top
+	@cmp -s $(RELEASED_PINS_BUILT) $(RELEASED_PINS) || \
+	  { echo "$(RELEASED_PINS) does not match release 1.0's pins: run make pins-top"; exit 1; }
+	@echo "check-pins-top: $(RELEASED_PINS) matches release 1.0's pins"
