@@ -74,13 +74,19 @@ repair_routed_timing -setup_margin $env(TOP_ECO_SETUP_MARGIN) -hold_margin $env(
   -extract_args [list -ext_model_file $env(TOP_PLATFORM_DIR)/rcx_patterns.rules] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 set_case_analysis 0 [get_ports scan_en]
+set markers [mend_router_markers $reports]
+if {$markers > 0} {
+  error "eco: $markers router markers left after the repair's routes"
+}
 
 # Slew and capacitance by the libraries' limits. The repair above leaves them alone
 # (see above), and a few nets can end over a limit once routed: in run M a BUFx3 drove
 # a tile input of 20 fF over a wire that went round, 54 % over the pin's slew limit.
 # The buffer, inverter or scan flop that drives such a net takes a size two steps
 # larger, or, at its largest size, a buffer halfway along the wire drives the pin that
-# is over; up to three times. The new cells are placed and their nets routed again.
+# is over; up to five times (three left a driver at its largest size with its pin still
+# over the limit, one step short of the buffer). The new cells are placed and their nets
+# routed again.
 proc limit_violators {} {
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
   set pins {}
@@ -112,7 +118,7 @@ proc next_size {master_name} {
 }
 set sized 0
 extract_parasitics -ext_model_file $env(TOP_PLATFORM_DIR)/rcx_patterns.rules
-for {set step 0} {$step < 3} {incr step} {
+for {set step 0} {$step < 5} {incr step} {
   set violators [limit_violators]
   if {[llength $violators] == 0} {
     break
@@ -173,6 +179,10 @@ for {set step 0} {$step < 3} {incr step} {
   }
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+  set markers [mend_router_markers $reports]
+  if {$markers > 0} {
+    error "eco: $markers router markers left after the route of the sized drivers"
+  }
   extract_parasitics -ext_model_file $env(TOP_PLATFORM_DIR)/rcx_patterns.rules
 }
 puts "eco: $sized drivers sized up or buffered for the libraries' limits, [llength [limit_violators]] pins left over a limit"

@@ -45,9 +45,12 @@ proc unrouted_nets {} {
   return $unrouted
 }
 
-# fill, markers and the stage's outputs: NAME.odb, .def, .v and .spef
-proc end_route_stage {reports name} {
-  place_fillers
+# Markers after a route, counted afresh and mended: the layout tool's mending of routed
+# markers, then up to two more passes from the routed wires while they gain. Returns the
+# markers left. A route that a repair calls can end with markers (DRT-9910, "this call
+# does not close the route"), so every route of the flow ends here before extraction,
+# which stops on wires of two nets that touch (RCX-0577).
+proc mend_router_markers {reports} {
   set markers [router_markers $reports/check.rpt]
   if {$markers > 0} {
     puts "route: $markers router markers after the check, mending them"
@@ -64,6 +67,13 @@ proc end_route_stage {reports name} {
       break
     }
   }
+  return $markers
+}
+
+# fill, markers and the stage's outputs: NAME.odb, .def, .v and .spef
+proc end_route_stage {reports name} {
+  place_fillers
+  set markers [mend_router_markers $reports]
 
   set unrouted [unrouted_nets]
   puts "route: $markers router markers, [llength $unrouted] unrouted nets"
