@@ -5,6 +5,7 @@
 include flow/common.mk
 include flow/pfe_tile.mk
 -include flow/pfe_top.mk
+-include flow/pfe_top_cause.mk
 include flow/pfe_top_scan.mk
 include flow/pfe_top_views.mk
 include flow/views_check.mk

@@ -88,11 +88,11 @@ top_stage = $(call top_run,$(1),$(3) flow/pfe_top/$(2) flow/pfe_top/read.tcl $(T
 
 .PHONY: synth-top floorplan-top scan-top grid-top global-top resize-top place-top \
         report-top built-sources-top sources-top check-sources-top early-top equiv-top ci-top \
-        clock-tree-top global-route-top route-top eco-top reports-top cells-top gds-top flat-timing signoff-top
+        clock-tree-top global-route-top route-top eco-top recover-top reports-top cells-top gds-top flat-timing signoff-top
 
 TOP_TARGETS := synth-top floorplan-top scan-top grid-top global-top resize-top place-top report-top \
   built-sources-top sources-top check-sources-top early-top equiv-top ci-top \
-  clock-tree-top global-route-top route-top eco-top reports-top cells-top gds-top flat-timing signoff-top
+  clock-tree-top global-route-top route-top eco-top recover-top reports-top cells-top gds-top flat-timing signoff-top
 $(TOP_TARGETS): private THREADS := $(TOP_THREADS)
 $(TOP_TARGETS): private PIN := taskset -c $(TOP_CPUS)
 
@@ -189,22 +189,49 @@ route-top: global-route-top
 	@grep -A3 -E '^after detailed route' $(TOP_LOGS)/route.log
 
 # Timing ECO on the routed top, on its extracted parasitics: setup and hold repair with
-# margins, the changed nets routed again, fill. Its database, netlist and parasitics
-# (stages/final.*) are the top's final views, which every later target reads.
+# margins, the changed nets routed again, fill (stages/eco.*).
 TOP_ECO_SETUP_MARGIN := 5
-TOP_ECO_HOLD_MARGIN := 3
+TOP_ECO_HOLD_MARGIN := 5
+# slew limit in ps of the ECO stages, 5 % under the libraries' 320 ps, and the ps by
+# which they take the link inputs' budget later (eco.tcl)
+TOP_ECO_SLEW_LIMIT := 304
+TOP_ECO_LINK_MARGIN := 12
 eco-top: route-top
 	@$(call top_late_stage,eco,eco.tcl,$(TOP_STAGES)/routed.odb,$(TOP_STAGES)/routed.spef \
 	  flow/pfe_top/route_finish.tcl flow/scripts/router_markers.tcl, TOP_SPEF=$(TOP_STAGES)/routed.spef \
-	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
+	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_LINK_MARGIN=$(TOP_ECO_LINK_MARGIN))
 	@grep -E '^(eco|route):' $(TOP_LOGS)/eco.log
 	@grep -A3 -E '^after detailed route' $(TOP_LOGS)/eco.log
+
+# Recovery ECO on the timing ECO's database (recover.tcl): hold buffers that no end needs
+# and setup-repair buffers whose driver takes their loads come out, the changed nets are
+# routed again, and SLVT cells go back to LVT where every path through them keeps its
+# margin. The margins are sign-off's bars (setup +5.3 ps at SS, hold +4.0 ps at FF) plus
+# the largest gap measured between this flow's extraction and sign-off's on release
+# 1.0's layout (recover.tcl's header). Its database, netlist and parasitics
+# (stages/final.*) are the top's final views, which every later target reads.
+TOP_RECOVER_SETUP_MARGIN := 12.1
+TOP_RECOVER_SCAN_HOLD_MARGIN := 6.6
+TOP_RECOVER_HOLD_MARGIN := 12.2
+recover-top: eco-top
+	@$(call top_late_stage,recover,recover.tcl,$(TOP_STAGES)/eco.odb,$(TOP_STAGES)/eco.spef \
+	  flow/pfe_top/route_finish.tcl flow/scripts/router_markers.tcl, TOP_SPEF=$(TOP_STAGES)/eco.spef \
+	  TOP_RECOVER_SETUP_MARGIN=$(TOP_RECOVER_SETUP_MARGIN) TOP_RECOVER_SCAN_HOLD_MARGIN=$(TOP_RECOVER_SCAN_HOLD_MARGIN) \
+	  TOP_RECOVER_HOLD_MARGIN=$(TOP_RECOVER_HOLD_MARGIN) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) \
+	  TOP_ECO_LINK_MARGIN=$(TOP_ECO_LINK_MARGIN))
+	@grep -E '^recover: (before|after the recovery)' $(TOP_LOGS)/recover.log
+	@grep -A3 -E '^after detailed route' $(TOP_LOGS)/recover.log
+
+# The stages whose DEF md5 and slack reports-top writes into reports/stage_record.txt,
+# so that a rebuild can be compared with a release stage by stage
+TOP_RECORD_STAGES := floorplan scan grid global resized placed clock_tree global_route routed eco final
 
 # The project's own reports on the final top (after the ECO): limits of the floorplan,
 # utilization, SLVT share and timing at both corners on the extracted parasitics (reports/final_*),
 # skew and insertion delay across the levels at each corner (reports/clock_levels_*),
 # and the picture of the routed top.
-TOP_REPORT_INPUTS := $(TOP_STAGES)/final.odb $(TOP_STAGES)/final.spef $(TOP_REPORTS)/eco/markers.txt \
+TOP_REPORT_INPUTS := $(TOP_STAGES)/final.odb $(TOP_STAGES)/final.spef $(TOP_REPORTS)/recover/markers.txt \
   flow/pfe_top/report_placed.tcl flow/scripts/router_markers.tcl \
   flow/pfe_top/read.tcl flow/scripts/timing_summary.tcl $(TOP_FUNC_SDC) $(TOP_FAST_LIBS) $(wildcard signoff/pending)
 TOP_CLOCK_INPUTS := $(TOP_STAGES)/final.odb $(TOP_STAGES)/final.spef flow/pfe_top/clock_report.tcl \
@@ -214,7 +241,7 @@ TOP_CLOCK_INPUTS := $(TOP_STAGES)/final.odb $(TOP_STAGES)/final.spef flow/pfe_to
 # against the mean arrival.
 TOP_LEVEL_SKEW_LIMIT := 37
 
-reports-top: eco-top
+reports-top: recover-top
 	@$(call top_run,report_final,$(TOP_REPORT_INPUTS), \
 	  env $(top_session) $(top_late_session) TOP_REPORT_STAGE=final TOP_SPEF=$(TOP_STAGES)/final.spef \
 	  TOP_PENDING=signoff/pending TOP_INPUT=$(TOP_STAGES)/final.odb $(call tool_layout,flow/pfe_top/report_placed.tcl))
@@ -228,6 +255,8 @@ reports-top: eco-top
 	  TOP_CLOCK_REPORT=$(TOP_REPORTS)/clock_levels_ff.txt TOP_INPUT=$(TOP_STAGES)/final.odb \
 	  $(call tool_layout,flow/pfe_top/clock_report.tcl))
 	@tail -4 $(TOP_REPORTS)/clock_levels_ss.txt
+	@flow/scripts/stage_record.sh $(TOP_STAGES) $(TOP_LOGS) $(TOP_RECORD_STAGES) > $(TOP_REPORTS)/stage_record.txt
+	@cat $(TOP_REPORTS)/stage_record.txt
 	@QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_STAGES)/final.def TOP_IMAGE=$(TOP_REPORTS)/pfe_top_routed_full.png \
 	  TOP_TECH_LEF=$(TECH_LEF) TOP_LEFS="$(TOP_LEFS)" \
 	  $(PIN) openroad -exit -no_splash -no_init flow/pfe_top/picture.tcl > $(TOP_LOGS)/picture_routed.log 2>&1
@@ -240,9 +269,9 @@ reports-top: eco-top
 # The cells that the layout stages add to the synthesized netlist, by class and by the
 # stage that added them, the SLVT cells by the setup slack through them, and the hold
 # buffers by the mode and the path that need them (reports/added_cells.txt)
-TOP_STAGE_ORDER := floorplan scan global resized placed clock_tree global_route routed
+TOP_STAGE_ORDER := floorplan scan global resized placed clock_tree global_route routed eco
 TOP_STAGE_DEFS := $(foreach stage,$(TOP_STAGE_ORDER),$(TOP_STAGES)/$(stage).def)
-cells-top: eco-top
+cells-top: recover-top
 	@$(call top_run,added_cells,$(TOP_STAGES)/final.odb $(TOP_STAGES)/final.spef $(TOP_STAGE_DEFS) \
 	  flow/scripts/added_cells.tcl flow/pfe_top/read.tcl $(TOP_FUNC_SDC), \
 	  env $(top_session) TOP_SPEF=$(TOP_STAGES)/final.spef TOP_STAGE_NAME=final \
@@ -256,7 +285,7 @@ cells-top: eco-top
 TOP_GDS := $(TOP_BUILD)/final.gds
 TOP_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
-gds-top: eco-top
+gds-top: recover-top
 	@$(call top_run,gds,$(TOP_STAGES)/final.def flow/pfe_top/merge_gds.py $(TOP_TILE_VIEWS)/pfe_tile.gds $(TILE_LEF), \
 	  $(PIN) klayout -zz -r $(ROOT)/flow/pfe_top/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(TECH_LEF) $(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS) $(TOP_TILE_VIEWS)/pfe_tile.gds" \
@@ -323,7 +352,7 @@ TOP_EQUIVALENCE_LIBS := $(SS_LIBS) $(SRAM_LIBS) $(TILE_LIB_SS)
 
 # Equivalence of the top's last netlist, the routed one, with its RTL, tiles and SRAMs
 # at their pins. The scan outputs leave both, since the stitched chains drive them.
-equiv-top: eco-top
+equiv-top: recover-top
 	@mkdir -p $(TOP_BUILD)/reference
 	@$(call tool_top_reference,$(TOP_BUILD)/reference/ref.v) > $(TOP_LOGS)/reference.log 2>&1 || \
 	  { tail -20 $(TOP_LOGS)/reference.log; exit 1; }
@@ -335,4 +364,4 @@ equiv-top: eco-top
 # The top's flow at full size through detailed routing and the timing ECO, then its
 # checks: unrouted nets stop route-top and eco-top, and reports-top stops on router
 # markers or a negative slack that the pending list does not hold.
-ci-top: place-top check-sources-top early-top eco-top reports-top equiv-top scan-test-top
+ci-top: place-top check-sources-top early-top recover-top reports-top equiv-top scan-test-top

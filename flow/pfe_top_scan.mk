@@ -8,7 +8,7 @@ TOP_SCAN_TILE_NETLIST = $(TOP_TILE_VIEWS)/final.v
 
 # The netlists come from the top's last stage. A frozen copy is tested with
 # TOP_SCAN_AFTER= and TOP_STAGES and TOP_TILE_VIEWS set to its folders.
-TOP_SCAN_AFTER ?= eco-top
+TOP_SCAN_AFTER ?= recover-top
 
 # The simulator runs on its own cores beside the flow.
 TOP_SCAN_CPUS ?= 0-2

@@ -26,7 +26,7 @@
 TOP_VIEWS ?= $(TOP_BUILD)/views
 # the target that writes $(TOP_STAGES)/final.odb, final.v and final.spef, and the one
 # that writes the merged GDS
-TOP_VIEWS_AFTER ?= eco-top
+TOP_VIEWS_AFTER ?= recover-top
 TOP_VIEWS_GDS_AFTER ?= gds-top
 # the two abstracts from which the LEF view is made
 TOP_ABSTRACT := $(TOP_BUILD)/abstract

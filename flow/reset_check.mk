@@ -13,7 +13,7 @@ RESET_CHECK_TOP := $(RESET_CHECK)/top
 # checked with RESET_CHECK_TILE_AFTER= or RESET_CHECK_TOP_AFTER= and the netlist
 # variables set to its files.
 RESET_CHECK_TILE_AFTER ?= route-tile
-RESET_CHECK_TOP_AFTER ?= eco-top
+RESET_CHECK_TOP_AFTER ?= recover-top
 RESET_CHECK_TILE_NETLIST ?= $(TILE_BUILD)/final.v
 RESET_CHECK_TOP_NETLIST ?= $(TOP_STAGES)/final.v
 RESET_CHECK_TOP_TILE_NETLIST ?= $(TOP_TILE_VIEWS)/final.v

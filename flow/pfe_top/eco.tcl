@@ -9,6 +9,15 @@ set_dont_use $env(TOP_REPAIR_DONT_USE)
 set ::clock_tree_built 1
 read_sdc $env(TOP_SDC)
 set_propagated_clock [all_clocks]
+# The libraries' slew limit (320 ps) less a margin for the gap between this flow's
+# extraction and sign-off's: sign-off read 328.6 ps on a pin that this flow had brought
+# under 320 ps (run H). Pins with a tighter limit of their own keep it.
+set_max_transition $env(TOP_ECO_SLEW_LIMIT) [current_design]
+# The link inputs' budget, taken this much later: sign-off's extraction reads up to 6.8 ps
+# less setup slack than this flow's on the paths from the link inputs (recover.tcl's
+# header), and run H ended 0.1 ps under sign-off's setup bar there. The port list,
+# budget and reference register are the constraints' own.
+set_input_delay {*}$::on_clk -max [expr {$::link_budget + $env(TOP_ECO_LINK_MARGIN)}] $::link_inputs
 
 # the routed layout's own extraction, for the slow and the fast corner alike (the kit
 # has one set of extraction rules)
@@ -186,6 +195,40 @@ for {set step 0} {$step < 5} {incr step} {
   extract_parasitics -ext_model_file $env(TOP_PLATFORM_DIR)/rcx_patterns.rules
 }
 puts "eco: $sized drivers sized up or buffered for the libraries' limits, [llength [limit_violators]] pins left over a limit"
+
+# A net whose pin stays over its limit with its driver at the largest size runs the long
+# way round the tiles on the lower layers, where a buffer halfway finds no row: run H's
+# _30239_/C1, in the engine port's strip below the tiles and driven from the band, read
+# 325 ps at sign-off behind a BUFx16f. Such nets are routed again on M6 and M7, over the
+# tiles' corridors, once.
+set long_nets {}
+foreach pin_name [limit_violators] {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 0} {
+    continue
+  }
+  lappend long_nets [get_full_name [get_nets -of_objects $pin]]
+}
+set long_nets [lsort -unique $long_nets]
+if {[llength $long_nets] > 0} {
+  global_route -start_incremental
+  foreach net_name $long_nets {
+    puts "eco: net $net_name routed again on M6 and M7"
+    set_net_routing -layers M6-M7 [get_nets $net_name]
+    set net [$block findNet $net_name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+  set markers [mend_router_markers $reports]
+  if {$markers > 0} {
+    error "eco: $markers router markers left after the route on M6 and M7"
+  }
+  extract_parasitics -ext_model_file $env(TOP_PLATFORM_DIR)/rcx_patterns.rules
+  puts "eco: [llength [limit_violators]] pins left over a limit after the route on M6 and M7"
+}
 foreach inst $port_buffers {
   $inst setDoNotTouch 1
 }
@@ -209,4 +252,4 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $new_cells new cells, $resized resized, [expr {[dict size $cells_before] - $kept}] removed"
 
-end_route_stage $reports final
+end_route_stage $reports eco

@@ -180,7 +180,7 @@ if {$stage eq "placed"} {
     }
   }
   # the router's markers after fill, counted by the ECO stage, the last to route
-  set markers [read_marker_count $env(TOP_REPORTS)/eco/markers.txt]
+  set markers [read_marker_count $env(TOP_REPORTS)/recover/markers.txt]
   say $summary "router markers $markers"
   if {$markers > 0} {
     if {[listed_as_pending $env(TOP_PENDING) pfe_top_route_markers]} {
