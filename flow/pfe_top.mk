@@ -273,7 +273,7 @@ TOP_STAGE_ORDER := floorplan scan global resized placed clock_tree global_route 
 TOP_STAGE_DEFS := $(foreach stage,$(TOP_STAGE_ORDER),$(TOP_STAGES)/$(stage).def)
 cells-top: recover-top
 	@$(call top_run,added_cells,$(TOP_STAGES)/final.odb $(TOP_STAGES)/final.spef $(TOP_STAGE_DEFS) \
-	  flow/scripts/added_cells.tcl flow/pfe_top/read.tcl $(TOP_FUNC_SDC), \
+	  flow/scripts/added_cells.tcl flow/scripts/cell_classes.tcl flow/pfe_top/read.tcl $(TOP_FUNC_SDC), \
 	  env $(top_session) TOP_SPEF=$(TOP_STAGES)/final.spef TOP_STAGE_NAME=final \
 	  TOP_STAGE_DEFS="$(foreach stage,$(TOP_STAGE_ORDER),$(stage)=$(TOP_STAGES)/$(stage).def)" \
 	  TOP_CELL_REPORT=$(TOP_REPORTS)/added_cells.txt TOP_INPUT=$(TOP_STAGES)/final.odb \
@@ -326,6 +326,24 @@ signoff-top: gds-top reports-top scan-test-top views-top check-pins-top
 	$(PIN) $(SIGNOFF) run signoff/pfe_top.toml -j $(TOP_SIGNOFF_JOBS) -D tile_views=$(TOP_TILE_VIEWS) \
 	  $(TOP_SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff
 	@$(MAKE) --no-print-directory flat-timing views-check-top reset-check-top
+
+# The ten worst setup paths at SS and hold paths at FF of the routed top, on the
+# parasitics of the top's whole sign-off, which must have run, with where each path
+# starts and ends on the floorplan (reports/worst_paths_ss.txt, worst_paths_ff.txt)
+TOP_WORST_SIGNOFF ?= $(TOP_BUILD)/signoff
+.PHONY: worst-paths-top
+worst-paths-top: private THREADS := $(TOP_THREADS)
+worst-paths-top: private PIN := taskset -c $(TOP_CPUS)
+worst-paths-top:
+	@$(call top_run,worst_paths_ss,$(TOP_STAGES)/final.odb $(TOP_WORST_SIGNOFF)/parasitics/SS.spef flow/scripts/worst_paths.tcl \
+	  flow/pfe_top/read.tcl $(TOP_FUNC_SDC), env $(top_session) WORST_CORNER=ss WORST_KIND=max \
+	  WORST_SPEF=$(TOP_WORST_SIGNOFF)/parasitics/SS.spef WORST_REPORT=$(TOP_REPORTS)/worst_paths_ss.txt \
+	  TOP_INPUT=$(TOP_STAGES)/final.odb $(call tool_layout,flow/scripts/worst_paths.tcl))
+	@$(call top_run,worst_paths_ff,$(TOP_STAGES)/final.odb $(TOP_WORST_SIGNOFF)/parasitics/FF.spef flow/scripts/worst_paths.tcl \
+	  flow/pfe_top/read.tcl $(TOP_FUNC_SDC), env $(top_session) TOP_LIBS="$(TOP_FAST_LIBS)" WORST_CORNER=ff WORST_KIND=min \
+	  WORST_SPEF=$(TOP_WORST_SIGNOFF)/parasitics/FF.spef WORST_REPORT=$(TOP_REPORTS)/worst_paths_ff.txt \
+	  TOP_INPUT=$(TOP_STAGES)/final.odb $(call tool_layout,flow/scripts/worst_paths.tcl))
+	@cat $(TOP_REPORTS)/worst_paths_ss.txt $(TOP_REPORTS)/worst_paths_ff.txt
 
 # Feed points of the grid for sign-off: a generated file, committed. sources-top writes
 # it; check-sources-top fails when the committed copy no longer matches the grid.

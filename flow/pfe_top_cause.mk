@@ -3,8 +3,7 @@
 # net's slack and slew limit need (TOP_CAUSE_REPORT, with one row a net in the CSV beside
 # it). Included by the top-level Makefile after flow/pfe_top.mk. It reads the final
 # database as cells-top does; another layout is read with TOP_CAUSE_INPUT, TOP_CAUSE_SPEF,
-# TOP_CAUSE_STAGE_NAME and TOP_CAUSE_STAGE_DEFS. It takes about half an hour: each net is
-# timed once without its repair.
+# TOP_CAUSE_STAGE_NAME and TOP_CAUSE_STAGE_DEFS.
 
 TOP_CAUSE_INPUT ?= $(TOP_STAGES)/final.odb
 TOP_CAUSE_SPEF ?= $(TOP_STAGES)/final.spef

@@ -11,11 +11,11 @@ read_sdc $env(TOP_SDC)
 set_propagated_clock [all_clocks]
 # The libraries' slew limit (320 ps) less a margin for the gap between this flow's
 # extraction and sign-off's: sign-off read 328.6 ps on a pin that this flow had brought
-# under 320 ps (run H). Pins with a tighter limit of their own keep it.
+# under 320 ps (run 11H of release 1.1). Pins with a tighter limit of their own keep it.
 set_max_transition $env(TOP_ECO_SLEW_LIMIT) [current_design]
 # The link inputs' budget, taken this much later: sign-off's extraction reads up to 6.8 ps
 # less setup slack than this flow's on the paths from the link inputs (recover.tcl's
-# header), and run H ended 0.1 ps under sign-off's setup bar there. The port list,
+# header), and run 11H ended 0.1 ps under sign-off's setup bar there. The port list,
 # budget and reference register are the constraints' own.
 set_input_delay {*}$::on_clk -max [expr {$::link_budget + $env(TOP_ECO_LINK_MARGIN)}] $::link_inputs
 
@@ -197,7 +197,7 @@ for {set step 0} {$step < 5} {incr step} {
 puts "eco: $sized drivers sized up or buffered for the libraries' limits, [llength [limit_violators]] pins left over a limit"
 
 # A net whose pin stays over its limit with its driver at the largest size runs the long
-# way round the tiles on the lower layers, where a buffer halfway finds no row: run H's
+# way round the tiles on the lower layers, where a buffer halfway finds no row: run 11H's
 # _30239_/C1, in the engine port's strip below the tiles and driven from the band, read
 # 325 ps at sign-off behind a BUFx16f. Such nets are routed again on M6 and M7, over the
 # tiles' corridors, once.

@@ -40,10 +40,10 @@ set_wire_rc -clock -layer M5
 # The placement stages estimate signal wires by the kit's extraction rules, layer by
 # layer as extraction will, where set_wire_rc gives every net one average of M2 to M7
 # (32 ohm/um): on that average the long nets of the band read up to 2.7 times their
-# resistance on M6 and M7, and the placement's repair buffered them for it (runs F and
-# Z1 in the run record). From the clock tree on the stages keep set_wire_rc, whose clock
+# resistance on M6 and M7, and the placement's repair buffered them for it (runs 11F and
+# Z1 in the run records). From the clock tree on the stages keep set_wire_rc, whose clock
 # setting ends the rules for the whole session (EST-0324): with the rules in force, the
-# tree builder stopped with CTS-0900 (run G).
+# tree builder stopped with CTS-0900 (run 11G).
 if {![info exists env(TOP_FAST_LIBS)] || $env(TOP_FAST_LIBS) eq ""} {
   set_extraction_rules_file $env(TOP_PLATFORM_DIR)/rcx_patterns.rules
 }

@@ -35,11 +35,11 @@ read_sdc $env(TOP_SDC)
 set_propagated_clock [all_clocks]
 # The libraries' slew limit (320 ps) less a margin for the gap between this flow's
 # extraction and sign-off's: sign-off read 328.6 ps on a pin that this flow had brought
-# under 320 ps (run H). Pins with a tighter limit of their own keep it.
+# under 320 ps (run 11H of release 1.1). Pins with a tighter limit of their own keep it.
 set_max_transition $env(TOP_ECO_SLEW_LIMIT) [current_design]
 # The link inputs' budget, taken this much later: sign-off's extraction reads up to 6.8 ps
 # less setup slack than this flow's on the paths from the link inputs (recover.tcl's
-# header), and run H ended 0.1 ps under sign-off's setup bar there. The port list,
+# header), and run 11H ended 0.1 ps under sign-off's setup bar there. The port list,
 # budget and reference register are the constraints' own.
 set_input_delay {*}$::on_clk -max [expr {$::link_budget + $env(TOP_ECO_LINK_MARGIN)}] $::link_inputs
 foreach corner {ss ff} {
@@ -797,7 +797,7 @@ route_again $touched_nets $reports rerouted
 set after_route 1
 set added 0
 # setup slack in ps that an end needs beyond its margin to take a hold cell after the route:
-# more than the hold cell's delay at SS (one such cell cost an end 80 ps, run H2)
+# more than the hold cell's delay at SS (one such cell cost an end 80 ps, run 11H)
 set ::hold_cell_setup_room 100
 for {set round 1} {$round <= 2} {incr round} {
   if {[llength [report_broken "after route $round"]] == 0} {
@@ -838,7 +838,8 @@ for {set round 1} {$round <= 2} {incr round} {
 puts "recover: $added hold buffers added after the route"
 
 # Fill now, so that the swaps below are timed on the wires and fill that the stage saves:
-# the extraction after fill read an end 0.2 ps later than the one before it (run t3route).
+# the extraction after fill read an end 0.2 ps later than the one before it (a test run
+# on release 1.0's layout).
 place_fillers
 mend_markers $reports $route_args
 extract_parasitics -ext_model_file $env(TOP_PLATFORM_DIR)/rcx_patterns.rules

@@ -499,7 +499,7 @@ def write_report(path, nets, facts, buffers, layer_rc, cell_limit, sdc_limits):
     say("restructured cell on the net that its cone drives, a clone on the net of the gate it copies.")
     say("The timer (SS, functional constraints, propagated clocks) is read at each net's driver on placement")
     say("estimates, with only that net's setup-repair buffers removed and the rest of the layout as built")
-    say("(a trial, undone after each net): slack and the worst slew at its sinks, first with the driver as it is,")
+    say("(undone after each net): slack and the worst slew at its sinks, first with the driver as it is,")
     say("then with the driver at the best LVT size of its cell (tiles, SRAMs and ports keep theirs).")
     say("  need none:      slack >= 0 and slew within the limit without repair      -> bound 0")
     say("  need sizing:    the same once the driver is sized                        -> bound 0")

@@ -553,15 +553,15 @@ foreach cell $cells {
 
 # Slack before repair, net by net: the net's own setup-repair buffers removed by name
 # (an empty list would remove every buffer, the clock tree's too), the timing read at its
-# driver, and the removal taken back. The other nets keep their repair, so the slack is
-# what this net's repair gives its paths. Restructured cells stay, as no command takes
-# them back.
+# driver, and the removal taken back through the database's journal. The other nets keep
+# their repair, so the slack is what this net's repair gives its paths. Restructured cells
+# stay, as no command takes them back.
 set timed {}
 set trials 0
 foreach record $records {
   set names [dict get $record repair]
   if {[llength $names]} {
-    begin_trial
+    odb::dbDatabase_beginEco $block
     remove_buffers [get_cells $names]
     foreach name $names {
       if {[$block findInst $name] ne "NULL"} {
@@ -584,7 +584,8 @@ foreach record $records {
       dict set record slack_sized [dict get $record slack_before]
       dict set record slack_sized_slew [dict get $record slack_before_slew]
     }
-    end_trial -undo
+    odb::dbDatabase_endEco $block
+    odb::dbDatabase_undoEco $block
     incr trials
     if {$trials % 500 == 0} {
       puts "repair cause: $trials nets timed without their repair"
