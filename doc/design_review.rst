@@ -5,7 +5,8 @@ The architecture plan was reviewed before any RTL was written, against the
 requirements, by working concrete cases through it. Each row below is one
 fault that the review showed with a failing case (R1 to R12, as numbered in
 *Elvan-PFE design review of the architecture plan*), followed by five cases
-found by a second reading of the plan (S1 to S5). Nothing was run for the
+found by a second reading of the plan (S1 to S5), and the cases of the
+review of release 1.1 (P1 to P5) below. Nothing was run for the
 second reading. Its cases were settled by a decision in the specification.
 
 Severity is high for a wrong result, a lost update or a deadlock, medium for a
@@ -218,3 +219,75 @@ plusarg.
        flow); the tile and its views are unchanged.
      - Sign-off's lvs check of the top: its wells item (1,352 n-wells
        without a tap on run Z, 0 on run Z1).
+
+Review of the plan for release 1.1
+----------------------------------
+
+One reading of the plan's section for release 1.1 (*Elvan-PFE plan*,
+"Release 1.1") against the requirements and release 1.0's records, looking for
+failures against budgets and targets (P1 to P5). The tests and runs are in
+*Elvan-PFE review table*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - finding
+     - severity
+     - fix in the plan
+     - test or run
+   * - P1
+     - Bars under release 1.0's figures (setup +4.3 ps, hold +3.0 ps, port
+       register skew within 37 ps, flat timing "met") would let the SLVT
+       recovery and the hold trim spend up to 1 ps of setup, 1 ps of hold
+       and 14 ps of skew unseen; runs W and X read +0.3 ps of hold at
+       sign-off after a trim to the flow's margin plus 2 ps.
+     - medium
+     - Bars at release 1.0's figures: setup at least +5.3 ps at SS, hold
+       at least +4.0 ps at FF, flat timing at least +5.4 / +4.0 ps, port
+       register skew at most 22.8 ps; the ECO margins from these bars plus
+       the measured gap between the flow's extraction and sign-off's.
+     - The whole sign-off and the release run of the release 1.1 top, flat
+       timing and the port register skew, each figure against its bar.
+   * - P2
+     - The cell target did not follow from the class targets: with 7,000
+       setup-repair cells and the unchanged classes, 31,000 cells would
+       leave 2,145 hold buffers, under every run that kept hold above
+       +3 ps; and a delay-optimal repeater count is no lower bound for a
+       net with slack.
+     - medium
+     - The cell target is the sum of the class targets (about 31,600); the
+       bound of each net comes from its slack and slew limit, and a bound
+       over 7,000 would become the setup-repair target.
+     - The cause report by net (``make cause-top``) and ``make cells-top``
+       on the final database, class by class.
+   * - P3
+     - The evidence for the recovery ECO came from runs on another
+       database and older tile views, judged on slack, clocks and
+       electrical only, and the failure on the release views (run MERGED2)
+       was not traced.
+     - medium
+     - The recovery stage runs first on run Z1's database, to 0 router
+       markers, a clean extraction and a whole sign-off; MERGED2's failure
+       is traced to its cause and mended there.
+     - The recovery stage on run Z1: markers, extraction, whole sign-off;
+       MERGED2's cause in the run record.
+   * - P4
+     - An RTL change would reopen the tile's sign-off (its bench is the
+       top's), and equivalence proves a netlist against its own RTL only.
+     - medium
+     - The RTL stays at 2a1f879; only the flow's register cloning is
+       allowed; the power target is stated on the top's own part.
+     - Sign-off's lock, rtl and equiv checks on the release 1.1 top; the
+       power split in the run record.
+   * - P5
+     - The job rebuilds the top from placement on, so it is a new
+       implementation, not an ECO that keeps the frozen scripts; after it,
+       make builds release 1.1 and release 1.0 only from its commit.
+     - low
+     - Release 1.0 stays buildable from 47425fa; the top's outline, pins,
+       pin order and ports stay as released, shown by sign-off's frozen
+       check against release 1.0's placement database.
+     - The frozen check in the release 1.1 top's sign-off; the README's
+       line on rebuilding release 1.0.

@@ -12,16 +12,22 @@ interface*, and the inside of the block in *Elvan-PFE plan*. These notes give
 what the chip needs around the block.
 
 Every figure names the layout and the run that gave it. The top's release
-layout is run Z1 (commit 47425fa, *Release 1.0 runs of 12-24*): run Z, the
-top's layout of 12-24 12:49 built by the committed flow on the tile's views
-of 09:46 (*Closure runs of 12-24*), with the tile's tap cell in place of the
-top's own. Run Z1 differs from run Z only in the master of its taps and the
-threshold flavour of 106,395 fill and decap cells beside them, so every
-figure below that names run Z holds for run Z1; sign-off gave the same
-figures on both. The tile's figures are those of its routed layout of 12-24
-09:41 (commit f2952e9), of its whole sign-off of 10:09 (*Tile sign-off*) and
-of its release run of 15:50. Both levels have the RTL of 2a1f879. The runs are
-recorded in runs/ (*Runs*).
+layout is that of release 1.1, run 11H (commit a89bd68, *Release 1.1 runs of
+12-25*): a new implementation of the top from its placement on, with the same
+RTL (2a1f879), constraints, tile layout and views, outline, pins and pin order
+as release 1.0 (run Z1, commit 47425fa, *Release 1.0 runs of 12-24*). Figures
+that name run Z or run Z1 are release 1.0's and are given where release 1.1
+did not change them or for comparison. The tile's figures are those of its
+routed layout of 12-24 09:41 (commit f2952e9), of its whole sign-off of 10:09
+(*Tile sign-off*) and of its release runs of 12-24 15:50 and 12-25 01:17. The
+runs are recorded in runs/ (*Runs*).
+
+What release 1.1 changes for the chip: the top's hand-off views are written
+from the new layout, so its timing models, netlist, parasitics, GDS and the
+obstructions of its LEF are new, and its clock arrivals, power and drop have
+the figures below. Its outline, pins, pin order and supply pins are release
+1.0's: sign-off's frozen check of the release 1.1 top against release 1.0's
+placement passes pins, pin order, outline and ports.
 
 Hand-off views
 --------------
@@ -111,8 +117,8 @@ know five things about them:
 * At the ports the same loss shows on the reset pins. The constraints time
   ``rst_n`` and ``cfg_rst_n`` as asynchronous inputs (a delay bound of one
   clk period to the first synchronizer stage and no hold check), and the
-  models give each a plain setup arc to its clock instead (-403 ps for
-  ``rst_n`` at SS, about the insertion delay) and no hold arc. A chip that drives a
+  models give each a plain setup arc to its clock instead (-421 ps for
+  ``rst_n`` at SS in release 1.1, -403 ps in release 1.0, about the insertion delay) and no hold arc. A chip that drives a
   reset from another clock or from a pad should constrain it as
   asynchronous, with its own delay bound or a false path, rather than close
   it against that arc, since the block synchronizes both resets.
@@ -122,8 +128,8 @@ know five things about them:
   for the missing corners. Every path through an SRAM, and each figure that
   rests on one, is an estimate. No port path passes through an SRAM, since
   every port is registered, so the models' port arcs do not depend on them.
-  The model's minimum period of ``clk`` may: at SS it is 683.9 ps (run Z),
-  and in run T (726.8 ps) it came from the worst internal path, which ended
+  The model's minimum period of ``clk`` may: at SS it is 731.2 ps in
+  release 1.1 (run 11H) and 683.9 ps in release 1.0 (run Z), and in run T (726.8 ps) it came from the worst internal path, which ended
   at an SRAM data input. The
   block's internal timing through the SRAMs must be judged again when SS and
   FF views of the macros are available.
@@ -155,7 +161,8 @@ top    596.916 x 329.400       594.756 x 327.240       196,624 (goal at
                                                        most 196,630)
 =====  ======================  ======================  ===================
 
-The top's signal pins are placed as below (run Z's LEF). Distances are from
+The top's signal pins are placed as below (run Z's LEF; release 1.1 keeps
+them, as sign-off's frozen check shows). Distances are from
 the lower left corner of the die. Every port but the clocks, the resets and
 the scan ports has a register at the block edge, so the chip's wiring to a
 port sees one flop and a buffer inside the block.
@@ -235,15 +242,16 @@ level  share      measured                         run
 =====  =========  ===============================  ==========================
 tile   1%, 7 mV   0.95% (6.6 mV), from its M6      tile sign-off, 12-24 10:09
                   supply pins
-top    2%, 14 mV  1.53% (10.7 mV),                 top sign-off, run Z
-                  from the feed points to the
-                  tile pins and its cells
+top    2%, 14 mV  1.90% (13.3 mV), on VSS at a     top release run, run 11H
+                  clock buffer in the band; from   (run Z: 1.53%, 10.7 mV)
+                  the feed points to the tile
+                  pins and its cells
 =====  =========  ===============================  ==========================
 
 The feed points are ideal sources in these analyses. Any drop in the chip's
 M8 and above comes on top of the block's 3% and is the chip's to budget. The
-power of the workload run at TT is 433.7 mW for the block
-(run Z), and 35.4 mW for one tile (tile sign-off, 10:09). The SRAMs are counted at the specification's
+power of the workload run at TT is 433.6 mW for the block
+(run 11H; 433.7 mW in run Z), and 35.4 mW for one tile (tile sign-off, 10:09). The SRAMs are counted at the specification's
 estimates of 6 mW per 256 x 128 and 4 mW per 256 x 64 macro.
 
 Clocks
@@ -271,21 +279,23 @@ path                                SS (ps)    FF (ps)    run
 ==================================  =========  =========  =====================
 tile: ``clk`` pin to its            227.9      131.8      tile sign-off, 10:09
 registers, mean
-top: ``clk`` pin to the tiles'      313.8 to   206.0 to   run Z, clock levels
-``clk`` pins                        324.5      214.0      report
-top: ``clk`` pin to its flops,      501.7      307.4      run Z, views
+top: ``clk`` pin to the tiles'      318.0 to   209.3 to   run 11H, clock levels
+``clk`` pins                        329.2      217.9      report
+top: ``clk`` pin to its flops,      516.4      321.0      run 11H, sign-off
 mean
-top: ``cfg_clk`` pin to its         108.6      63.1       run Z, views
+top: ``cfg_clk`` pin to its         111.8      65.3       run 11H, sign-off
 flops, mean
 ==================================  =========  =========  =====================
 
 The means of the top's flops are measured as sign-off measures them, with its
-extraction, when the shipped SDCs are written. In run Z the tiles' registers
-come 1.8 ps before (SS) and 15.5 ps after (FF) the mean of the top's own
-flops, and 10.8 ps (SS) and 8.1 ps (FF) lie between the earliest and the
-latest tile (clock levels report of ``make reports-top``). Sign-off measured a
-clock skew of 56.0 ps over the whole top, 22.8 ps at the port registers against its limit of 37.0 ps, and a clock
-pin slew of 33.6 ps at TT (run Z). The constraints set no
+extraction, when the shipped SDCs are written. In run 11H the tiles'
+registers come 11.1 ps before (SS) and 6.0 ps after (FF) the mean of the top's
+own flops, and 11.3 ps (SS) and 8.6 ps (FF) lie between the earliest and the
+latest tile (clock levels report of ``make reports-top``; run Z: 1.8 ps
+before, 15.5 ps after, 10.8 and 8.1 ps). Sign-off measured a clock skew of
+54.3 ps over the whole top, 15.1 ps at the port registers against its limit
+of 37.0 ps, and a clock pin slew of 34.4 ps at TT (run 11H; run Z: 56.0, 22.8
+and 33.6 ps). The constraints set no
 slew limit on clock paths.
 
 Port budgets
@@ -311,9 +321,9 @@ all functional   their clock     2 ns       shift mode, against the 10 ns
 ports, shift                                test clock
 ===============  ==============  =========  ================================
 
-The reference is the mean clock arrival at the top's flops: 501.7 ps at SS,
-377.9 ps at TT and 307.4 ps at FF for ``clk``, and 108.6, 79.1 and 63.1 ps for
-``cfg_clk`` (run Z). A chip that balances its own registers to the
+The reference is the mean clock arrival at the top's flops: 516.4 ps at SS,
+391.8 ps at TT and 321.0 ps at FF for ``clk``, and 111.8, 81.6 and 65.3 ps for
+``cfg_clk`` (run 11H; run Z: 501.7, 377.9, 307.4 and 108.6, 79.1, 63.1 ps). A chip that balances its own registers to the
 block's registers must therefore bring the clock edge to the block's ``clk``
 pin about that much earlier than to its own registers. The constraints take
 every input as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded by
@@ -328,15 +338,16 @@ timer reads a reference register:
 =======  ===========  =========  =========  =========
 corner   clock        mean       early      late
 =======  ===========  =========  =========  =========
-SS       ``clk``      501.7 ps   464.7 ps   538.8 ps
-SS       ``cfg_clk``  108.6 ps   100.4 ps   116.7 ps
-TT       ``clk``      377.9 ps   351.7 ps   404.1 ps
-TT       ``cfg_clk``  79.1 ps    73.3 ps    84.9 ps
-FF       ``clk``      307.4 ps   287.7 ps   327.1 ps
-FF       ``cfg_clk``  63.1 ps    58.6 ps    67.5 ps
+SS       ``clk``      516.4 ps   481.5 ps   551.3 ps
+SS       ``cfg_clk``  111.8 ps   103.4 ps   120.2 ps
+TT       ``clk``      391.8 ps   365.8 ps   417.9 ps
+TT       ``cfg_clk``  81.6 ps    75.7 ps    87.6 ps
+FF       ``clk``      321.0 ps   298.6 ps   343.4 ps
+FF       ``cfg_clk``  65.3 ps    60.8 ps    69.9 ps
 =======  ===========  =========  =========  =========
 
-These are the top's, from run Z's layout with the extraction that sign-off
+These are the top's, from run 11H's layout (``make signoff`` from a clean
+checkout of a89bd68) with the extraction that sign-off
 uses. For the tile the mean is 227.9 ps at SS,
 166.1 ps at TT and 131.8 ps at FF, and the reference register's early and
 late arrivals are 210.0 and 245.8 ps, 152.7 and 179.6 ps, and 122.3 and
@@ -386,7 +397,7 @@ chain    clock        route                                         flops
                       cfg_clk flops to ``scan_out[8]``
 =======  ===========  ============================================  ========
 
-The lengths are those of run Z's routed netlist, traced by ``make
+The lengths are those of run 11H's routed netlist, as in run Z's, traced by ``make
 scan-test-top``, which also shifts a pattern through all nine chains of the
 routed netlist with its eight routed tiles. Chains never mix clocks, so
 ``clk`` and ``cfg_clk`` need not be in phase during shift. The scan flops have
@@ -398,9 +409,9 @@ patterns are part of this hand-off.
 Open items
 ----------
 
-Both levels are signed off on commit 47425fa: ``signoff run --release``
-gives SIGNOFF PASS on the tile (28 passed) and on the top (30 passed), see
-*Release 1.0 runs of 12-24*. The one row left in signoff/pending is the early
+Both levels are signed off for release 1.1 on commit a89bd68: ``signoff run
+--release`` gives SIGNOFF PASS on the tile (28 passed) and on the top (31
+passed), see *Release 1.1 runs of 12-25*. The one row left in signoff/pending is the early
 run's, which the whole and release runs do not count:
 
 .. list-table::
@@ -426,6 +437,13 @@ Run T's open rows are closed in run Z: the top's router markers at tile pins
 now counts from the top's own flops, as sign-off does) (*Closure runs of
 12-24*). Run Z's lvs wells item is closed in run Z1, by one tap cell at both
 levels (see Rows and taps).
+
+Release 1.1 leaves these targets of its plan open (*Elvan-PFE release notes*,
+"Targets of release 1.1"), none of which touches a sign-off check: 3,125 hold
+buffers against 2,700, 35,586 cells against about 31,600, the plan's power
+split, which counts 60.3 mW of the SRAMs' own Liberty power as the top's, and
+a static drop of 1.90% against release 1.0's 1.53% (within the top's share
+of 2%), which the chip's own drop budget should allow for.
 
 Link tag contract
 -----------------

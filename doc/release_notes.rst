@@ -1,5 +1,147 @@
-Elvan-PFE release 1.0
-=====================
+Elvan-PFE release notes
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 is a new implementation of ``pfe_top`` from its placement on, for
+area and power, at the same function, constraints and targets as release 1.0.
+The RTL (2a1f879), the testbench, the constraints, the tile's layout and views
+(tile final DEF md5 16e8127c) and the top's outline, pins and pin order are
+those of release 1.0. The runs are recorded in *Release 1.1 runs of 12-25*.
+
+What changed
+~~~~~~~~~~~~
+
+* Placement: the timing-driven global placement's own buffers (10,734 in the
+  released build) are taken out before the electrical repair, and the
+  placement stages estimate wires by the kit's extraction rules, layer by
+  layer, instead of one average. The cause report of release 1.0's setup
+  repair (*Setup repair by net*) found 14,109 setup-repair cells where the
+  nets' slack and slew limits bound them at 746.
+* The pins: a generated list from release 1.0 (``flow/pfe_top/released_pins.tcl``,
+  checked against release 1.0 by ``make check-pins-top``) places them where
+  release 1.0 had them.
+* The timing ECO aims at sign-off's bars: a hold margin of 5 ps, a slew limit
+  of 304 ps (the libraries' 320 ps less 5%), the link inputs' budget taken
+  12 ps later, and the marker check and mending after each of its routes.
+* A recovery ECO stage (``make recover-top``) follows it: hold buffers that no
+  end needs and setup-repair buffers whose driver takes their loads come out,
+  the changed nets are routed again, and SLVT cells go back to LVT where every
+  path through them keeps its margin.
+* Detailed routing and the ECOs run without a wall-time limit, so that the
+  top's layout repeats on a slower or busier machine (*Release 1.1 runs of
+  12-25*, "The top's layout on another machine").
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+* The same outline (596.9 x 329.4 um), signal pins, pin order and supply pins:
+  sign-off's frozen check of the release 1.1 top against release 1.0's
+  placement passes pins, pin order, outline and ports (4 of 4). The LEF's
+  pins and outline are release 1.0's; its obstructions follow the new wires.
+* New timing models, netlist, parasitics and GDS of the top, written from run
+  11H by ``make views-top``. The mean clock arrival at the top's flops, which
+  the port budgets count from, is 516.4 ps at SS, 391.8 ps at TT and 321.0 ps
+  at FF for ``clk`` (release 1.0: 501.7, 377.9, 307.4 ps); the port register
+  skew is 15.1 ps (22.8 ps). *Elvan-PFE integration notes* give the rest.
+* The block's power at TT is 433.6 mW (433.7 mW), and its static drop 1.90%
+  (13.3 mV, on VSS) against 1.53%, within the top's share of 2%.
+* The same function: the RTL is release 1.0's, and sign-off's equiv and rtl
+  checks of the release 1.1 netlist pass.
+
+What was not changed
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL and the testbench, the constraints and budgets, the clocks and modes,
+the tile and its views, the top's outline, pins, pin order, power grid and
+supply pins, and the floorplan's arrangement of tiles, SRAMs and strips.
+Release 1.0 stays buildable from its commit (README, "Release 1.0").
+
+Verdicts of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is commit a89bd68: the top's layout (run 11H, final DEF md5
+0b17ad9c), views and sign-off inputs are those of that commit; the tile's are
+release 1.0's. Only SIGNOFF PASS of the ``signoff`` command signs a level off.
+
+=========  ===================================  ==============================
+level      run on commit a89bd68                verdict
+=========  ===================================  ==============================
+pfe_tile   ``signoff run --release``, 12-25     SIGNOFF PASS, 28 passed
+           01:17-02:10
+pfe_top    ``signoff run --release``, 12-25     SIGNOFF PASS, 31 passed
+           03:53-04:34, after the record's
+           renewal
+pfe_tile   whole sign-off in ``make signoff``   SIGNOFF PASS, 27 passed
+           from a clean checkout (--record),
+           12-25 01:17-04:03
+pfe_top    whole sign-off in ``make signoff``   SIGNOFF PASS, 30 passed
+           from a clean checkout (--record)
+both       ``make bench-full`` in ``make        BENCH PASS, cycle 78,529
+           signoff``: both stores full
+=========  ===================================  ==============================
+
+The first release run of the top (12-25 01:47-03:14) passed 30 checks and
+failed ``record``: runs/signoff.csv still held release 1.0's cell area. The
+top's whole sign-off with ``--record`` in ``make signoff`` renewed the row
+(runs/signoff.csv), and the release run was made again on the same layout.
+``make signoff`` from the clean checkout rebuilt the top to the byte of run
+11H (final DEF 0b17ad9c) and the tile to the byte of release 1.0 (16e8127c).
+
+Targets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's targets of release 1.1 against release 1.0, on the final database
+(the README's table, *Release 1.1 runs of 12-25*, "The release bars"): met
+are sign-off setup (+9.5 ps, at least +5.3), hold (+4.8 ps, at least +4.0),
+flat timing (+9.5 / +4.7 ps), port register skew (15.1 ps, at most 22.8),
+setup-repair cells (3,964, at most 7,000), SLVT (2.7%, at most 5%), DRC,
+router markers, utilization, channels, cell area (6,518.8 um2 against
+6,892.8), power (433.64 mW against 433.72) and the frozen check. Open are:
+
+* hold buffers: 3,125, bar 2,700, missed by three attempts (runs 11F, 11H,
+  11I); the scan links, SRAM inputs and link and engine inputs hold them
+  against the trim's margins;
+* the top's cells: 35,586, bar about 31,600, since hold buffers and the
+  electrical repair's buffers stay over their share;
+* the top's own power by the plan's split: 70.2 mW, bar 63.3 mW. The split
+  counts 60.27 mW of the SRAMs' own Liberty power, which the layout does not
+  change; the top's own cells draw 9.92 mW against 10.00 mW;
+* the static drop: 1.90% against 1.53%, within the top's 2% share;
+* clock pin slew (34.4 ps against 33.6) and shift setup (+162.5 ps against
+  +180.5), within their limits.
+
+Known weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The recovery ECO may take out or swap cells of the scan enable's buffer
+  tree, whose net the flow holds constant by case analysis and so gives no
+  slew, while sign-off holds it to the slew limit. On release 1.0's database
+  (run 11Z1) it left 100 scan-enable pins at 421 ps, and sign-off's
+  electrical check failed; on release 1.1's layout the check passed (13 of
+  13). A change that keeps such cells as they are passed on release 1.0's
+  database (run 11Z2) but changes release 1.1's layout (final DEF 3591c31f in
+  place of 0b17ad9c), so it is not in release 1.1.
+* The recovery ECO's hold margins (6.6 ps at scan inputs, 12.2 ps elsewhere)
+  come from the gap between the flow's extraction and sign-off's measured on
+  run Z1. Measured again on run 11Z1, the gap at a scan input reached 5.2 ps
+  (``u_ie_port.home_valid/SI``), so a scan-input end trimmed to its margin
+  could read 1.4 ps at sign-off. Release 1.1's worst hold at sign-off is
+  +4.8 ps.
+* The timing ECO times the link inputs 12 ps later than their budget, in its
+  own session, because its extraction reads up to 6.8 ps more setup slack on
+  those paths than sign-off's; the cause of that gap was not found.
+* The static drop rose from 1.53% to 1.90% (VSS at ``clkbuf_leaf_10_clk`` in
+  the band), within the top's 2% share; no fix was tried.
+* The cause report bounds only the setup-repair class; the electrical
+  repair's buffers (7,181, against 440 in release 1.0) are not bounded.
+* The tile's route keeps a wall-time limit of 1,800 s; it routes in minutes
+  and came out byte for byte on another machine, but its layout would depend
+  on the machine where a route reached the limit's last quarter.
+
+Release 1.0
+-----------
 
 Release 1.0 hands over ``pfe_top``, the pair-force engine of one node, and
 ``pfe_tile``, the tile that it holds eight times, both at full size on ASAP7
@@ -8,7 +150,7 @@ for a 1.35 GHz ``clk`` and a 200 MHz ``cfg_clk``. The design is specified in
 in *Elvan-PFE integration notes*.
 
 Delivered
----------
+~~~~~~~~~
 
 The repository builds every view from its own checkout and the installed
 tools. ``make signoff`` rebuilds both levels from a clean build folder to GDS,
@@ -41,7 +183,7 @@ runs/, the testbench and its description in tb/, the reference model in
 model/ and the tests of the project's own checks in tests/.
 
 Verdicts
---------
+~~~~~~~~
 
 Release 1.0 is commit 47425fa: both levels' layouts, views and sign-off
 inputs are those of that commit, and both levels are signed off. Only SIGNOFF
@@ -75,7 +217,7 @@ flavour of 106,395 fill and decap cells beside them; its timing is run Z's.
 for byte (tile final DEF md5 16e8127c, top e1c660ec).
 
 Open rows
----------
+~~~~~~~~~
 
 signoff/pending holds one row, for the early run only:
 ``early/pfe_top:placement:tapped_rows``. The early sign-off of the placed top
@@ -88,7 +230,7 @@ and were not tried. What the row means for the chip is in *Elvan-PFE
 integration notes*, "Open items".
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 These are limits of what was checked, found by reading the tests, the
 sign-off reports and the run records. None of them is a known fault of the

@@ -135,3 +135,51 @@ description gives ``+verilator+rand+reset+2 +verilator+seed+7`` for that run.
      - found as the open wells item of run Z (1,352 n-wells reach no tap);
        with the tile's tap cell at both levels, lvs passed 7 of 7 on run Z1
        (12-24 15:46: 0 n-wells reach no tap)
+   * - P1
+     - release 1.1's bars at release 1.0's figures
+     - the top's release run and whole sign-off of release 1.1, flat timing
+       and the port register skew, against the bars (*Release 1.1 runs of
+       12-25*, "The release bars")
+     - the top's release run of run 11H (12-25 03:53-04:34): SIGNOFF
+       PASS, 31 passed; setup +9.5 ps at SS, hold +4.8 ps at FF, port
+       register skew 15.1 ps; flat timing in ``make signoff`` SS +9.5 ps,
+       FF hold +4.7 ps: every bar met
+   * - P2
+     - the cell target as the sum of the class targets
+     - the cause report by net (``make cause-top``, *Setup repair by net*)
+       and ``make cells-top`` on the final database, class by class
+     - the cause report of run Z1: 13,222 setup-repair buffers on 4,714
+       nets against a bound of 835 (12-25 01:18), so the target of 7,000
+       stands; on release 1.1 (run 11H) 3,964 setup-repair cells, bound 112
+       for its 3,169 buffers. ``make cells-top`` on run 11H: 35,586 cells
+       against about 31,600 (hold buffers 3,125 against 2,700, the
+       electrical repair's buffers 7,181 against 440): not met
+   * - P3
+     - the recovery ECO first on run Z1, to a whole sign-off; run MERGED2's
+       failure traced
+     - the recovery stage on run Z1's database (run 11Z2): router markers,
+       extraction, whole sign-off; MERGED2's cause (*Release 1.1 runs of
+       12-25*, "The recovery ECO")
+     - on run Z1's database the stage left 0 router markers and a clean
+       extraction; run 11Z1 failed sign-off's electrical check (100
+       scan-enable pins at 421 ps), and run 11Z2, which keeps the scan
+       enable's tree, passed the whole sign-off (SIGNOFF PASS pfe_top, 31
+       passed, 12-25 03:41); MERGED2's cause (a short left by an overflowed
+       incremental route and nothing to mend it) and the mending are in the
+       run record
+   * - P4
+     - the RTL stays at 2a1f879; the power target on the top's own part
+     - sign-off's lock, rtl and equiv checks on the release 1.1 top; the
+       power split in the run record
+     - the RTL is 2a1f879's; the top's release run of run 11H passed
+       lock, rtl and equiv (12-25 01:47 to 03:14); the power split is in the
+       run record: the plan's split holds 60.27 mW of the SRAMs' own
+       Liberty power, and the top's own cells draw 9.92 mW against 10.00
+       mW
+   * - P5
+     - release 1.1 a new implementation; the abstract as released
+     - sign-off's frozen check (pins, pin order, outline, ports) against
+       release 1.0's global placement, in the top's release run; the README's
+       section "Release 1.0"
+     - frozen passed 4 of 4 items in the top's release run of run 11H;
+       the README's section "Release 1.0" gives the rebuild from 47425fa

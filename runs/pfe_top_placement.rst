@@ -78,8 +78,10 @@ and are left out. Run H's summary (``build/pfe_top/reports/placed_summary.txt``)
 In runs G and H the die is 596.9 x 329.4 um, the band between the tile rows
 129.0 um high with the eight bead-store banks and the eight force-store banks
 in one row of four facing pairs each, and the tile channels 10.03 to 10.07 um.
-The placed top of run H is in ``runs/pfe_top_placed.png`` (drawn by
-``make report-top``).
+The placed top's picture in runs/ is now that of release 1.1
+(``runs/pfe_top_placed.png``, run 11H in *Release 1.1 runs of 12-25*), and
+release 1.0's is ``runs/pfe_top_placed_1_0.png`` (drawn by ``make
+report-top``); the picture of run H of this record was not kept.
 
 Worst paths
 -----------

@@ -216,8 +216,10 @@ global routes (hold -1.3 ps) and -19.3 ps extracted, with 34 failing ends and tw
 hold ends at -1.7 and -1.2 ps. It took 7 min 17 s from the clock tree: 57 s for the
 clock tree, 243 s for global routing with repair and 130 s for detailed routing. It
 has 44,453 cells without taps, 13.3% of them SLVT, 0 unrouted nets and no slew or
-capacitance violation on the extracted layout. The routed top of run G is in
-``runs/pfe_top_routed.png`` (drawn by ``make reports-top``): the top's M7 buses run
+capacitance violation on the extracted layout. The routed top's picture in runs/ is now that
+of release 1.1 (``runs/pfe_top_routed.png``) and release 1.0's is
+``runs/pfe_top_routed_1_0.png`` (drawn by ``make reports-top``); in both, as in
+run G, the top's M7 buses run
 over tile 2 to the north edge and over tiles 5 and 4 to the south edge, where the
 tiles leave M7 to the top.
 

@@ -204,5 +204,5 @@ pfe_tile.func.sdc          879e3a86  pfe_top.func.sdc           8ceb516f
 pfe_tile.shift.sdc         35f064f2  pfe_top.shift.sdc          a9af7798
 =========================  ========  =========================  ========
 
-The routed top's picture (runs/pfe_top_routed.png) is that of this build
+The routed top's picture of this build is runs/pfe_top_routed_1_0.png
 (``make reports-top``).

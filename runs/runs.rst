@@ -115,10 +115,54 @@ date, time   level    stage reached       RTL         WNS     TNS     hold    ov
 12-24 18:16  both     make signoff,       2a1f879     +12.2,  --      +4.7,   --        0      --
                       clean checkout of               +5.3            +4.0
                       47425fa, PASS both
+12-24 23:52  top      detailed route,     2a1f879     --      --      --      --        0      --
+                      run Z1's global
+                      route, no limit, 4
+                      cores (route a)
+12-24 23:55  top      the same, 2 cores   2a1f879     --      --      --      --        0      --
+                      (route b)
+12-24 23:54  top      the same, limit     2a1f879     --      --      --      --        0      --
+                      1,800 s, 2 cores
+                      (route c)
+12-24 23:33  top      placed, run 11A     2a1f879     -9.9    -29.7   --      --        --     --
+12-24 23:40  top      placed, runs 11B1,  2a1f879     +13.6   0       --      --        --     --
+                      11B2 and 11B4
+12-24 23:44  top      global route, 11B4  2a1f879     -12.3   -40.2   +1.6    --        --     --
+12-25 00:04  top      ECO failed, 11B4    2a1f879     --      --      --      --        --     --
+                      (RCX-0577)
+12-24 23:59  top      clock tree, 11C     2a1f879     -177.6  -11705  +1.3    --        --     --
+12-25 00:04  top      clock tree, 11E     2a1f879     -153.4  -222    +5.2    --        --     --
+12-25 00:16  top      ECO, run 11F        2a1f879     +5.7    0       +3.4    --        0      --
+12-25 00:17  top      clock tree failed,  2a1f879     --      --      --      --        --     --
+                      run 11G (CTS-0900)
+12-25 00:26  top      placed, run 11F2    2a1f879     --      --      --      --        --     --
+12-25 01:19  top      recovery ECO, run   2a1f879     +3.1    0       +6.6    --        0      (63.1%)
+                      11H (release 1.1
+                      layout)
+12-25 01:16  top      sign-off subset,    2a1f879     +9.5    --      +4.8    --        --     --
+                      run 11H
+12-25 02:10  tile     sign-off,           2a1f879     +12.2   --      +4.7    --        0      8,366.5
+                      --release, PASS,
+                      a89bd68
+12-25 03:14  top      sign-off,           2a1f879     +9.5    --      +4.8    --        0      6,518.8
+                      --release, run
+                      11H, FAIL (record)
+12-25 03:41  top      sign-off, whole,    2a1f879     +9.3    --      +4.1    --        0      6,766.3
+                      run 11Z2, PASS
+12-25 04:03  both     make signoff,       2a1f879     +12.2,  --      +4.7,   --        0      --
+                      clean checkout of               +9.5            +4.8
+                      a89bd68, PASS both
+12-25 04:34  top      sign-off,           2a1f879     +9.5    --      +4.8    --        0      6,518.8
+                      --release, run
+                      11H, PASS, a89bd68
 ===========  =======  ==================  ==========  ======  ======  ======  ========  =====  ================
 
 Notes on the rows:
 
+* Rows from 12-24 23:33 on: the runs of release 1.1, described in *Release
+  1.1 runs of 12-25* and named there 11A to 11I and 11Z1 to 11Z3 (route a to
+  c: release 1.0's global route routed again); times are those at which each
+  run ended. A placed row gives the placed report's slack.
 * 15:41 to 18:16: the times are those at which each run ended; the runs are
   described in *Release 1.0 runs of 12-24*.
 * 22:58: fillers failed with ``DPL-0050 No fillers found for RVTN``. The rows

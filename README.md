@@ -9,62 +9,120 @@ force per home bead to the integration engine and one partial force per halo
 bead to the link. It is built on the ASAP7 kit for 1.35 GHz as eight copies of
 the tile `pfe_tile` and a top, `pfe_top`, with 16 SRAM macros.
 
-![The routed top (run Z1): eight tiles in two rows around the band of bead-store and force-store SRAMs](runs/pfe_top_routed.png)
+![The routed top of release 1.1 (run 11H): eight tiles in two rows around the band of bead-store and force-store SRAMs](runs/pfe_top_routed.png)
 
 ## Targets and results
 
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 25 ps of setup
 uncertainty and 5% derates, hold at the fast corner (FF) with 8 ps, as
-sign-off measured them on the routed layouts. The figures come from the
-release runs of release 1.0, commit 47425fa (*Release 1.0 runs of 12-24*):
-`signoff run --release` on the tile (12-24 15:50-16:11) and on the top
-(16:11-17:11). The tile's layout is that of commit f2952e9, unchanged since,
-and the top's is run Z1, built by commit 47425fa on those tile views; both
-levels have the RTL of 2a1f879. The runs are recorded in `runs/`.
+sign-off measured them on the routed layouts. Release 1.1 (commit a89bd68) is
+the top's layout of run 11H (*Release 1.1 runs of 12-25*); release 1.0 (commit
+47425fa) is run Z1 (*Release 1.0 runs of 12-24*). The tile's layout, of
+commit f2952e9, is the same in both, and both levels have the RTL of 2a1f879.
+The runs are recorded in `runs/`.
 
-| target (specification) | pfe_tile | pfe_top | run |
-|---|---|---|---|
-| sign-off, release bars | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | release runs, 47425fa |
-| clk 1.35 GHz (740.7 ps), setup at SS | +12.2 ps | +5.3 ps | release runs, 47425fa |
-| hold at FF | +4.7 ps | +4.0 ps | release runs, 47425fa |
-| cfg_clk 200 MHz; scan shift 100 MHz, setup at SS | (no cfg_clk); shift +7,765.9 ps | shift +180.5 ps | release runs, 47425fa |
-| port budgets: links 400 ps, engine 300 ps, register port 2 ns | partition budgets met; port register skew 15.0 ps (limit 30.0) | port register skew 22.8 ps (limit 37.0) | release runs, 47425fa |
-| pairs per cycle, at least 15.0 | | 15.222 (PAIRS 466,752 / CAND_CYCLES 30,663) | bench `+test=workload` |
-| cells: tile about 38,000, top about 25,000 of its own | 41,743 synthesized, 48,955 placed | 20,623 synthesized, 39,422 placed | release runs, 47425fa |
-| SLVT at most 25% of cells | 8.5% | 12.9% | the flow's routed reports, tile of f2952e9, top run Z1 |
-| utilization at the start: tile 64%, top 62% | 64.1% placed (67.9% routed) | 63.1% placed (63.3% routed) | the flow's placed and routed reports, tile of f2952e9, top run Z1 |
-| outline goal: tile at most 12,390 um2, top at most 196,630 um2 | 12,386.8 um2 | 196,624 um2 | release runs, 47425fa |
-| tile channels at most 12 um | | 10.07 um | top run Z1, `make reports-top` |
-| layers: tile M1 to M6, top M1 to M7 | met | met (routing 6 of 6) | sign-off routing check |
-| static IR drop 3% per rail: tile 1%, top 2% | 0.95% | 1.53% (10.7 mV) | release runs, 47425fa |
-| DRC | 0 judged markers (36 of 140 windows) | 0 judged markers | sign-off drc check, on the windows it draws |
-| router markers | 0 | 0 | the flow's router check, tile of f2952e9, top run Z1 |
-| coverage 90% lines and branches | 99.7% / 99.5% | 99.8% / 99.8% | release runs, 47425fa |
-| mutants: 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 by the top's bench alone (release run); 30 of 30, 19 of 20 with the tile bench (whole run) | 28 of 30, 18 of 20 | release runs, 47425fa; tile's whole run in `make signoff` |
+| target (specification) | pfe_tile | pfe_top, release 1.0 | pfe_top, release 1.1 | run |
+|---|---|---|---|---|
+| sign-off, release bars | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | release runs, 47425fa and a89bd68 |
+| clk 1.35 GHz (740.7 ps), setup at SS | +12.2 ps | +5.3 ps | +9.5 ps | release runs |
+| hold at FF | +4.7 ps | +4.0 ps | +4.8 ps | release runs |
+| cfg_clk 200 MHz; scan shift 100 MHz, setup at SS | (no cfg_clk); shift +7,765.9 ps | shift +180.5 ps | shift +162.5 ps | release runs |
+| port budgets: links 400 ps, engine 300 ps, register port 2 ns | partition budgets met; port register skew 15.0 ps (limit 30.0) | port register skew 22.8 ps (limit 37.0) | port register skew 15.1 ps (limit 37.0) | release runs |
+| pairs per cycle, at least 15.0 | | 15.222 (PAIRS 466,752 / CAND_CYCLES 30,663) | 15.222 (same RTL) | bench `+test=workload` |
+| cells: tile about 38,000, top about 25,000 of its own | 41,743 synthesized, 48,955 placed | 20,623 synthesized, 39,422 placed | 20,623 synthesized, 35,586 placed | release runs |
+| SLVT at most 25% of cells | 8.5% | 12.9% | 2.7% | the flow's routed reports, tile of f2952e9, top runs Z1 and 11H |
+| utilization at the start: tile 64%, top 62% | 64.1% placed (67.9% routed) | 63.1% placed (63.3% routed) | 62.6% placed (63.1% routed) | the flow's placed and routed reports |
+| outline goal: tile at most 12,390 um2, top at most 196,630 um2 | 12,386.8 um2 | 196,624 um2 | 196,624 um2 (frozen check: pins, pin order, outline, ports as release 1.0) | release runs |
+| tile channels at most 12 um | | 10.07 um | 10.07 um | `make reports-top` |
+| layers: tile M1 to M6, top M1 to M7 | met | met (routing 6 of 6) | met (routing 6 of 6) | sign-off routing check |
+| static IR drop 3% per rail: tile 1%, top 2% | 0.95% | 1.53% (10.7 mV) | 1.90% (13.3 mV) | release runs |
+| power of the workload at TT | 35.4 mW | 433.72 mW | 433.64 mW | release runs |
+| DRC | 0 judged markers (36 of 140 windows) | 0 judged markers (396 of 1,980 windows) | 0 judged markers (396 of 1,980 windows) | sign-off drc check, on the windows it draws |
+| router markers | 0 | 0 | 0 | the flow's router check |
+| coverage 90% lines and branches | 99.7% / 99.5% | 99.8% / 99.8% | 99.8% / 99.8% | release runs |
+| mutants: 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 by the top's bench alone (release run); 30 of 30, 19 of 20 with the tile bench (whole run) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (the same survivors) | release runs; tile's whole run in `make signoff` |
+
+The targets of release 1.1, against release 1.0, on the final database
+(*Elvan-PFE plan*, "Release 1.1"):
+
+| figure | release 1.0 | bar | release 1.1 | met | run |
+|---|---|---|---|---|---|
+| sign-off setup, SS | +5.3 ps | at least +5.3 ps | +9.5 ps | yes | top release run, a89bd68 |
+| sign-off hold, FF | +4.0 ps | at least +4.0 ps | +4.8 ps | yes | top release run, a89bd68 |
+| flat timing, SS setup / FF hold | +5.4 / +4.0 ps | at least +5.4 / +4.0 ps | +9.5 / +4.7 ps | yes | `make signoff`, clean checkout of a89bd68 |
+| port register skew | 22.8 ps | at most 22.8 ps | 15.1 ps | yes | top release run |
+| setup-repair cells (buffers, clones, restructured) | 14,109 | at most 7,000 | 3,964 | yes | `make cells-top`, run 11H |
+| hold buffers | 3,458 | at most 2,700 | 3,125 | no: three attempts missed it | `make cells-top`, runs 11F, 11H, 11I |
+| top cells (`make cells-top`, without taps) | 39,422 | at most about 31,600 | 35,586 | no | `make cells-top`, run 11H |
+| SLVT share of the top | 12.9% | at most 5% | 2.7% | yes | `make cells-top`, run 11H |
+| the top's own power (sign-off's less 8 x tile and 80 mW) | 70.3 mW | at most 63.3 mW | 70.2 mW | no: the split holds 60.3 mW of the SRAMs' Liberty power; the top's cells draw 9.92 mW (10.00 in release 1.0) | top release run |
+| IR drop | 1.53% | no worse | 1.90% | no (within the 2% share) | top release run |
+| DRC, router markers, utilization at the start, channels | 0, 0, 63.1%, 10.07 um | no worse | 0, 0, 62.6%, 10.07 um | yes | release run, flow reports |
+| other release figures | | no worse | clock pin slew 34.4 ps (33.6), shift setup +162.5 ps (+180.5) worse; the rest as good or better | no | *Release 1.1 runs of 12-25*, "The release bars" |
+| `signoff run --release`, both levels | PASS | PASS | PASS (tile 28, top 31) | yes | release runs |
 
 ## Status
 
-Release 1.0 is commit 47425fa, and both levels are signed off on it
-(*Release 1.0 runs of 12-24*, in `runs/`):
+Release 1.1 is commit a89bd68 (*Release 1.1 runs of 12-25*): a new
+implementation of the top from its placement on, for area and power, with
+release 1.0's RTL, tile, constraints, outline, pins and pin order.
 
-- `signoff run --release` (nothing may be open): SIGNOFF PASS pfe_tile, 28
-  passed (12-24 15:50-16:11); SIGNOFF PASS pfe_top, 30 passed (16:11-17:11).
-- `make signoff` from a clean checkout (15:49-18:16, exit 0): SIGNOFF PASS
-  pfe_tile, 27 passed, and SIGNOFF PASS pfe_top, 29 passed (each with
-  `--record`, so the record check is not applicable), the views read back,
-  flat timing, the four-state reset checks and the full-stores run (BENCH
-  PASS) all passed, and both layouts came out byte for byte as in the
-  release runs.
+- `signoff run --release`: SIGNOFF PASS pfe_tile, 28 passed (12-25
+  01:17-02:10); SIGNOFF PASS pfe_top, 31 passed
+  (03:53-04:34), after `make signoff`'s `--record` renewed the top's row of
+  runs/signoff.csv (a first release run, 01:47-03:14, passed 30 checks and
+  failed only `record`, which still held release 1.0's cell area).
+- `make signoff` from a clean checkout of a89bd68 (12-25 01:17-04:03, with
+  `--record` on both levels): SIGNOFF PASS pfe_tile, 27 passed, and SIGNOFF
+  PASS pfe_top, 30 passed; the views read back, flat timing (+9.5 ps setup at
+  SS, +4.7 ps hold at FF), the four-state reset checks and the full-stores run (BENCH PASS) all
+  passed (exit 0, 04:03); both
+  layouts came out byte for byte as in the release runs (top final DEF
+  0b17ad9c, tile 16e8127c). runs/signoff.csv is that run's record.
+- Met against release 1.0: setup, hold, flat timing, port register skew,
+  setup-repair cells (3,964 against 14,109; bar 7,000), SLVT (2.7% against
+  12.9%; bar 5%), cell area (-5.4%), DRC, router markers, the frozen
+  abstract. Open: hold buffers (3,125; bar 2,700, three attempts), the top's
+  cells (35,586; bar about 31,600), the plan's power bar (it counts the SRAMs'
+  own 60.3 mW), the static drop (1.90% against 1.53%, within the 2% share),
+  clock pin slew and shift setup (worse, within their limits). The release
+  notes list these and the known weaknesses.
 
-The top's layout is run Z1, which places the tile's tap cell: with the top on
-another tap master, sign-off's wells item had found no tap for the tiles'
-n-wells. One row stands in `signoff/pending`, for the early run only (its
-tap rule counts the empty rows in the tile channels); the whole and release
-runs do not count it. A row whose reason starts with `tool:` would mark a
-fault of the sign-off command, with the smallest check of the project's own
-standing in; there is none now. What the row means for the chip is in
-*Elvan-PFE integration notes*, "Open items", and the release's contents and
-known weaknesses in *Elvan-PFE release 1.0*.
+Release 1.0 (commit 47425fa) was signed off on both levels the same way
+(*Release 1.0 runs of 12-24*). One row stands in `signoff/pending`, for the
+early run only (its tap rule counts the empty rows in the tile channels); the
+whole and release runs do not count it. A row whose reason starts with
+`tool:` would mark a fault of the sign-off command, with the smallest check of
+the project's own standing in; there is none now. What the row means for the
+chip is in *Elvan-PFE integration notes*, "Open items", and each release's
+contents and known weaknesses in *Elvan-PFE release notes*.
+
+## Release 1.0
+
+Release 1.0 stays buildable from its commit: `git worktree add ../elvan-pfe-1.0
+47425fa`, then `make signoff` in that folder, rebuilds both levels and signs
+them off as released (top final DEF md5 e1c660ec, tile 16e8127c; *Release 1.0
+runs of 12-24*). `make placement-release-1.0` rebuilds it only as far as its
+global placement, in `build/release-1.0`, for the frozen check and the
+released pins.
+
+## Repeating the layout
+
+The layout depends only on the committed files, the installed tools and the
+thread counts that the makefiles fix (tile 6 threads, top 4), not on the
+machine's speed or the cores it runs on: routing and the ECOs take no
+wall-time limit. A route of release 1.0's global route database gave the same
+DEF with and without the limit at normal speed and at half speed, and another
+DEF once a limit of 1,800 s was reached (*Release 1.1 runs of 12-25*, "The
+top's layout on another machine"). The tile's route keeps a limit of 1,800 s,
+which it does not come near. `make reports-top` writes each stage's DEF md5
+and slack into `build/pfe_top/reports/stage_record.txt`, to compare a rebuild
+with the release's record stage by stage. The released GDS of the top is the one
+that `make signoff` writes from the final DEF 0b17ad9c (release 1.1); in the
+clean-checkout run it has md5 5c998eea. A GDS holds the time at which it was
+written in its library and cell headers (the BGNLIB and BGNSTR records), so
+a rebuild's GDS differs from it there and nowhere else: the worktree build of
+run 11H differed in those 229 records alone.
 
 ## Documents
 
