@@ -207,7 +207,7 @@ eco-top: route-top
 # Recovery ECO on the timing ECO's database (recover.tcl): hold buffers that no end needs
 # and setup-repair buffers whose driver takes their loads come out, the changed nets are
 # routed again, and SLVT cells go back to LVT where every path through them keeps its
-# margin. The margins are sign-off's bars (setup +5.3 ps at SS, hold +4.0 ps at FF) plus
+# margin; the power grid's missing rail vias are added on the way (rail_vias.tcl). The margins are sign-off's bars (setup +5.3 ps at SS, hold +4.0 ps at FF) plus
 # the largest gap measured between this flow's extraction and sign-off's on release
 # 1.0's layout (recover.tcl's header). Its database, netlist and parasitics
 # (stages/final.*) are the top's final views, which every later target reads.
@@ -216,7 +216,7 @@ TOP_RECOVER_SCAN_HOLD_MARGIN := 6.6
 TOP_RECOVER_HOLD_MARGIN := 12.2
 recover-top: eco-top
 	@$(call top_late_stage,recover,recover.tcl,$(TOP_STAGES)/eco.odb,$(TOP_STAGES)/eco.spef \
-	  flow/pfe_top/route_finish.tcl flow/scripts/router_markers.tcl, TOP_SPEF=$(TOP_STAGES)/eco.spef \
+	  flow/pfe_top/route_finish.tcl flow/pfe_top/rail_vias.tcl flow/scripts/router_markers.tcl, TOP_SPEF=$(TOP_STAGES)/eco.spef \
 	  TOP_RECOVER_SETUP_MARGIN=$(TOP_RECOVER_SETUP_MARGIN) TOP_RECOVER_SCAN_HOLD_MARGIN=$(TOP_RECOVER_SCAN_HOLD_MARGIN) \
 	  TOP_RECOVER_HOLD_MARGIN=$(TOP_RECOVER_HOLD_MARGIN) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) \
 	  TOP_ECO_LINK_MARGIN=$(TOP_ECO_LINK_MARGIN))

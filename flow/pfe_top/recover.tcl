@@ -174,6 +174,19 @@ proc report_broken {when} {
   return $broken
 }
 
+# A cell that drives a net that case analysis holds constant (the scan enable's tree)
+# keeps its place and flavour: this session gives such a net no slew, while sign-off holds it to
+# the slew limit (run 11Z1: a buffer of that tree taken out left 100 scan
+# enable pins at 421 ps).
+proc held_constant {inst} {
+  foreach pin [get_pins -quiet -of_objects [get_cells [list [$inst getName]]] -filter "direction == output"] {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A buffer comes out by odb: its loads go to its input net. What is kept allows it to be
 # put back exactly, with its own name, place and nets.
 proc take_out_buffer {inst} {
@@ -382,7 +395,7 @@ proc hold_buffer_delay {path name} {
 
 # a buffer that may come out: no port's own net, no kept cell
 proc hold_buffer_free {inst} {
-  if {[$inst isDoNotTouch]} {
+  if {[$inst isDoNotTouch] || [held_constant $inst]} {
     return 0
   }
   set input [[$inst findITerm A] getNet]
@@ -571,7 +584,7 @@ proc merged_span {inst} {
 }
 
 proc repair_buffer_free {inst} {
-  if {[$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} {
+  if {[$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]] || [held_constant $inst]} {
     return 0
   }
   set input [[$inst findITerm A] getNet]
@@ -789,6 +802,13 @@ foreach change $changes {
   }
 }
 legalize $sized_cells
+
+# The power grid's missing rail vias (rail_vias.tcl): the stacks go in now, and the signal
+# nets beside them are routed again with the changed nets.
+source [file dirname [info script]]/rail_vias.tcl
+foreach net_name [add_rail_vias $block] {
+  dict set touched_nets $net_name 1
+}
 route_again $touched_nets $reports rerouted
 
 # Ends that the new wires left under their margin, or worse than they were: the changes on
@@ -913,7 +933,7 @@ proc on_clock {inst} {
 set candidates {}
 foreach inst [$block getInsts] {
   set twin [lvt_twin [[$inst getMaster] getName]]
-  if {$twin eq "" || [$inst isDoNotTouch] || [on_clock $inst]} {
+  if {$twin eq "" || [$inst isDoNotTouch] || [on_clock $inst] || [held_constant $inst]} {
     continue
   }
   set slack [slack_through $inst]
