@@ -12,8 +12,9 @@ interface*, and the inside of the block in *Elvan-PFE plan*. These notes give
 what the chip needs around the block.
 
 Every figure names the layout and the run that gave it. The top's release
-layout is that of release 1.1, run 11H (commit a89bd68, *Release 1.1 runs of
-12-25*): a new implementation of the top from its placement on, with the same
+layout is that of release 1.1, run 11K (commit b6802e6, *Release 1.1 runs of
+12-25*), which is release 1.1's first build (run 11H, commit a89bd68) with 31
+via stacks added to the power grid: a new implementation of the top from its placement on, with the same
 RTL (2a1f879), constraints, tile layout and views, outline, pins and pin order
 as release 1.0 (run Z1, commit 47425fa, *Release 1.0 runs of 12-24*). Figures
 that name run Z or run Z1 are release 1.0's and are given where release 1.1
@@ -128,8 +129,8 @@ know five things about them:
   for the missing corners. Every path through an SRAM, and each figure that
   rests on one, is an estimate. No port path passes through an SRAM, since
   every port is registered, so the models' port arcs do not depend on them.
-  The model's minimum period of ``clk`` may: at SS it is 731.2 ps in
-  release 1.1 (run 11H) and 683.9 ps in release 1.0 (run Z), and in run T (726.8 ps) it came from the worst internal path, which ended
+  The model's minimum period of ``clk`` may: at SS it is 729.5 ps in
+  release 1.1 (run 11K; 731.2 ps in run 11H) and 683.9 ps in release 1.0 (run Z), and in run T (726.8 ps) it came from the worst internal path, which ended
   at an SRAM data input. The
   block's internal timing through the SRAMs must be judged again when SS and
   FF views of the macros are available.
@@ -242,16 +243,16 @@ level  share      measured                         run
 =====  =========  ===============================  ==========================
 tile   1%, 7 mV   0.95% (6.6 mV), from its M6      tile sign-off, 12-24 10:09
                   supply pins
-top    2%, 14 mV  1.90% (13.3 mV), on VSS at a     top release run, run 11H
-                  clock buffer in the band; from   (run Z: 1.53%, 10.7 mV)
-                  the feed points to the tile
-                  pins and its cells
+top    2%, 14 mV  1.53% (10.7 mV), on VDD at       top release run, run 11K
+                  ``u_tile_3``'s supply pins;      (run Z: 1.53%, 10.7 mV;
+                  from the feed points to the      run 11H: 1.90%)
+                  tile pins and its cells
 =====  =========  ===============================  ==========================
 
 The feed points are ideal sources in these analyses. Any drop in the chip's
 M8 and above comes on top of the block's 3% and is the chip's to budget. The
-power of the workload run at TT is 433.6 mW for the block
-(run 11H; 433.7 mW in run Z), and 35.4 mW for one tile (tile sign-off, 10:09). The SRAMs are counted at the specification's
+power of the workload run at TT is 433.64 mW for the block
+(run 11K; 433.7 mW in run Z), and 35.4 mW for one tile (tile sign-off, 10:09). The SRAMs are counted at the specification's
 estimates of 6 mW per 256 x 128 and 4 mW per 256 x 64 macro.
 
 Clocks
@@ -279,22 +280,22 @@ path                                SS (ps)    FF (ps)    run
 ==================================  =========  =========  =====================
 tile: ``clk`` pin to its            227.9      131.8      tile sign-off, 10:09
 registers, mean
-top: ``clk`` pin to the tiles'      318.0 to   209.3 to   run 11H, clock levels
+top: ``clk`` pin to the tiles'      318.0 to   209.3 to   run 11K, clock levels
 ``clk`` pins                        329.2      217.9      report
-top: ``clk`` pin to its flops,      516.4      321.0      run 11H, sign-off
+top: ``clk`` pin to its flops,      516.4      321.0      run 11K, sign-off
 mean
-top: ``cfg_clk`` pin to its         111.8      65.3       run 11H, sign-off
+top: ``cfg_clk`` pin to its         111.8      65.3       run 11K, sign-off
 flops, mean
 ==================================  =========  =========  =====================
 
 The means of the top's flops are measured as sign-off measures them, with its
-extraction, when the shipped SDCs are written. In run 11H the tiles'
-registers come 11.1 ps before (SS) and 6.0 ps after (FF) the mean of the top's
-own flops, and 11.3 ps (SS) and 8.6 ps (FF) lie between the earliest and the
+extraction, when the shipped SDCs are written. In run 11K the tiles'
+registers come 10.9 ps before (SS) and 6.0 ps after (FF) the mean of the top's
+own flops, and 11.1 ps (SS) and 8.5 ps (FF) lie between the earliest and the
 latest tile (clock levels report of ``make reports-top``; run Z: 1.8 ps
 before, 15.5 ps after, 10.8 and 8.1 ps). Sign-off measured a clock skew of
-54.3 ps over the whole top, 15.1 ps at the port registers against its limit
-of 37.0 ps, and a clock pin slew of 34.4 ps at TT (run 11H; run Z: 56.0, 22.8
+54.2 ps over the whole top, 15.1 ps at the port registers against its limit
+of 37.0 ps, and a clock pin slew of 34.3 ps at TT (run 11K; run Z: 56.0, 22.8
 and 33.6 ps). The constraints set no
 slew limit on clock paths.
 
@@ -323,7 +324,7 @@ ports, shift                                test clock
 
 The reference is the mean clock arrival at the top's flops: 516.4 ps at SS,
 391.8 ps at TT and 321.0 ps at FF for ``clk``, and 111.8, 81.6 and 65.3 ps for
-``cfg_clk`` (run 11H; run Z: 501.7, 377.9, 307.4 and 108.6, 79.1, 63.1 ps). A chip that balances its own registers to the
+``cfg_clk`` (run 11K; run Z: 501.7, 377.9, 307.4 and 108.6, 79.1, 63.1 ps). A chip that balances its own registers to the
 block's registers must therefore bring the clock edge to the block's ``clk``
 pin about that much earlier than to its own registers. The constraints take
 every input as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded by
@@ -338,16 +339,16 @@ timer reads a reference register:
 =======  ===========  =========  =========  =========
 corner   clock        mean       early      late
 =======  ===========  =========  =========  =========
-SS       ``clk``      516.4 ps   481.5 ps   551.3 ps
-SS       ``cfg_clk``  111.8 ps   103.4 ps   120.2 ps
-TT       ``clk``      391.8 ps   365.8 ps   417.9 ps
+SS       ``clk``      516.4 ps   478.4 ps   554.4 ps
+SS       ``cfg_clk``  111.8 ps   103.4 ps   120.3 ps
+TT       ``clk``      391.8 ps   364.0 ps   419.7 ps
 TT       ``cfg_clk``  81.6 ps    75.7 ps    87.6 ps
-FF       ``clk``      321.0 ps   298.6 ps   343.4 ps
+FF       ``clk``      321.0 ps   300.4 ps   341.6 ps
 FF       ``cfg_clk``  65.3 ps    60.8 ps    69.9 ps
 =======  ===========  =========  =========  =========
 
-These are the top's, from run 11H's layout (``make signoff`` from a clean
-checkout of a89bd68) with the extraction that sign-off
+These are the top's, from run 11K's layout (``make signoff`` from a clean
+checkout of b6802e6) with the extraction that sign-off
 uses. For the tile the mean is 227.9 ps at SS,
 166.1 ps at TT and 131.8 ps at FF, and the reference register's early and
 late arrivals are 210.0 and 245.8 ps, 152.7 and 179.6 ps, and 122.3 and
@@ -397,7 +398,7 @@ chain    clock        route                                         flops
                       cfg_clk flops to ``scan_out[8]``
 =======  ===========  ============================================  ========
 
-The lengths are those of run 11H's routed netlist, as in run Z's, traced by ``make
+The lengths are those of run 11K's routed netlist, as in run Z's, traced by ``make
 scan-test-top``, which also shifts a pattern through all nine chains of the
 routed netlist with its eight routed tiles. Chains never mix clocks, so
 ``clk`` and ``cfg_clk`` need not be in phase during shift. The scan flops have
@@ -409,7 +410,7 @@ patterns are part of this hand-off.
 Open items
 ----------
 
-Both levels are signed off for release 1.1 on commit a89bd68: ``signoff run
+Both levels are signed off for release 1.1 on commit b6802e6: ``signoff run
 --release`` gives SIGNOFF PASS on the tile (28 passed) and on the top (31
 passed), see *Release 1.1 runs of 12-25*. The one row left in signoff/pending is the early
 run's, which the whole and release runs do not count:
@@ -439,11 +440,12 @@ now counts from the top's own flops, as sign-off does) (*Closure runs of
 levels (see Rows and taps).
 
 Release 1.1 leaves these targets of its plan open (*Elvan-PFE release notes*,
-"Targets of release 1.1"), none of which touches a sign-off check: 3,125 hold
-buffers against 2,700, 35,586 cells against about 31,600, the plan's power
+"Targets of release 1.1"), none of which touches a sign-off check: 3,131 hold
+buffers against 2,700, 35,668 cells against about 31,600, the plan's power
 split, which counts 60.3 mW of the SRAMs' own Liberty power as the top's, and
-a static drop of 1.90% against release 1.0's 1.53% (within the top's share
-of 2%), which the chip's own drop budget should allow for.
+a clock pin slew (34.3 ps) and shift setup (+163.8 ps) a little worse than
+release 1.0's, within their limits. The static drop is release 1.0's again
+(1.53%).
 
 Link tag contract
 -----------------

@@ -1070,6 +1070,12 @@ buildable from its commit, 47425fa.
   the changed nets are routed again, and SLVT cells go back to LVT where
   every path through them keeps its margin. Its margins are sign-off's bars
   plus the largest gap measured between the flow's extraction and sign-off's.
+  Cells that drive a net held constant (the scan enable's tree) keep their
+  place and flavour.
+* The power grid gets, in the recovery stage, the via stacks that the grid
+  builder leaves out where a core-grid M5 strap ends on a followpin rail of
+  its own net (under the force banks, where the core grid stops 1.08 um off
+  the SRAMs), and the signal nets beside them are routed again.
 * Routing and the ECOs run without a wall-time limit, so that the layout
   repeats on any machine at the fixed thread count.
 

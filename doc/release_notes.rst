@@ -9,6 +9,10 @@ area and power, at the same function, constraints and targets as release 1.0.
 The RTL (2a1f879), the testbench, the constraints, the tile's layout and views
 (tile final DEF md5 16e8127c) and the top's outline, pins and pin order are
 those of release 1.0. The runs are recorded in *Release 1.1 runs of 12-25*.
+Release 1.1 is commit b6802e6 (the top's run 11K). Its first build, commit
+a89bd68 (run 11H), was signed off on 12-25 too; release 1.1 adds the power
+grid's missing rail vias to it and keeps the scan enable's tree in the
+recovery stage. The chip takes b6802e6's views.
 
 What changed
 ~~~~~~~~~~~~
@@ -28,7 +32,13 @@ What changed
 * A recovery ECO stage (``make recover-top``) follows it: hold buffers that no
   end needs and setup-repair buffers whose driver takes their loads come out,
   the changed nets are routed again, and SLVT cells go back to LVT where every
-  path through them keeps its margin.
+  path through them keeps its margin. Cells that drive a net held constant
+  (the scan enable's tree) keep their place and flavour.
+* The power grid: the recovery stage adds the via stacks that the grid
+  builder left out where the core grid's M5 straps end on a rail just below
+  the force banks (31 stacks on one VSS rail) and routes the 61 signal nets
+  beside them again. That rail met the grid only at the straps beside each
+  macro, and held run 11H's worst drop (13.3 mV).
 * Detailed routing and the ECOs run without a wall-time limit, so that the
   top's layout repeats on a slower or busier machine (*Release 1.1 runs of
   12-25*, "The top's layout on another machine").
@@ -41,12 +51,12 @@ What the chip sees
   placement passes pins, pin order, outline and ports (4 of 4). The LEF's
   pins and outline are release 1.0's; its obstructions follow the new wires.
 * New timing models, netlist, parasitics and GDS of the top, written from run
-  11H by ``make views-top``. The mean clock arrival at the top's flops, which
+  11K by ``make views-top``. The mean clock arrival at the top's flops, which
   the port budgets count from, is 516.4 ps at SS, 391.8 ps at TT and 321.0 ps
   at FF for ``clk`` (release 1.0: 501.7, 377.9, 307.4 ps); the port register
   skew is 15.1 ps (22.8 ps). *Elvan-PFE integration notes* give the rest.
-* The block's power at TT is 433.6 mW (433.7 mW), and its static drop 1.90%
-  (13.3 mV, on VSS) against 1.53%, within the top's share of 2%.
+* The block's power at TT is 433.64 mW (433.7 mW), and its static drop 1.53%
+  (10.7 mV, on VDD at ``u_tile_3``), as in release 1.0.
 * The same function: the RTL is release 1.0's, and sign-off's equiv and rtl
   checks of the release 1.1 netlist pass.
 
@@ -54,86 +64,91 @@ What was not changed
 ~~~~~~~~~~~~~~~~~~~~
 
 The RTL and the testbench, the constraints and budgets, the clocks and modes,
-the tile and its views, the top's outline, pins, pin order, power grid and
-supply pins, and the floorplan's arrangement of tiles, SRAMs and strips.
+the tile and its views, the top's outline, pins, pin order and supply pins,
+the power grid's straps and the floorplan's arrangement of tiles, SRAMs and
+strips. The grid gains only the 31 via stacks under the force banks.
 Release 1.0 stays buildable from its commit (README, "Release 1.0").
 
 Verdicts of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is commit a89bd68: the top's layout (run 11H, final DEF md5
-0b17ad9c), views and sign-off inputs are those of that commit; the tile's are
+Release 1.1 is commit b6802e6: the top's layout (run 11K, final DEF md5
+848b1c9b), views and sign-off inputs are those of that commit; the tile's are
 release 1.0's. Only SIGNOFF PASS of the ``signoff`` command signs a level off.
 
 =========  ===================================  ==============================
-level      run on commit a89bd68                verdict
+level      run on commit b6802e6                verdict
 =========  ===================================  ==============================
 pfe_tile   ``signoff run --release``, 12-25     SIGNOFF PASS, 28 passed
-           01:17-02:10
-pfe_top    ``signoff run --release``, 12-25     SIGNOFF PASS, 31 passed
-           03:53-04:34, after the record's
-           renewal
+           06:15-06:40
+pfe_top    ``signoff run --release``, 12-25     SIGNOFF PASS, 31 passed,
+           06:46-07:53                          record included
 pfe_tile   whole sign-off in ``make signoff``   SIGNOFF PASS, 27 passed
            from a clean checkout (--record),
-           12-25 01:17-04:03
+           12-25 06:13-08:12
 pfe_top    whole sign-off in ``make signoff``   SIGNOFF PASS, 30 passed
            from a clean checkout (--record)
 both       ``make bench-full`` in ``make        BENCH PASS, cycle 78,529
            signoff``: both stores full
 =========  ===================================  ==============================
 
-The first release run of the top (12-25 01:47-03:14) passed 30 checks and
-failed ``record``: runs/signoff.csv still held release 1.0's cell area. The
-top's whole sign-off with ``--record`` in ``make signoff`` renewed the row
-(runs/signoff.csv), and the release run was made again on the same layout.
-``make signoff`` from the clean checkout rebuilt the top to the byte of run
-11H (final DEF 0b17ad9c) and the tile to the byte of release 1.0 (16e8127c).
+``make signoff`` from the clean checkout rebuilt the top to the byte of the
+worktree build of run 11K (final DEF 848b1c9b) and the tile to the byte of
+release 1.0 (16e8127c); its views read back 12 of 12 and flat timing gave
++10.5 ps setup at SS and +4.7 ps hold at FF.
+
+Release 1.1's first build, commit a89bd68 (run 11H, final DEF 0b17ad9c), gave
+SIGNOFF PASS in the tile's release run (28 passed, 12-25 01:17-02:10), in the
+top's second release run (31 passed, 03:53-04:34, after ``make signoff``'s
+``--record`` had renewed the top's row; the first, 01:47-03:14, failed only
+``record``) and in ``make signoff`` from a clean checkout (tile 27, top 30,
+bench-full BENCH PASS; 01:17-04:03).
 
 Targets of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The plan's targets of release 1.1 against release 1.0, on the final database
 (the README's table, *Release 1.1 runs of 12-25*, "The release bars"): met
-are sign-off setup (+9.5 ps, at least +5.3), hold (+4.8 ps, at least +4.0),
-flat timing (+9.5 / +4.7 ps), port register skew (15.1 ps, at most 22.8),
-setup-repair cells (3,964, at most 7,000), SLVT (2.7%, at most 5%), DRC,
-router markers, utilization, channels, cell area (6,518.8 um2 against
-6,892.8), power (433.64 mW against 433.72) and the frozen check. Open are:
+are sign-off setup (+10.5 ps, at least +5.3), hold (+5.0 ps, at least +4.0),
+flat timing (+10.5 / +4.7 ps), port register skew (15.1 ps, at most 22.8),
+setup-repair cells (4,040, at most 7,000), SLVT (2.7%, at most 5%), the static
+drop (1.53%, as release 1.0), DRC, router markers, utilization, channels, cell
+area (6,524.8 um2 against 6,892.8), power (433.64 mW against 433.72 mW) and the
+frozen check. Open are:
 
-* hold buffers: 3,125, bar 2,700, missed by three attempts (runs 11F, 11H,
-  11I); the scan links, SRAM inputs and link and engine inputs hold them
-  against the trim's margins;
-* the top's cells: 35,586, bar about 31,600, since hold buffers and the
+* hold buffers: 3,131, bar 2,700, missed by four attempts (runs 11F, 11H,
+  11I, 11L; best 3,083); the scan links, SRAM inputs and link and engine
+  inputs hold them against the trim's margins;
+* the top's cells: 35,668, bar about 31,600, since hold buffers and the
   electrical repair's buffers stay over their share;
 * the top's own power by the plan's split: 70.2 mW, bar 63.3 mW. The split
   counts 60.27 mW of the SRAMs' own Liberty power, which the layout does not
   change; the top's own cells draw 9.92 mW against 10.00 mW;
-* the static drop: 1.90% against 1.53%, within the top's 2% share;
-* clock pin slew (34.4 ps against 33.6) and shift setup (+162.5 ps against
+* clock pin slew (34.3 ps against 33.6) and shift setup (+163.8 ps against
   +180.5), within their limits.
 
 Known weaknesses of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The recovery ECO may take out or swap cells of the scan enable's buffer
-  tree, whose net the flow holds constant by case analysis and so gives no
-  slew, while sign-off holds it to the slew limit. On release 1.0's database
-  (run 11Z1) it left 100 scan-enable pins at 421 ps, and sign-off's
-  electrical check failed; on release 1.1's layout the check passed (13 of
-  13). A change that keeps such cells as they are passed on release 1.0's
-  database (run 11Z2) but changes release 1.1's layout (final DEF 3591c31f in
-  place of 0b17ad9c), so it is not in release 1.1.
 * The recovery ECO's hold margins (6.6 ps at scan inputs, 12.2 ps elsewhere)
   come from the gap between the flow's extraction and sign-off's measured on
   run Z1. Measured again on run 11Z1, the gap at a scan input reached 5.2 ps
   (``u_ie_port.home_valid/SI``), so a scan-input end trimmed to its margin
   could read 1.4 ps at sign-off. Release 1.1's worst hold at sign-off is
-  +4.8 ps.
+  +5.0 ps.
 * The timing ECO times the link inputs 12 ps later than their budget, in its
   own session, because its extraction reads up to 6.8 ps more setup slack on
   those paths than sign-off's; the cause of that gap was not found.
-* The static drop rose from 1.53% to 1.90% (VSS at ``clkbuf_leaf_10_clk`` in
-  the band), within the top's 2% share; no fix was tried.
+* The rail vias are added on the routed database, not by the grid stage: a
+  core grid kept 0.81 um off the SRAMs' edges gave the vias at the grid stage,
+  but also another global placement whose detailed route did not converge
+  (run 11J). The recovery stage looks for strap ends within 0.1 um of a
+  rail of their net without a via, and found 31, all under the force banks;
+  a rail that no strap reaches at all is not looked for, and sign-off's drop
+  check is what would show one. The new stacks were judged by the router's
+  check (0 markers) and by sign-off's drc check, which runs its deck on 396
+  of the die's 1,980 windows; which windows hold the 31 stacks was not read
+  out.
 * The cause report bounds only the setup-repair class; the electrical
   repair's buffers (7,181, against 440 in release 1.0) are not bounded.
 * The tile's route keeps a wall-time limit of 1,800 s; it routes in minutes

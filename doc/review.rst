@@ -140,10 +140,12 @@ description gives ``+verilator+rand+reset+2 +verilator+seed+7`` for that run.
      - the top's release run and whole sign-off of release 1.1, flat timing
        and the port register skew, against the bars (*Release 1.1 runs of
        12-25*, "The release bars")
-     - the top's release run of run 11H (12-25 03:53-04:34): SIGNOFF
-       PASS, 31 passed; setup +9.5 ps at SS, hold +4.8 ps at FF, port
-       register skew 15.1 ps; flat timing in ``make signoff`` SS +9.5 ps,
-       FF hold +4.7 ps: every bar met
+     - the top's release run of run 11K (release 1.1, 12-25 06:46 to 07:53):
+       SIGNOFF PASS, 31 checks; setup +10.5 ps at SS, hold +5.0 ps at FF, port
+       register skew 15.1 ps; flat timing in ``make signoff`` +10.5 / +4.7 ps:
+       these four bars met; the other bars and their figures are in the run
+       record (run 11H, the first build: the same four met, with SIGNOFF
+       PASS, 31 passed, 12-25 03:53-04:34)
    * - P2
      - the cell target as the sum of the class targets
      - the cause report by net (``make cause-top``, *Setup repair by net*)
@@ -151,8 +153,8 @@ description gives ``+verilator+rand+reset+2 +verilator+seed+7`` for that run.
      - the cause report of run Z1: 13,222 setup-repair buffers on 4,714
        nets against a bound of 835 (12-25 01:18), so the target of 7,000
        stands; on release 1.1 (run 11H) 3,964 setup-repair cells, bound 112
-       for its 3,169 buffers. ``make cells-top`` on run 11H: 35,586 cells
-       against about 31,600 (hold buffers 3,125 against 2,700, the
+       for its 3,169 buffers. ``make cells-top`` on run 11K: 35,668 cells
+       against about 31,600 (hold buffers 3,131 against 2,700, the
        electrical repair's buffers 7,181 against 440): not met
    * - P3
      - the recovery ECO first on run Z1, to a whole sign-off; run MERGED2's
@@ -171,8 +173,8 @@ description gives ``+verilator+rand+reset+2 +verilator+seed+7`` for that run.
      - the RTL stays at 2a1f879; the power target on the top's own part
      - sign-off's lock, rtl and equiv checks on the release 1.1 top; the
        power split in the run record
-     - the RTL is 2a1f879's; the top's release run of run 11H passed
-       lock, rtl and equiv (12-25 01:47 to 03:14); the power split is in the
+     - the RTL is 2a1f879's; the top's release run of run 11K passed
+       lock, rtl and equiv (12-25 06:46 to 07:53); the power split is in the
        run record: the plan's split holds 60.27 mW of the SRAMs' own
        Liberty power, and the top's own cells draw 9.92 mW against 10.00
        mW
@@ -181,5 +183,5 @@ description gives ``+verilator+rand+reset+2 +verilator+seed+7`` for that run.
      - sign-off's frozen check (pins, pin order, outline, ports) against
        release 1.0's global placement, in the top's release run; the README's
        section "Release 1.0"
-     - frozen passed 4 of 4 items in the top's release run of run 11H;
+     - frozen passed 4 of 4 items in the top's release run of run 11K;
        the README's section "Release 1.0" gives the rebuild from 47425fa

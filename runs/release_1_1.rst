@@ -4,9 +4,15 @@ Release 1.1 runs of 12-25
 Release 1.1 is a new implementation of the top from its placement on, with the
 same RTL (2a1f879), constraints, tile layout and views (tile final DEF md5
 16e8127c), outline, pins and pin order as release 1.0 (commit 47425fa). Times
-are UTC, all runs at 4 threads. The runs of this record are named 11A to 11I,
+are UTC, all runs at 4 threads. The runs of this record are named 11A to 11L,
 apart from the runs of earlier records. Release 1.0's top is run Z1 (final DEF md5
 e1c660ec).
+
+Release 1.1 is commit b6802e6, whose top is run 11K (final DEF md5 848b1c9b):
+the layout of run 11H, the first build of release 1.1 (commit a89bd68, final
+DEF 0b17ad9c, signed off on 12-25 with a static drop of 1.90%), with the power
+grid's missing rail vias added in the recovery stage and the scan enable's tree
+kept there ("The static drop and the rail vias"). Both builds' runs are below.
 
 The top's layout on another machine
 -----------------------------------
@@ -216,10 +222,54 @@ route into the marker check and mending and stop with an error on a marker
 that is left; the recovery stage was seen to stop so on a database with a
 cell moved by two sites (19 markers).
 
-The release build and its stage record
---------------------------------------
+The static drop and the rail vias
+---------------------------------
 
-Release 1.1 is commit a89bd68. Its top is run 11H: built in a worktree at
+Release 1.1's first build (run 11H, commit a89bd68, next sections) passed
+sign-off's drop check at 1.90% (VSS, 13.3 mV at ``clkbuf_leaf_10_clk``),
+against release 1.0's 1.53%. Sign-off's voltage report of that run
+(``ir/VSS.voltage.csv``) puts the drop on one rail: the last VSS rail below
+the force banks (y = 142.56 um) reads up to 13.3 mV from x = 300 to 390 um,
+the rails below it about 2 mV, and the next worst point is ``u_tile_3``'s
+pin at 10.5 mV, as in release 1.0. Its resistor list shows no via from M2 up
+to the M5 straps on that rail between x = 336.07 and 384.67 um, and the
+power grid database shows why: the core grid keeps 1.08 um off the SRAMs'
+edges, its M5 straps there end 0.023 um past that rail's centre, and the grid
+builder puts no via where a strap ends so near a rail. The rail reaches the
+grid only at the straps that run past the macros, up to 48.6 um apart. The
+grid and the rail were release 1.0's too; release 1.1's placement put a
+clock leaf buffer, clock gates and merge registers on that stretch.
+
+Two fixes were tried:
+
+- Run 11J: the core grid 0.81 um off the SRAMs' edges (power_grid.tcl),
+  from the grid stage on. The grid got the vias, but the global placement
+  changed with it (27,958 placed cells against 31,692, +127.4 ps), the global
+  route ended at -5.6 / -17.2 / +7.5 ps with 1,855 tracks of overflow
+  against 1,478, and the detailed route was still at 7 to 20 markers on M6
+  and M7 in its twelfth pass after 29 minutes (run 11H: 5 passes, 300 s). It
+  was stopped there, 12-25 05:39.
+- Run 11K: the missing stacks added on the routed database, in the recovery
+  stage (``flow/pfe_top/rail_vias.tcl``, commit b6802e6). Where an M5 strap of
+  the core grid ends within 0.1 um of a followpin rail of its own net without
+  a via, the stage adds the stack that the grid builder makes elsewhere
+  (VIA23, VIA34, VIA45 and the M3 cover of their pads), and routes the signal
+  nets within 0.1 um of a new via again with its own changes. It found 31
+  such crossings, all on that VSS rail, and routed 61 nets again; a first try
+  without the M3 cover stopped with 62 router markers ("rect only" on M3),
+  since the layer takes rectangles only. The rest of the layout is run 11H's
+  up to the recovery stage.
+
+Sign-off on run 11K (``--only slack,clocks,electrical,ir,routing``, 12-25
+05:54 to 06:07): VSS 1.50% (10.5 mV at ``u_tile_3``), VDD 1.53% (10.7 mV at
+``u_tile_3``), so the worst rail is VDD at release 1.0's figure; setup
++10.5 ps at SS, hold +5.0 ps at FF, port register skew 15.1 ps, clock pin
+slew 34.3 ps at TT; every item passed. Run 11K is release 1.1.
+
+The release builds and their stage records
+------------------------------------------
+
+Release 1.1's first build is commit a89bd68. Its top is run 11H: built in a worktree at
 4 threads (cores 7 to 10, 12-25 01:00 to 01:20), and again by ``make
 signoff`` from a clean clone of a89bd68 on cores 3 to 6 (12-25 01:17-04:03), with
 the same DEF at every stage. ``make reports-top`` writes this record
@@ -247,25 +297,36 @@ estimate with the placement's buffers still in; the eco and final stages' are
 read with the link inputs' budget 12 ps later, as those stages time them. Release 1.0's stage DEFs, for comparison:
 global 02aac9dc, placed cafbfd04, routed 38cd5b8c, final e1c660ec.
 
+Release 1.1 is commit b6802e6, whose top is run 11K: built in a worktree at 4
+threads (cores 3 to 6, 12-25 05:39 to 05:53, every stage run again from the
+tile's synthesis on), and again by ``make signoff`` from a clean clone of
+b6802e6 (12-25 06:13 to 08:12). Its stage record is run 11H's, DEF for DEF, up to the
+timing ECO; the recovery stage gives
+
+.. code-block:: text
+
+   final         848b1c9b17bb26e23596d69681a75358 3.0 / 0.0 / 6.6
+
 Cells by class
 --------------
 
-``make cells-top`` on run Z1 (release 1.0) and run 11H (release 1.1):
+``make cells-top`` on run Z1 (release 1.0), run 11H (release 1.1's first
+build) and run 11K (release 1.1):
 
-=================================  =======  =======  ========  ========
-class                              Z1       11H      Z1 SLVT   11H SLVT
-=================================  =======  =======  ========  ========
-synthesized                        20,000   19,924   2,357     683
-port buffers                       561      574      560       141
-slew, capacitance, wire length     440      7,181    95        20
-setup repair, buffers and clones   13,222   3,169    1,472     14
-setup repair, restructured logic   887      795      386       60
-tie cells                          15       15       0         0
-clock tree                         839      801      0         0
-hold buffers                       3,458    3,125    203       30
-ECO limit buffers                  0        2        0         0
-all                                39,422   35,586   5,073     948
-=================================  =======  =======  ========  ========
+=================================  =======  =======  =======  ========  ========  ========
+class                              Z1       11H      11K      Z1 SLVT   11H SLVT  11K SLVT
+=================================  =======  =======  =======  ========  ========  ========
+synthesized                        20,000   19,924   19,924   2,357     683       686
+port buffers                       561      574      574      560       141       141
+slew, capacitance, wire length     440      7,181    7,181    95        20        17
+setup repair, buffers and clones   13,222   3,169    3,245    1,472     14        17
+setup repair, restructured logic   887      795      795      386       60        62
+tie cells                          15       15       15       0         0         0
+clock tree                         839      801      801      0         0         0
+hold buffers                       3,458    3,125    3,131    203       30        30
+ECO limit buffers                  0        2        2        0         0         0
+all                                39,422   35,586   35,668   5,073     948       953
+=================================  =======  =======  =======  ========  ========  ========
 
 The global placement's buffers that the resize stage takes out (10,734) come
 back partly as the electrical repair's (6,934 at the resize stage): the
@@ -277,45 +338,52 @@ serve scan links (SI pins; Z1: 1,781), 701 SRAM inputs (663), 526 link inputs
 (412), 363 engine inputs (461), 358 tile-pin paths into the merge (97) and
 120 other register inputs (21) (``reports/added_cells.txt``).
 
+In run 11K the recovery stage keeps the cells that drive the scan enable's
+tree (the change of run 11Z2), and so takes out 16 setup-repair buffers in
+place of 92 and 1,921 hold buffers in place of 1,924; it adds 19 hold buffers
+after its route and turns 5,208 SLVT cells to LVT (recovery log of run 11K).
+
 The release bars
 ----------------
 
-Release 1.1's figures against its bars, on the final database of run 11H.
-Sign-off's figures are those of the top's release run (12-25 01:47 to 03:14,
-``build/pfe_top/signoff-release`` of the worktree build): it passed 30 checks
-and failed only ``record``, since runs/signoff.csv still held release 1.0's
-cell area (6,892.8 um2 against 6,518.8, beyond the check's 2%); the top's
-whole sign-off with ``--record`` in ``make signoff`` renews that row, and the
-release run is then made again (next section). Release 1.0's figures are
-those of *Release 1.0 runs of 12-24*.
+Release 1.1's figures against its bars, on the final databases of run 11H
+(release 1.1's first build, commit a89bd68) and run 11K (release 1.1, commit
+b6802e6). Sign-off's figures of run 11H are those of its first release run
+(12-25 01:47 to 03:14), which passed 30 checks and failed only ``record``,
+since runs/signoff.csv still held release 1.0's cell area (6,892.8 um2 against
+6,518.8, beyond the check's 2%); ``make signoff``'s ``--record`` renewed that
+row, and the release run was made again (last section). Sign-off's figures of
+run 11K are those of its release run (12-25 06:46 to 07:53), flat timing that of
+``make signoff`` from a clean clone of b6802e6. Release 1.0's figures are those
+of *Release 1.0 runs of 12-24*.
 
-=====================================  ============  ==============  ============  ====
-figure                                 release 1.0   bar             release 1.1   met
-=====================================  ============  ==============  ============  ====
-sign-off setup, SS                     +5.3 ps       >= +5.3 ps      +9.5 ps       yes
-sign-off hold, FF                      +4.0 ps       >= +4.0 ps      +4.8 ps       yes
-flat timing, SS setup / FF hold        +5.4 / +4.0   >= +5.4 / +4.0  +9.5 / +4.7   yes
-port register skew                     22.8 ps       <= 22.8 ps      15.1 ps       yes
-setup-repair cells                     14,109        <= 7,000        3,964         yes
-hold buffers                           3,458         <= 2,700        3,125         no
-top cells (``make cells-top``)         39,422        <= 31,600       35,586        no
-SLVT share                             12.9%         <= 5%           2.7%          yes
-the top's own power (plan's split)     70.3 mW       <= 63.3 mW      70.2 mW       no
-the top's own cells' power             10.00 mW      (see below)     9.92 mW       --
-static drop, worst rail                1.53%         no worse        1.90%         no
-DRC (396 of 1,980 windows)             0             no worse        0             yes
-router markers                         0             no worse        0             yes
-utilization, placed / routed           63.1 / 63.3%  no worse        62.6 / 63.1%  yes
-widest tile channel                    10.07 um      no worse        10.07 um      yes
-clock skew                             56.0 ps       no worse        54.3 ps       yes
-clock pin slew at TT                   33.6 ps       no worse        34.4 ps       no
-shift setup, SS                        +180.5 ps     no worse        +162.5 ps     no
-cell area (sign-off)                   6,892.8 um2   no worse        6,518.8 um2   yes
-die area                               196,624 um2   no worse        196,624 um2   yes
-power (sign-off, whole block)          433.72 mW     no worse        433.64 mW     yes
-frozen check (pins, order, outline)    --            pass            4 of 4        yes
-``signoff run --release``, both        PASS          PASS            PASS          yes
-=====================================  ============  ==============  ============  ====
+=====================================  ============  ==============  ============  ============  ====
+figure                                 release 1.0   bar             11H           11K           met
+=====================================  ============  ==============  ============  ============  ====
+sign-off setup, SS                     +5.3 ps       >= +5.3 ps      +9.5 ps       +10.5 ps      yes
+sign-off hold, FF                      +4.0 ps       >= +4.0 ps      +4.8 ps       +5.0 ps       yes
+flat timing, SS setup / FF hold        +5.4 / +4.0   >= +5.4 / +4.0  +9.5 / +4.7   +10.5 / +4.7  yes
+port register skew                     22.8 ps       <= 22.8 ps      15.1 ps       15.1 ps       yes
+setup-repair cells                     14,109        <= 7,000        3,964         4,040         yes
+hold buffers                           3,458         <= 2,700        3,125         3,131         no
+top cells (``make cells-top``)         39,422        <= 31,600       35,586        35,668        no
+SLVT share                             12.9%         <= 5%           2.7%          2.7%          yes
+the top's own power (plan's split)     70.3 mW       <= 63.3 mW      70.2 mW       70.2 mW       no
+the top's own cells' power             10.00 mW      (see below)     9.92 mW       9.92 mW       --
+static drop, worst rail                1.53%         no worse        1.90%         1.53%         yes
+DRC (396 of 1,980 windows)             0             no worse        0             0             yes
+router markers                         0             no worse        0             0             yes
+utilization, placed / routed           63.1 / 63.3%  no worse        62.6 / 63.1%  62.6 / 63.1%  yes
+widest tile channel                    10.07 um      no worse        10.07 um      10.07 um      yes
+clock skew                             56.0 ps       no worse        54.3 ps       54.2 ps       yes
+clock pin slew at TT                   33.6 ps       no worse        34.4 ps       34.3 ps       no
+shift setup, SS                        +180.5 ps     no worse        +162.5 ps     +163.8 ps     no
+cell area (sign-off)                   6,892.8 um2   no worse        6,518.8 um2   6,524.8 um2   yes
+die area                               196,624 um2   no worse        196,624 um2   196,624 um2   yes
+power (sign-off, whole block)          433.72 mW     no worse        433.64 mW     433.64 mW     yes
+frozen check (pins, order, outline)    --            pass            4 of 4        4 of 4        yes
+``signoff run --release``, both        PASS          PASS            PASS          PASS          yes
+=====================================  ============  ==============  ============  ============  ====
 
 Notes on the rows:
 
@@ -334,7 +402,12 @@ Notes on the rows:
   run 11F with the recovery ECO (ECO hold margin 3 ps): 3,083; run 11H (5 ps):
   3,125; run 11I with the hold margin of the clock tree and global route
   stages at 2 ps in place of 5: 3,151, and its flow setup fell to -32.6 ps
-  after the recovery. What holds them: SI links (1,046), SRAM inputs, which
+  after the recovery. A fourth attempt, run 11L (12-25 06:17 to 06:31, on run
+  11K's flow), let the global route stage's hold repair use the kit's delay
+  cells as the clock tree stage's does, since it had padded with BUFx2 and
+  BUFx4 alone (1,776 of run 11K's hold buffers, 4.0 a link input): 3,108,
+  with flow setup +3.4 ps and hold +6.8 ps after the recovery. It was not
+  kept. What holds them: SI links (1,046), SRAM inputs, which
   the kit's models ask 50 ps of hold at every corner (701), and the link and
   engine inputs (889), against the trim's margins of 6.6 and 12.2 ps, which
   the gap between the flow's extraction and sign-off's sets. On release 1.0's
@@ -343,11 +416,11 @@ Notes on the rows:
 * Top cells. The sum of the class targets is not met, since hold buffers and
   the electrical repair's buffers (7,181, against 440) stay over their share;
   the cause report does not bound the electrical repair's class.
-* Static drop. The worst rail is now VSS, 13.27 mV at the ground pin of
-  ``clkbuf_leaf_10_clk`` in the band at (362, 143) um, against 10.5 mV at
-  ``u_tile_3`` in release 1.0; VDD stays at 10.7 mV at ``u_tile_3``. The top's
-  share of the drop limit (2%) is met. No change to the placement or grid was
-  tried for it.
+* Static drop. In run 11H the worst rail was VSS, 13.27 mV at the ground pin
+  of ``clkbuf_leaf_10_clk`` in the band at (362, 143) um, against 10.5 mV at
+  ``u_tile_3`` in release 1.0; its cause and fix are in "The static drop and
+  the rail vias". In run 11K VSS reads 10.5 mV (1.50%) and VDD 10.7 mV
+  (1.53%), both at ``u_tile_3``, as in release 1.0.
 * Clock pin slew and shift setup moved within their limits (45 ps; a 10 ns
   shift period). The new tree has 801 cells against 839. Shift mode's worst
   setup path is in both releases one of the register port's crossings (a
@@ -386,15 +459,43 @@ signoff/pfe_top.toml -j 4``, 12-25 02:10 to 03:41) gave SIGNOFF PASS
 pfe_top, 31 passed (record included, since its cell area, 6,766.3 um2, lies
 within 2% of release 1.0's): setup +9.3 ps, hold +4.1 ps, port register skew
 22.7 ps, drop 1.53%, power 433.51 mW (the top's own cells 9.79 mW), shift
-setup +115.8 ps. Release 1.1's script is run 11Z1's (commit a89bd68); the
-change of run 11Z2 is listed as a weakness of release 1.1 (*Elvan-PFE release
-notes*), since on release 1.1's layout it changes the final DEF (0b17ad9c to
-3591c31f) and that layout's electrical check passed without it.
+setup +115.8 ps. Release 1.1's first build (commit a89bd68) has run 11Z1's
+script; on run 11H's layout run 11Z2's change alone gives another final DEF
+(3591c31f in place of 0b17ad9c), and that layout's electrical check passed
+without it. Release 1.1 (commit b6802e6) has the change, with the rail vias
+(run 11K).
 
 Release runs
 ------------
 
-On commit a89bd68, at the thread counts of the committed flow:
+On commit b6802e6 (release 1.1, run 11K), at the thread counts of the
+committed flow:
+
+- ``signoff run signoff/pfe_tile.toml --release -j 4 --out
+  build/pfe_tile/signoff-release-11k`` (12-25 06:15-06:40, the tile's layout
+  of release 1.0): SIGNOFF PASS pfe_tile, 28 passed (setup +12.2 ps, hold
+  +4.7 ps, drop 0.95%, 35.43 mW, mutants 28 of 30 and 18 of 20).
+- ``signoff run signoff/pfe_top.toml --release -j 4 -D
+  tile_report=build/pfe_tile/signoff-release-11k/report.json`` on run 11K
+  (12-25 06:46-07:53): SIGNOFF PASS pfe_top, 31 passed, record included
+  (cell area 6,524.8 um2 against the recorded 6,518.8, within the check's 2%):
+  setup +10.5 ps at SS, hold +5.0 ps at FF, port register skew 15.1 ps, clock
+  skew 54.2 ps, clock pin slew 34.3 ps at TT, drop 1.53% (VDD, 10.7 mV at
+  ``u_tile_3``), power 433.64 mW, drc 0 judged markers on 396 of 1,980
+  windows, frozen 4 of 4, mutants 28 of 30 and 18 of 20.
+- ``make signoff TILE_SIGNOFF_FLAGS=--record TOP_SIGNOFF_FLAGS=--record`` from
+  a clean clone of b6802e6 with an empty build folder and an empty HOME
+  (12-25 06:13-08:12): SIGNOFF PASS pfe_tile, 27 passed, and SIGNOFF PASS
+  pfe_top, 30 passed (record not applicable while recording); flat timing
+  SS setup +10.5 ps, FF hold +4.7 ps, the ports within 0.15 ps of sign-off;
+  the views read back in every mode and corner (12 of 12); the four-state
+  reset checks of both levels; ``make bench-full`` (both stores full): BENCH
+  PASS at cycle 78,529; exit 0. Tile final DEF 16e8127c and top 848b1c9b, as
+  in the worktree build. runs/signoff.csv is this run's record (the top's
+  row: cell area 6,524.81 um2, setup +10.457 ps, hold +4.958 ps, 433.643
+  mW).
+
+On commit a89bd68 (release 1.1's first build, run 11H):
 
 - ``signoff run signoff/pfe_tile.toml --release -j 4 --out
   build/pfe_tile/signoff-release-1.1`` (12-25 01:17-02:10, the tile's layout
@@ -417,6 +518,11 @@ On commit a89bd68, at the thread counts of the committed flow:
   pfe_top, 31 passed, record included, with the same figures as the first
   release run.
 
-The GDS of the clean-checkout run (md5 5c998eea) and of the worktree build
+In run 11K, the GDS of the clean-checkout run (md5 f7268bec) and of the
+worktree build (8dcf2e49) differ only in the write times of their BGNLIB
+record and 229 BGNSTR records: every other record of the 17,518,773 is the
+same.
+
+In run 11H, the GDS of the clean-checkout run (md5 5c998eea) and of the worktree build
 (75f41fc9) differ only in the write times of their BGNLIB record and 228
 BGNSTR records: every other record of the 17,515,854 is the same.

@@ -155,12 +155,33 @@ date, time   level    stage reached       RTL         WNS     TNS     hold    ov
 12-25 04:34  top      sign-off,           2a1f879     +9.5    --      +4.8    --        0      6,518.8
                       --release, run
                       11H, PASS, a89bd68
+12-25 05:39  top      detailed route      2a1f879     --      --      --      1,855     7-20   --
+                      stopped, run 11J
+12-25 05:49  top      recovery ECO        2a1f879     --      --      --      --        62     --
+                      stopped, run 11K
+                      first try
+12-25 05:53  top      recovery ECO, run   2a1f879     +3.0    0       +6.6    --        0      (63.1%)
+                      11K (release 1.1
+                      layout)
+12-25 06:07  top      sign-off subset,    2a1f879     +10.5   --      +5.0    --        0      --
+                      run 11K
+12-25 06:31  top      recovery ECO, run   2a1f879     +3.4    0       +6.8    --        0      --
+                      11L
+12-25 06:40  tile     sign-off,           2a1f879     +12.2   --      +4.7    --        0      8,366.5
+                      --release, PASS,
+                      b6802e6
+12-25 07:53  top      sign-off,           2a1f879     +10.5   --      +5.0    --        0      6,524.8
+                      --release, run
+                      11K, PASS, b6802e6
+12-25 08:12  both     make signoff,       2a1f879     +12.2,  --      +4.7,   --        0      --
+                      clean checkout of               +10.5           +5.0
+                      b6802e6, PASS both
 ===========  =======  ==================  ==========  ======  ======  ======  ========  =====  ================
 
 Notes on the rows:
 
 * Rows from 12-24 23:33 on: the runs of release 1.1, described in *Release
-  1.1 runs of 12-25* and named there 11A to 11I and 11Z1 to 11Z3 (route a to
+  1.1 runs of 12-25* and named there 11A to 11L and 11Z1 to 11Z3 (route a to
   c: release 1.0's global route routed again); times are those at which each
   run ended. A placed row gives the placed report's slack.
 * 15:41 to 18:16: the times are those at which each run ended; the runs are

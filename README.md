@@ -9,33 +9,34 @@ force per home bead to the integration engine and one partial force per halo
 bead to the link. It is built on the ASAP7 kit for 1.35 GHz as eight copies of
 the tile `pfe_tile` and a top, `pfe_top`, with 16 SRAM macros.
 
-![The routed top of release 1.1 (run 11H): eight tiles in two rows around the band of bead-store and force-store SRAMs](runs/pfe_top_routed.png)
+![The routed top of release 1.1 (run 11K): eight tiles in two rows around the band of bead-store and force-store SRAMs](runs/pfe_top_routed.png)
 
 ## Targets and results
 
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 25 ps of setup
 uncertainty and 5% derates, hold at the fast corner (FF) with 8 ps, as
-sign-off measured them on the routed layouts. Release 1.1 (commit a89bd68) is
-the top's layout of run 11H (*Release 1.1 runs of 12-25*); release 1.0 (commit
-47425fa) is run Z1 (*Release 1.0 runs of 12-24*). The tile's layout, of
+sign-off measured them on the routed layouts. Release 1.1 (commit b6802e6) is
+the top's layout of run 11K (*Release 1.1 runs of 12-25*): the layout of its
+first build, run 11H (commit a89bd68), with the power grid's missing rail vias
+added; release 1.0 (commit 47425fa) is run Z1 (*Release 1.0 runs of 12-24*). The tile's layout, of
 commit f2952e9, is the same in both, and both levels have the RTL of 2a1f879.
 The runs are recorded in `runs/`.
 
 | target (specification) | pfe_tile | pfe_top, release 1.0 | pfe_top, release 1.1 | run |
 |---|---|---|---|---|
-| sign-off, release bars | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | release runs, 47425fa and a89bd68 |
-| clk 1.35 GHz (740.7 ps), setup at SS | +12.2 ps | +5.3 ps | +9.5 ps | release runs |
-| hold at FF | +4.7 ps | +4.0 ps | +4.8 ps | release runs |
-| cfg_clk 200 MHz; scan shift 100 MHz, setup at SS | (no cfg_clk); shift +7,765.9 ps | shift +180.5 ps | shift +162.5 ps | release runs |
+| sign-off, release bars | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | release runs, 47425fa and b6802e6 |
+| clk 1.35 GHz (740.7 ps), setup at SS | +12.2 ps | +5.3 ps | +10.5 ps | release runs |
+| hold at FF | +4.7 ps | +4.0 ps | +5.0 ps | release runs |
+| cfg_clk 200 MHz; scan shift 100 MHz, setup at SS | (no cfg_clk); shift +7,765.9 ps | shift +180.5 ps | shift +163.8 ps | release runs |
 | port budgets: links 400 ps, engine 300 ps, register port 2 ns | partition budgets met; port register skew 15.0 ps (limit 30.0) | port register skew 22.8 ps (limit 37.0) | port register skew 15.1 ps (limit 37.0) | release runs |
 | pairs per cycle, at least 15.0 | | 15.222 (PAIRS 466,752 / CAND_CYCLES 30,663) | 15.222 (same RTL) | bench `+test=workload` |
-| cells: tile about 38,000, top about 25,000 of its own | 41,743 synthesized, 48,955 placed | 20,623 synthesized, 39,422 placed | 20,623 synthesized, 35,586 placed | release runs |
-| SLVT at most 25% of cells | 8.5% | 12.9% | 2.7% | the flow's routed reports, tile of f2952e9, top runs Z1 and 11H |
+| cells: tile about 38,000, top about 25,000 of its own | 41,743 synthesized, 48,955 placed | 20,623 synthesized, 39,422 placed | 20,623 synthesized, 35,668 placed | release runs |
+| SLVT at most 25% of cells | 8.5% | 12.9% | 2.7% | the flow's routed reports, tile of f2952e9, top runs Z1 and 11K |
 | utilization at the start: tile 64%, top 62% | 64.1% placed (67.9% routed) | 63.1% placed (63.3% routed) | 62.6% placed (63.1% routed) | the flow's placed and routed reports |
 | outline goal: tile at most 12,390 um2, top at most 196,630 um2 | 12,386.8 um2 | 196,624 um2 | 196,624 um2 (frozen check: pins, pin order, outline, ports as release 1.0) | release runs |
 | tile channels at most 12 um | | 10.07 um | 10.07 um | `make reports-top` |
 | layers: tile M1 to M6, top M1 to M7 | met | met (routing 6 of 6) | met (routing 6 of 6) | sign-off routing check |
-| static IR drop 3% per rail: tile 1%, top 2% | 0.95% | 1.53% (10.7 mV) | 1.90% (13.3 mV) | release runs |
+| static IR drop 3% per rail: tile 1%, top 2% | 0.95% | 1.53% (10.7 mV) | 1.53% (10.7 mV; 1.90% in run 11H) | release runs |
 | power of the workload at TT | 35.4 mW | 433.72 mW | 433.64 mW | release runs |
 | DRC | 0 judged markers (36 of 140 windows) | 0 judged markers (396 of 1,980 windows) | 0 judged markers (396 of 1,980 windows) | sign-off drc check, on the windows it draws |
 | router markers | 0 | 0 | 0 | the flow's router check |
@@ -47,46 +48,52 @@ The targets of release 1.1, against release 1.0, on the final database
 
 | figure | release 1.0 | bar | release 1.1 | met | run |
 |---|---|---|---|---|---|
-| sign-off setup, SS | +5.3 ps | at least +5.3 ps | +9.5 ps | yes | top release run, a89bd68 |
-| sign-off hold, FF | +4.0 ps | at least +4.0 ps | +4.8 ps | yes | top release run, a89bd68 |
-| flat timing, SS setup / FF hold | +5.4 / +4.0 ps | at least +5.4 / +4.0 ps | +9.5 / +4.7 ps | yes | `make signoff`, clean checkout of a89bd68 |
+| sign-off setup, SS | +5.3 ps | at least +5.3 ps | +10.5 ps | yes | top release run, b6802e6 |
+| sign-off hold, FF | +4.0 ps | at least +4.0 ps | +5.0 ps | yes | top release run, b6802e6 |
+| flat timing, SS setup / FF hold | +5.4 / +4.0 ps | at least +5.4 / +4.0 ps | +10.5 / +4.7 ps | yes | `make signoff`, clean checkout of b6802e6 |
 | port register skew | 22.8 ps | at most 22.8 ps | 15.1 ps | yes | top release run |
-| setup-repair cells (buffers, clones, restructured) | 14,109 | at most 7,000 | 3,964 | yes | `make cells-top`, run 11H |
-| hold buffers | 3,458 | at most 2,700 | 3,125 | no: three attempts missed it | `make cells-top`, runs 11F, 11H, 11I |
-| top cells (`make cells-top`, without taps) | 39,422 | at most about 31,600 | 35,586 | no | `make cells-top`, run 11H |
-| SLVT share of the top | 12.9% | at most 5% | 2.7% | yes | `make cells-top`, run 11H |
+| setup-repair cells (buffers, clones, restructured) | 14,109 | at most 7,000 | 4,040 | yes | `make cells-top`, run 11K |
+| hold buffers | 3,458 | at most 2,700 | 3,131 | no: four attempts missed it (best 3,083) | `make cells-top`, runs 11F, 11H, 11I, 11L |
+| top cells (`make cells-top`, without taps) | 39,422 | at most about 31,600 | 35,668 | no | `make cells-top`, run 11K |
+| SLVT share of the top | 12.9% | at most 5% | 2.7% | yes | `make cells-top`, run 11K |
 | the top's own power (sign-off's less 8 x tile and 80 mW) | 70.3 mW | at most 63.3 mW | 70.2 mW | no: the split holds 60.3 mW of the SRAMs' Liberty power; the top's cells draw 9.92 mW (10.00 in release 1.0) | top release run |
-| IR drop | 1.53% | no worse | 1.90% | no (within the 2% share) | top release run |
+| IR drop | 1.53% | no worse | 1.53% (VDD; VSS 1.50%) | yes | top release run |
 | DRC, router markers, utilization at the start, channels | 0, 0, 63.1%, 10.07 um | no worse | 0, 0, 62.6%, 10.07 um | yes | release run, flow reports |
-| other release figures | | no worse | clock pin slew 34.4 ps (33.6), shift setup +162.5 ps (+180.5) worse; the rest as good or better | no | *Release 1.1 runs of 12-25*, "The release bars" |
+| other release figures | | no worse | clock pin slew 34.3 ps (33.6), shift setup +163.8 ps (+180.5) worse; the rest as good or better | no | *Release 1.1 runs of 12-25*, "The release bars" |
 | `signoff run --release`, both levels | PASS | PASS | PASS (tile 28, top 31) | yes | release runs |
 
 ## Status
 
-Release 1.1 is commit a89bd68 (*Release 1.1 runs of 12-25*): a new
+Release 1.1 is commit b6802e6 (*Release 1.1 runs of 12-25*): a new
 implementation of the top from its placement on, for area and power, with
-release 1.0's RTL, tile, constraints, outline, pins and pin order.
+release 1.0's RTL, tile, constraints, outline, pins and pin order. Its top is
+run 11K: the layout of release 1.1's first build (run 11H, commit a89bd68,
+signed off on 12-25 with a static drop of 1.90%) with 31 via stacks that the
+power grid lacked under the force banks, added in the recovery stage, and the
+scan enable's tree kept there.
 
-- `signoff run --release`: SIGNOFF PASS pfe_tile, 28 passed (12-25
-  01:17-02:10); SIGNOFF PASS pfe_top, 31 passed
-  (03:53-04:34), after `make signoff`'s `--record` renewed the top's row of
-  runs/signoff.csv (a first release run, 01:47-03:14, passed 30 checks and
-  failed only `record`, which still held release 1.0's cell area).
-- `make signoff` from a clean checkout of a89bd68 (12-25 01:17-04:03, with
+- `signoff run --release` on b6802e6: SIGNOFF PASS pfe_tile, 28 passed
+  (12-25 06:15-06:40); SIGNOFF PASS pfe_top, 31 passed, record included
+  (06:46-07:53).
+- `make signoff` from a clean checkout of b6802e6 (12-25 06:13-08:12, with
   `--record` on both levels): SIGNOFF PASS pfe_tile, 27 passed, and SIGNOFF
-  PASS pfe_top, 30 passed; the views read back, flat timing (+9.5 ps setup at
-  SS, +4.7 ps hold at FF), the four-state reset checks and the full-stores run (BENCH PASS) all
-  passed (exit 0, 04:03); both
-  layouts came out byte for byte as in the release runs (top final DEF
-  0b17ad9c, tile 16e8127c). runs/signoff.csv is that run's record.
+  PASS pfe_top, 30 passed; the views read back (12 of 12), flat timing (+10.5
+  ps setup at SS, +4.7 ps hold at FF), the four-state reset checks and the
+  full-stores run (BENCH PASS) all passed (exit 0); both layouts came out byte
+  for byte as in the worktree build (top final DEF 848b1c9b, tile 16e8127c).
+  runs/signoff.csv is that run's record.
 - Met against release 1.0: setup, hold, flat timing, port register skew,
-  setup-repair cells (3,964 against 14,109; bar 7,000), SLVT (2.7% against
-  12.9%; bar 5%), cell area (-5.4%), DRC, router markers, the frozen
-  abstract. Open: hold buffers (3,125; bar 2,700, three attempts), the top's
-  cells (35,586; bar about 31,600), the plan's power bar (it counts the SRAMs'
-  own 60.3 mW), the static drop (1.90% against 1.53%, within the 2% share),
+  setup-repair cells (4,040 against 14,109; bar 7,000), SLVT (2.7% against
+  12.9%; bar 5%), the static drop (1.53%, as release 1.0; 1.90% in the first
+  build), cell area (-5.3%), DRC, router markers, the frozen abstract. Open:
+  hold buffers (3,131; bar 2,700, four attempts), the top's cells (35,668; bar
+  about 31,600), the plan's power bar (it counts the SRAMs' own 60.3 mW),
   clock pin slew and shift setup (worse, within their limits). The release
   notes list these and the known weaknesses.
+
+Release 1.1's first build (commit a89bd68, run 11H) was signed off the same
+way on 12-25 (tile 28 and top 31 checks in the release runs; *Release 1.1 runs
+of 12-25*, "Release runs").
 
 Release 1.0 (commit 47425fa) was signed off on both levels the same way
 (*Release 1.0 runs of 12-24*). One row stands in `signoff/pending`, for the
@@ -118,11 +125,11 @@ top's layout on another machine"). The tile's route keeps a limit of 1,800 s,
 which it does not come near. `make reports-top` writes each stage's DEF md5
 and slack into `build/pfe_top/reports/stage_record.txt`, to compare a rebuild
 with the release's record stage by stage. The released GDS of the top is the one
-that `make signoff` writes from the final DEF 0b17ad9c (release 1.1); in the
-clean-checkout run it has md5 5c998eea. A GDS holds the time at which it was
-written in its library and cell headers (the BGNLIB and BGNSTR records), so
-a rebuild's GDS differs from it there and nowhere else: the worktree build of
-run 11H differed in those 229 records alone.
+that `make signoff` writes from the final DEF 848b1c9b (release 1.1, run 11K);
+in the clean-checkout run it has md5 f7268bec. A GDS holds the time at which
+it was written in its library and cell headers (the BGNLIB and BGNSTR
+records), so a rebuild's GDS differs from it there and nowhere else: the
+worktree build of run 11K differed in those 230 records alone.
 
 ## Documents
 
