@@ -5,6 +5,7 @@
 include flow/common.mk
 include flow/pfe_tile.mk
 -include flow/pfe_top.mk
+include flow/spares.mk
 -include flow/pfe_top_cause.mk
 include flow/pfe_top_scan.mk
 include flow/pfe_top_views.mk
@@ -12,6 +13,7 @@ include flow/views_check.mk
 include flow/reset_check.mk
 include flow/release.mk
 include flow/ci.mk
+include flow/eco.mk
 
 .PHONY: help
 help:
@@ -22,5 +24,7 @@ help:
 	@echo "      views-top, the hand-off views (flow/pfe_top_views.mk)"
 	@echo "both: views-check-tile views-check-top (flow/views_check.mk: shipped SDCs, views read"
 	@echo "      back), reset-check-tile reset-check-top (flow/reset_check.mk: four-state reset check)"
+	@echo "      spares-report-tile spares-report-top spares-report-test (flow/spares.mk: spare cells)"
+	@echo "eco:  metal-eco-{tile,top}[-test] metal-eco-{signoff,record}-{tile,top} metal-eco-tile-too-large (flow/eco.mk)"
 	@echo "all:  ci (the landing checks), signoff (both levels, whole, and bench-full: the"
 	@echo "      testbench's run with both bead stores full in one step)"

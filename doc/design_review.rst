@@ -6,7 +6,7 @@ requirements, by working concrete cases through it. Each row below is one
 fault that the review showed with a failing case (R1 to R12, as numbered in
 *Elvan-PFE design review of the architecture plan*), followed by five cases
 found by a second reading of the plan (S1 to S5), and the cases of the
-review of release 1.1 (P1 to P5) below. Nothing was run for the
+review of release 1.1 (P1 to P5) and of release 1.2 (E1 to E5) below. Nothing was run for the
 second reading. Its cases were settled by a decision in the specification.
 
 Severity is high for a wrong result, a lost update or a deadlock, medium for a
@@ -291,3 +291,72 @@ failures against budgets and targets (P1 to P5). The tests and runs are in
        check against release 1.0's placement database.
      - The frozen check in the release 1.1 top's sign-off; the README's
        line on rebuilding release 1.0.
+
+Review of the plan for release 1.2
+----------------------------------
+
+One reading of the plan's section for release 1.2 (*Elvan-PFE plan*, "Release
+1.2") against the requirements, the released tile's netlist and sign-off's
+checks, looking for a change that the stage could not make and for checks
+that would prove nothing (E1 to E5). The tests and runs are in *Elvan-PFE
+review table*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - finding
+     - severity
+     - fix in the plan
+     - test or run
+   * - E1
+     - A synthesized fan-in cone cannot be put on the spare mix: in the
+       released tile 21,422 of 30,540 combinational cells have functions
+       outside the mix (FAx1, AO32x1, AND2, OR2, OA332x1, AO221x1), the pair
+       scheduler's registers have cones of 204 gates at the median, and a
+       20 um circle at 1% spares holds about five clusters, some 35 gates.
+       Copying whole cones stops at the first gate.
+     - high
+     - The stage computes only the difference: each changed register's new
+       next state over nets that the base already holds, synthesized with
+       every cell outside the mix barred, and checked against the spares in
+       reach before anything is routed.
+     - The qualification change at each level: the patch's cells by type
+       against the spares used; the stage seen to fail on a patch that
+       needs more spares than lie near.
+   * - E2
+     - The top's frozen check would be rebuilt on the wrong tile: release
+       1.0's global placement is rebuilt with the tile views of the same
+       build, which release 1.2 changes, so the rebuilt start would be
+       synthesized and placed against other tile arcs.
+     - medium
+     - Release 1.0's placement is rebuilt on release 1.0's own tile views:
+       those of the tile of b6802e6, the same layout.
+     - The top's frozen check in the release 1.2 runs and ``make
+       check-pins-top``, with the tile views that the rebuild used named in
+       the run record.
+   * - E3
+     - Plain spare flops give up full scan: a flop that an ECO uses would lie
+       in no chain, and the chain check counts scan flops only.
+     - medium
+     - Spare flops are scan flops stitched into the chains, data inputs
+       held low.
+     - The chain check and the scan flush of both levels with the spares,
+       chain lengths before and after in the run record.
+   * - E4
+     - The mix named a cell that the kit lacks: the ASAP7 libraries in use
+       have no 2:1 mux.
+     - low
+     - The mix names an AO22.
+     - The spare report by type at each level.
+   * - E5
+     - An ECO judged on a subset of checks cannot be signed off: a run with
+       ``--only`` ends SIGNOFF PARTIAL.
+     - medium
+     - Each level's ECO result has its own configuration with the same
+       limits and a frozen table (base layers, pins, pin order, outline,
+       ports), and is judged by a whole run; the changes carry their test
+       patches in eco/.
+     - A whole sign-off of each qualification change's configuration,
+       recorded in runs/.

@@ -447,6 +447,40 @@ a clock pin slew (34.3 ps) and shift setup (+163.8 ps) a little worse than
 release 1.0's, within their limits. The static drop is release 1.0's again
 (1.53%).
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 1.2 both levels hold clusters of spare cells in their base
+layers: a NAND2, a NOR2, two inverters, an XOR2, an AO22, an AOI21, two
+buffers (BUFx2, BUFx4f) and two scan flops, with a tie-high and a tie-low cell
+that hold every input, all LVT and named ``spare_<cluster>_<role>``. The gates'
+outputs are open. The flops sit in the scan chains (so shift and the chain
+lengths include them) with D held low, and are clocked like the flop beside
+them. ``make spares-report-tile`` and ``make spares-report-top`` list every
+cluster with its place, the spares by type and the farthest logic cell from a
+whole cluster; every logic cell of the tile lies within 20 um of one, and
+every logic cell of the top's own logic (band, port strips, link logic) within
+40 um.
+
+A late change of function then needs new metal and via masks only: the
+routing layers M2 to M6 and vias V1 to V5 in the tile, M2 to M7 and V1 to V6
+at the top (the routers start at M2, and the cells' pins stay on M1). The wells,
+diffusion, poly, contacts and every cell stay where the release put them,
+and the change's own sign-off proves it (its ``[frozen]`` table keeps the base
+layers, pins, pin order, outline and ports against the release). The stage and
+its qualification changes are in eco/; a change is a patch to the RTL and the
+testbench there, and the stage puts the difference on the spares near the
+changed logic, or stops and names the gate that does not fit.
+
+A change to the tile is made once: the tile is one cell of the top's GDS, and
+its eight instances take the new cell. Its pins, pin order and outline stay,
+so the top's layout stays too, but the top must then read the tile's new
+views (LEF obstructions, Liberty, netlist and SPEF) and run its own sign-off,
+flat timing and reset check again, because the tile's timing and its
+obstructions can change. A change to the top's own logic needs only the top's
+ECO sign-off. Either way the chip then takes the new GDS and views of the
+block.
+
 Link tag contract
 -----------------
 

@@ -14,7 +14,8 @@ bench-full:
 	taskset -c $(BENCH_FULL_CPUS) sh tests/top/run_full.sh $(BUILD)/bench_full
 
 # Both levels from a clean build to GDS and the whole sign-off: the tile first,
-# since the top reads its views and its report; then the full-stores run
+# since the top reads its views and its report; then the full-stores run. The frozen
+# checks' starts are rebuilt from the releases' commits on the way (flow/release.mk).
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-tile

@@ -89,6 +89,9 @@ place-tile: floorplan-tile
 	@grep '^scan stitch: [0-9]' $(TILE_BUILD)/stitched.log
 	@$(call stage,placed,$(TILE_BUILD),$(TILE_BUILD)/stitched.odb flow/pfe_tile/place_detail.tcl $(TILE_SETUP),$(TILE_BUILD)/placed.log) \
 	  env $(TILE_ENV) $(call tool_layout,$(TILE_FLOW)/place_detail.tcl)
+	@$(call stage,spares,$(TILE_BUILD),$(TILE_BUILD)/placed.odb flow/pfe_tile/spares.tcl flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl $(TILE_SETUP),$(TILE_BUILD)/spares.log) \
+	  env $(TILE_ENV) $(call tool_layout,$(TILE_FLOW)/spares.tcl)
+	@grep '^spares:' $(TILE_BUILD)/spares.log
 
 # From the clock tree on, every session loads the slow and the fast corner.
 # Skew bound of the tree in ps: port registers must lie within 30 ps of the mean arrival.
@@ -110,7 +113,7 @@ TILE_ROUTE_ENV = $(TILE_ENV) FLOW_FAST_LIBS="$(FF_LIBS)" FLOW_MAX_SKEW=$(TILE_MA
   FLOW_ROUTE_TIME_LIMIT=$(TILE_ROUTE_TIME_LIMIT)
 
 cts-tile: place-tile
-	@$(call stage,cts,$(TILE_BUILD),$(TILE_BUILD)/placed.odb flow/pfe_tile/cts.tcl flow/pfe_tile/scan_reorder.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_chain_check.tcl $(TILE_SETUP),$(TILE_BUILD)/cts.log) \
+	@$(call stage,cts,$(TILE_BUILD),$(TILE_BUILD)/spares.odb flow/pfe_tile/cts.tcl flow/pfe_tile/scan_reorder.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_chain_check.tcl $(TILE_SETUP),$(TILE_BUILD)/cts.log) \
 	  env $(TILE_ROUTE_ENV) $(call tool_layout,$(TILE_FLOW)/cts.tcl)
 	@grep -A1 -E '^after clock tree repair' $(TILE_BUILD)/cts.log
 
@@ -120,12 +123,21 @@ global-route-tile: cts-tile
 	@grep '^pin access' $(TILE_BUILD)/global_route.log
 	@grep -A3 -E '^after global route repair' $(TILE_BUILD)/global_route.log
 
-# detailed route, fillers, final database, netlist and parasitics
+# detailed route; then the timing ECO on the extracted wires, fillers, final database,
+# netlist and parasitics. The ECO aims its setup repair 3 ps above the flow's margin:
+# at the flow's margin of 10 ps the first tile with spare cells ended at +8.4 ps at
+# sign-off (release 1.2, run 12B), under the +9.2 ps that release 1.2 asks for.
+TILE_ECO_SETUP_MARGIN ?= 13
+
 route-tile: global-route-tile
 	@$(call stage,route,$(TILE_BUILD),$(TILE_BUILD)/global_route.odb $(TILE_BUILD)/global_route.guide flow/pfe_tile/route.tcl $(TILE_SETUP),$(TILE_BUILD)/route.log) \
 	  env $(TILE_ROUTE_ENV) $(call tool_layout,$(TILE_FLOW)/route.tcl)
 	@grep -E '^route:' $(TILE_BUILD)/route.log
 	@grep -A3 -E '^after detailed route' $(TILE_BUILD)/route.log
+	@$(call stage,eco,$(TILE_BUILD),$(TILE_BUILD)/routed.odb $(TILE_BUILD)/routed.spef flow/pfe_tile/eco.tcl $(TILE_SETUP),$(TILE_BUILD)/eco.log) \
+	  env $(TILE_ROUTE_ENV) FLOW_ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) $(call tool_layout,$(TILE_FLOW)/eco.tcl)
+	@grep -E '^(route|eco):' $(TILE_BUILD)/eco.log
+	@grep -A3 -E '^after the timing ECO' $(TILE_BUILD)/eco.log
 
 # The project's own reports: on the placed tile against the placement goal, and on the
 # routed tile, where no setup or hold slack may be negative unless the pending list has it
@@ -204,7 +216,8 @@ early-tile: place-tile
 # Equivalence in two steps: the synthesized netlist with the RTL, from a reset of 8
 # cycles, and the routed netlist (scan flops and chains, clock tree, repair and hold
 # buffers) with the synthesized one, register by register with scan_en held at 0. The
-# scan outputs are left out of the second step: synthesis ties them low.
+# scan outputs are left out of the second step: synthesis ties them low. So are the
+# free spare cells, which the synthesized netlist lacks and scan_en at 0 leaves unread.
 TILE_EQUIVALENCE := $(TILE_BUILD)/equivalence
 equiv-tile: route-tile
 	@rm -rf $(TILE_EQUIVALENCE) $(TILE_EQUIVALENCE)_final
@@ -214,7 +227,8 @@ equiv-tile: route-tile
 	@$(call tool_equivalence,$(realpath $(TILE_BUILD))/equivalence,pfe_tile,'clk',rst_n,$(SYNTH_LIBS),equivalence_job.yaml)
 	@tail -1 $(TILE_EQUIVALENCE)/equivalence.log
 	@python3 flow/scripts/drop_output.py $(TILE_BUILD)/synth.v $(TILE_EQUIVALENCE)_final/in/golden.v pfe_tile scan_out
-	@python3 flow/scripts/drop_output.py $(TILE_BUILD)/final.v $(TILE_EQUIVALENCE)_final/in/candidate.v pfe_tile scan_out
+	@python3 flow/scripts/drop_spares.py $(TILE_BUILD)/final.v $(TILE_EQUIVALENCE)_final/final_free.v
+	@python3 flow/scripts/drop_output.py $(TILE_EQUIVALENCE)_final/final_free.v $(TILE_EQUIVALENCE)_final/in/candidate.v pfe_tile scan_out
 	@$(call tool_equivalence,$(realpath $(TILE_BUILD))/equivalence_final,pfe_tile,'clk',rst_n,$(SS_LIBS),equivalence_netlist_job.yaml)
 	@tail -1 $(TILE_EQUIVALENCE)_final/equivalence.log
 
@@ -245,17 +259,19 @@ scan-test-tile: route-tile
 # The whole sign-off of the routed tile, after the project's own checks; the read-back of
 # the views compares its port slacks with this run's and follows it, as does the
 # four-state reset check of the final netlist. It takes 15 to
-# 40 minutes and most of the machine's memory, so it is not part of ci-tile.
+# 40 minutes and most of the machine's memory, so it is not part of ci-tile. The frozen
+# check starts from release 1.1's placed tile, rebuilt from its commit (flow/release.mk).
 # TILE_SIGNOFF_FLAGS=--record renews the tile's row of runs/signoff.csv.
 TILE_SIGNOFF_FLAGS ?=
-signoff-tile: gds-tile reports-tile views-tile scan-test-tile equiv-tile
+signoff-tile: gds-tile reports-tile views-tile scan-test-tile equiv-tile spares-report-tile placement-release-1.1
 	$(PIN) $(SIGNOFF) run $(TILE_CONFIG) -j $(THREADS) $(TILE_SIGNOFF_FLAGS) --out $(TILE_BUILD)/signoff
 	@$(MAKE) --no-print-directory views-check-tile reset-check-tile
 
 # The tile's flow at full size through detailed routing and its checks. It fails on a
 # router marker or wiring fault (route-tile), on negative setup or hold slack of the
 # routed tile that the pending list does not hold (reports-tile), and on a broken chain.
-ci-tile: reports-tile picture-tile views-tile gds-tile early-tile equiv-tile scan-test-tile
+ci-tile: reports-tile picture-tile views-tile gds-tile early-tile equiv-tile scan-test-tile \
+  spares-report-tile spares-report-test
 
 clean-tile:
 	rm -rf $(TILE_BUILD)

@@ -14,6 +14,21 @@ pfe_tile,setup_slack_ns,0.012205
 pfe_tile,synth_cells,41743
 pfe_tile,timed_endpoints,45084
 pfe_tile,wire_length_um,281868
+pfe_tile_eco,bench_cycles,33810
+pfe_tile_eco,bench_pairs_per_cycle,15.222
+pfe_tile_eco,bench_stall_cycles,15123
+pfe_tile_eco,cell_area_um2,8440.7
+pfe_tile_eco,core_area_um2,12386.8
+pfe_tile_eco,die_area_um2,12386.8
+pfe_tile_eco,excepted_endpoints,0
+pfe_tile_eco,exceptions,2
+pfe_tile_eco,hold_slack_ns,0.004821
+pfe_tile_eco,period_ns,0.7407
+pfe_tile_eco,power_mw,35.7082
+pfe_tile_eco,setup_slack_ns,0.013118
+pfe_tile_eco,synth_cells,41834
+pfe_tile_eco,timed_endpoints,45316
+pfe_tile_eco,wire_length_um,284163
 pfe_top,bench_cycles,33810
 pfe_top,bench_pairs_per_cycle,15.222
 pfe_top,bench_stall_cycles,15123

@@ -2,6 +2,10 @@
 include = "signoff/pfe_tile.limits.toml"
 design = "designs/pfe_tile.json"
 
+[vars]
+# release 1.1's placed tile, rebuilt from its commit (make placement-release-1.1)
+release_placement = "build/release-1.1/build/pfe_tile/placed.def"
+
 [files]
 synth = "build/pfe_tile/synth.v"
 def = "build/pfe_tile/final.def"
@@ -67,3 +71,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 top = "pfe_tile_tb"
 files = ["tests/tile/pfe_tile_tb.sv"]
 plusargs = ["+test=main +seed=1", "+test=stall +seed=2", "+test=reset +seed=3", "+test=hold +seed=4", "+test=number +seed=5", "+test=offer +seed=6"]
+
+# The tile's abstract stays that of release 1.1 (release 1.0's too): outline, pins, pin
+# order and ports as in its placed tile, built from that release's own scripts
+[frozen]
+start = "$release_placement"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = "release 1.2 adds spare cells to the tile's layout; the top and the chip keep release 1.1's abstract of the tile"

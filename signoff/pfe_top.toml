@@ -7,7 +7,8 @@ design = "design.json"
 tile_views = "build/pfe_tile/views"
 tile_report = "build/pfe_tile/signoff/report.json"
 top_build = "build/pfe_top"
-# release 1.0's global placement, rebuilt from its commit (make placement-release-1.0)
+# release 1.0's global placement, rebuilt from its commit on its own tile views, those of
+# commit b6802e6 (make placement-release-1.0)
 release_placement = "build/release-1.0/build/pfe_top/stages/global.def"
 
 [files]
@@ -104,7 +105,7 @@ reason = "read data, written before the acknowledge rises and captured in cfg_cl
 
 # The top's hand-off abstract stays that of release 1.0: outline, pins, pin order and
 # ports as in release 1.0's global placement (its pins move no more after it), built
-# from that release's own scripts
+# from that release's own scripts and tile views
 [frozen]
 start = "$release_placement"
 keep = ["pins", "pin_order", "outline", "ports"]

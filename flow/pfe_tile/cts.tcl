@@ -4,7 +4,7 @@
 # FLOW_SETUP_MARGIN, FLOW_SCAN_WINDOW.
 
 source $::env(FLOW_DIR)/pfe_tile/setup.tcl
-load_stage placed
+load_stage spares
 read_constraints
 set_wires
 set_dont_use $::env(FLOW_DONT_USE)

@@ -1,6 +1,6 @@
-# Detailed route of pfe_tile, fillers, checks of the wiring, the final database, netlist
-# and parasitics. Environment as for every layout session, and FLOW_FAST_LIBS,
-# FLOW_ROUTE_TIME_LIMIT.
+# Detailed route of pfe_tile, its wiring checked, the routed database and its
+# parasitics for the timing ECO. Environment as for every layout session, and
+# FLOW_FAST_LIBS, FLOW_ROUTE_TIME_LIMIT.
 
 source $::env(FLOW_DIR)/pfe_tile/setup.tcl
 load_stage global_route
@@ -16,19 +16,6 @@ detailed_route -output_drc $reports/drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer M6 \
   -droute_time_limit $::env(FLOW_ROUTE_TIME_LIMIT) -verbose 1
 
-# Fillers in every gap of the rows, after routing: the decap cells have only their
-# supply rails on M1, which the router already keeps clear of. Each threshold flavour
-# has its own implant, so a gap takes fillers of its neighbours' flavour.
-set fillers {}
-foreach flavour {L SL R} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
 # wiring faults by metal, and the router's markers counted afresh
 set wiring_faults [check_wiring]
 detailed_route -check_only -output_drc $reports/check.rpt
@@ -36,19 +23,17 @@ set report [open $reports/check.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 puts "route: $markers router markers, $wiring_faults wiring faults"
-save_stage final
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(FLOW_OUT)/final.v
+if {$markers > 0 || $wiring_faults > 0} {
+  error "route: $markers router markers and $wiring_faults wiring faults are left"
+}
+save_stage routed
 
 # parasitics by the kit's extraction rules, after the database is saved
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_OUT)/final.spef
-read_spef $::env(FLOW_OUT)/final.spef
+write_spef $::env(FLOW_OUT)/routed.spef
+read_spef $::env(FLOW_OUT)/routed.spef
 puts "after detailed route, extracted"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
-
-if {$markers > 0 || $wiring_faults > 0} {
-  error "route: $markers router markers and $wiring_faults wiring faults are left"
-}

@@ -188,10 +188,14 @@ proc held_constant {inst} {
 }
 
 # A buffer comes out by odb: its loads go to its input net. What is kept allows it to be
-# put back exactly, with its own name, place and nets.
+# put back exactly, with its own name, place, nets and group: a buffer in a strip that
+# came back without its strip's group was taken out of the strip by the legalizer, 32.6
+# um away, and its end missed setup by 84 ps (release 1.2, run 12E).
 proc take_out_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
+  set group [$inst getGroup]
+  set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
   lassign [$inst getLocation] x y
   set loads {}
   foreach iterm [$output getITerms] {
@@ -202,14 +206,17 @@ proc take_out_buffer {inst} {
     }
   }
   set record [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] \
-    [$input getName] [$output getName] $loads]
+    [$input getName] [$output getName] $loads $group_name]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
   return $record
 }
 proc put_back_buffer {record} {
-  lassign $record name master_name x y orient input_name output_name loads
+  lassign $record name master_name x y orient input_name output_name loads group_name
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
+  if {$group_name ne ""} {
+    [$::block findGroup $group_name] addInst $inst
+  }
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED

@@ -30,7 +30,7 @@ say ""
 
 # table: class against the stage that added it
 set classes {"synthesized" "port buffers" "slew, capacitance and wire length" "setup repair, buffers and clones"
-  "setup repair, restructured logic" "tie cells" "clock tree" "hold buffers" "ECO limit buffers"}
+  "setup repair, restructured logic" "tie cells" "clock tree" "hold buffers" "ECO limit buffers" "spare cells"}
 set table [dict create]
 set slvt_table [dict create]
 foreach cell $cells {

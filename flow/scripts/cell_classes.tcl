@@ -54,6 +54,7 @@ set name_classes {
   {^(load_slew|max_length|max_cap|fanout|wire)[0-9]} "slew, capacitance and wire length"
   {^(input|output)[0-9]}                 "port buffers"
   {^eco_}                                "ECO limit buffers"
+  {^spare_[0-9]+_}                       "spare cells"
 }
 proc name_class {name} {
   foreach {pattern class} $::name_classes {
@@ -119,7 +120,7 @@ proc classify_cells {block} {
       } elseif {$first_master ne $master_name} {
         incr ::resized
       }
-    } elseif {[regexp {^TIE(HI|LO)} $master_name]} {
+    } elseif {[regexp {^TIE(HI|LO)} $master_name] && ![string match spare_* $name]} {
       # repair gives a tie cell the name of the pin it held
       set class "tie cells"
     } else {

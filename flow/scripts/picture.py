@@ -23,6 +23,7 @@ UNITS = [
     ("scheduler", r"^u_pair_scheduler\.", "#17becf"),
     ("clock tree buffers", r"^clkbuf_", "#000000"),
     ("hold buffers", r"^hold\d", "#bcbd22"),
+    ("spare cells", r"^spare_\d+_", "#ff00ff"),
     ("logic and buffers that synthesis named", r".", "#a0a0a0"),
 ]
 
@@ -69,6 +70,9 @@ for name, master, x, y, orient in re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|F
         continue
     for index, (label, pattern, colour) in enumerate(UNITS):
         if re.search(pattern, name):
+            # spare cells drawn 1 um larger all round, so that a cluster shows at any scale
+            if label == "spare cells":
+                box = box.enlarged(1000, 1000)
             top.shapes(layers[index]).insert(box)
             break
     counted += 1

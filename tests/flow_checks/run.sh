@@ -357,6 +357,13 @@ drop_case drop_good pass '^drop_output: scan_out of pfe_tile is an inner wire' p
 drop_case drop_no_port fail 'drop_output: pfe_tile has no port rst_n' pfe_tile rst_n
 drop_case drop_no_module fail 'drop_output: no module pfe_spare' pfe_spare scan_out
 
+# netlist copy without the free spare cells, for equivalence; a spare in use stops it
+sed 's/^    \.Y());/    .Y(q_n));/' "$CHECKS_CASES/pfe_spares.v" > "$out/pfe_spares_in_use.v"
+check_case drop_spares_good pass '^drop_spares: 4 free spare cells left out' python3 "$flow/scripts/drop_spares.py" \
+  "$CHECKS_CASES/pfe_spares.v" "$out/drop_spares_good.v"
+check_case drop_spares_in_use fail 'drop_spares: spare_0_nand2 is in use: its Y drives out_inv' python3 "$flow/scripts/drop_spares.py" \
+  "$out/pfe_spares_in_use.v" "$out/drop_spares_in_use.v"
+
 # stage runner: a stage with a missing input or a failing command fails
 stage=$flow/scripts/run_stage.sh
 check_case stage_good pass '^stage good: done in' $stage "$out/stamps/good" "$CHECKS_CASES/pfe_tile.v" "$out/stage_good_run.log" true
