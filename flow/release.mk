@@ -10,8 +10,9 @@
 
 # Release 1.1 (commit b6802e6), whose tile is rebuilt the same way from its own scripts,
 # in build/release-1.1. Its placed DEF is the start of the tile's frozen check (outline,
-# pins, pin order and ports as released), and its views are the ones that release 1.0's
-# placement reads. The tile's layout depends on the thread count, so it is built at the
+# pins, pin order and ports as released), and its views and GDS are the ones that
+# release 1.0's placement and the top (still release 1.1's, flow/pfe_top.mk) read.
+# The tile's layout depends on the thread count, so it is built at the
 # 6 threads of the release. The commit's tile flow puts its source folder in front of
 # BUILD, so BUILD is given relative to that folder.
 RELEASE_1_1 := b6802e6
@@ -34,7 +35,7 @@ placement-release-1.1: source-release-1.1
 	@echo "release 1.1 tile placement: $(RELEASE_1_1_PLACEMENT), md5 $$(md5sum < $(RELEASE_1_1_PLACEMENT) | cut -d' ' -f1)"
 
 views-release-1.1: source-release-1.1
-	@$(call release_1_1_make,views-tile)
+	@$(call release_1_1_make,views-tile gds-tile)
 	@echo "release 1.1 tile: placed.def md5 $$(md5sum < $(RELEASE_1_1_PLACEMENT) | cut -d' ' -f1)," \
 	  "final.def md5 $$(md5sum < $(RELEASE_1_1_TILE)/final.def | cut -d' ' -f1)"
 

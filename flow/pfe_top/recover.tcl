@@ -188,14 +188,10 @@ proc held_constant {inst} {
 }
 
 # A buffer comes out by odb: its loads go to its input net. What is kept allows it to be
-# put back exactly, with its own name, place, nets and group: a buffer in a strip that
-# came back without its strip's group was taken out of the strip by the legalizer, 32.6
-# um away, and its end missed setup by 84 ps (release 1.2, run 12E).
+# put back exactly, with its own name, place and nets.
 proc take_out_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  set group [$inst getGroup]
-  set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
   lassign [$inst getLocation] x y
   set loads {}
   foreach iterm [$output getITerms] {
@@ -206,17 +202,14 @@ proc take_out_buffer {inst} {
     }
   }
   set record [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] \
-    [$input getName] [$output getName] $loads $group_name]
+    [$input getName] [$output getName] $loads]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
   return $record
 }
 proc put_back_buffer {record} {
-  lassign $record name master_name x y orient input_name output_name loads group_name
+  lassign $record name master_name x y orient input_name output_name loads
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
-  if {$group_name ne ""} {
-    [$::block findGroup $group_name] addInst $inst
-  }
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
