@@ -1089,46 +1089,44 @@ Release 1.2 puts spare cells into the base layers of both levels and adds a
 metal-only ECO stage that uses them, so that a late change of the function
 needs new metal masks only. The RTL (2a1f879), the testbench, the constraints
 and budgets, and each level's outline, pins, pin order and ports stay as
-released. Release 1.1 stays buildable from its commit, b6802e6.
+released. Release 1.1 stays buildable from its commit, b6802e6. So far the
+tile carries its spares; the top stays release 1.1's, built on release 1.1's
+tile (``make views-release-1.1``), until its spares close (*Release 1.2 runs
+of 12-25*).
 
 * Spare clusters. A cluster holds one of each: NAND2x1, NOR2x1, two INVx1,
   XOR2x1, AO22x1 (the kit has no 2:1 mux), AOI21x1, BUFx2 and BUFx4f, two
   SDFHx1 scan flops, and a TIEHIx1 and a TIELOx1 that hold every input, all
   LVT. Gate outputs stay open, and gates and ties are ``dont_touch``. The
   flops are left free, so that the clock tree builder connects them: each
-  goes into the scan chain in front of the nearest flop of the level, on that
-  flop's clock and scan enable, with D held low, and stands beside that flop
-  when it lies within 5 um, so that it shares its leaf of the clock tree. The
-  second flop of a cluster takes another clock where a flop of one lies
-  within reach (the top's cfg_clk flops by the register port).
-* Amount and place. A stage after placement (``spares``, ``flow/scripts/spares.tcl``)
-  inserts 1.2% of the placed standard-cell area as clusters, so that they stay
-  over 1% of the final area, and adds clusters until every logic cell lies
-  within 16 um (tile) or 34 um (top) of a cluster's place: the bars of 20 and
-  40 um, less a cluster's spread. The places come from a weighted k-means
-  over the logic, with double weight on the controllers, slots, register
-  block and ports. Each place is the least crowded 4 um bin with logic within
-  a third of the reach, outside the top's port strips where another place
-  reaches the same logic. The cells then take free sites only: every placed
-  cell is locked while they are legalized. ``make spares-report-tile`` and
-  ``spares-report-top`` (``flow/scripts/spare_report.py``) list the spares by
+  goes into the scan chain in front of the nearest flop, on that flop's clock
+  and scan enable, with D held low, and stands beside that flop when it lies
+  within 5 um, so that it shares its leaf of the clock tree. The second flop
+  of a cluster takes another clock where a flop of one lies within reach.
+* Amount and place. A stage after placement (``spares``,
+  ``flow/scripts/spares.tcl``) inserts 1.2% of the placed standard-cell area
+  as clusters, so that they stay over 1% of the final area, and adds clusters
+  until every logic cell lies within 16 um of a cluster's place (the bar of
+  20 um less a cluster's spread). The places come from a weighted k-means
+  over the logic, with double weight on the scheduler, slots, register file
+  and ports; each place is the least crowded 4 um bin with logic within a
+  third of the reach, and at the top it would stay out of the port strips
+  where another place reaches the same logic. The cells take free sites only:
+  every placed cell is locked while they are legalized. ``make
+  spares-report-tile`` (``flow/scripts/spare_report.py``) lists the spares by
   type and cluster, the farthest logic cell from a whole cluster, the share
   of the area and the utilization at the start without them.
 * The tile gets a timing ECO on its routed database (``flow/pfe_tile/eco.tcl``):
-  setup and hold repaired on the extracted wires, setup aimed at 13 ps, then
-  SLVT cells back to LVT wherever every path through them keeps that margin.
-  The tile's scan chains never end on a flop whose output reaches a port, on a
-  synchronizer's first stage or on a spare flop.
-* At the top, the levels of the clock tree are balanced once more on the
-  global routes, which foretell the routed levels better than the placement
-  estimate does, and the recovery ECO puts a buffer back into its strip's
-  group.
+  setup repaired on the extracted wires, aimed at 13 ps, then SLVT cells back
+  to LVT wherever every path through them keeps that margin; hold stays with
+  the global route stage's repair. The tile's scan chains never end on a flop
+  whose output reaches a port, on a synchronizer's first stage or on a spare
+  flop.
 * Frozen checks. The tile's sign-off keeps its pins, pin order, outline and
   ports against release 1.1's tile, rebuilt from b6802e6 as far as its
   placement (``make placement-release-1.1``). The top's keeps them against
   release 1.0's global placement, rebuilt on release 1.0's own tile views:
-  those of the tile of b6802e6 (``make views-release-1.1``), not the tile of
-  the same build.
+  those of the tile of b6802e6 (``make views-release-1.1``).
 * The metal-only ECO stage is described in eco/ (``make metal-eco-tile`` and
   ``metal-eco-top``); each change on it has its own sign-off configuration,
   judged by a whole run.

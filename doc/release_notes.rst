@@ -1,6 +1,127 @@
 Elvan-PFE release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 puts clusters of spare cells into the base layers of both levels
+and adds a metal-only ECO stage that uses them (*Elvan-PFE plan*, "Release
+1.2"). The function does not change: the RTL (2a1f879), the testbench, the
+constraints and budgets, and each level's outline, pins, pin order and ports
+are release 1.1's. The runs are recorded in *Release 1.2 runs of 12-25*.
+
+Release 1.2 is not complete. The tile is done and signed off; the top is
+not, and the block stays release 1.1's (commit b6802e6), built on release
+1.1's tile, until the top's spares close.
+
+What changed
+~~~~~~~~~~~~
+
+* The tile's spares: 57 clusters (741 cells, 96.4 um2, 1.15% of the other
+  standard cells' area), inserted after the placed stage on free sites, the
+  spare flops in the scan chains (``make spares-report-tile``).
+* The tile's flow: a timing ECO on the routed database (setup on the
+  extracted wires, then SLVT back to LVT where the paths allow; the SLVT share
+  fell from 8.5% to 1.8%), and scan chains that end on no flop whose output
+  reaches a port.
+* The routed tile's equivalence leaves the free spare cells out
+  (``flow/scripts/drop_spares.py``): they are not in the synthesized netlist,
+  and with ``scan_en`` at 0 nothing reads them.
+* Frozen checks: the tile against release 1.1's tile, the top against release
+  1.0's placement rebuilt on release 1.0's own tile views.
+* The metal-only ECO stage (eco/, ``make metal-eco-tile`` and
+  ``metal-eco-top``), with its own sign-off configurations
+  (``signoff/pfe_tile_eco.toml``, ``signoff/pfe_top_eco.toml``), qualified on
+  the tile.
+* The top's flow reads release 1.1's tile (``make views-release-1.1``) and
+  is release 1.1's otherwise, so it rebuilds release 1.1's top.
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+* A new tile: new base layers (every mask once, for the spares), the same
+  outline, pins, pin order and supply pins (sign-off's frozen check against
+  release 1.1's tile: 4 of 4), new timing models, netlist, parasitics and
+  GDS. Its mean clock arrival at SS is 226.3 ps (release 1.1: 227.9 ps), its
+  power 35.71 mW (35.43 mW) and its drop 0.97% (0.95%).
+* The block itself is release 1.1's. The new tile reaches the chip through
+  the top only once the top has been built and signed off on it.
+
+What was not changed
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL and the testbench, the constraints and budgets, the clocks and modes,
+the outlines, pins, pin orders and supply pins, the power grids, the
+floorplan, and the top. Release 1.1 stays buildable from its commit (README,
+"Release 1.1"), and so does release 1.0.
+
+Verdicts
+~~~~~~~~
+
+=========  ===================================  ==============================
+level      run                                  verdict
+=========  ===================================  ==============================
+pfe_tile   ``signoff run --release`` on run     SIGNOFF PASS, 29 passed,
+           12M, 12-25 15:17-15:41               record included
+pfe_tile   the tile's qualification change      SIGNOFF PASS, 28 passed
+           through the metal-only ECO stage
+           (``signoff/pfe_tile_eco.toml``)
+pfe_top    not signed off for release 1.2       the block is release 1.1's
+=========  ===================================  ==============================
+
+``make signoff`` from a clean checkout was not run for release 1.2.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Met at the tile: setup +13.8 ps (bar +9.2), hold +4.8 ps (+4.0), port
+register skew 11.4 ps (17.0), spares 1.15% of the area with every logic cell
+within 16.1 um of a whole cluster (1% and 20 um), every spare flop in a chain
+and the scan flush, drop 0.97% (1%), power 35.71 mW, +0.8% (1%), SLVT 1.8%
+(8.5%), router markers 0, DRC 0 judged markers (36 of 140 windows), and the
+qualification change's SIGNOFF PASS. Open:
+
+* The top's spares. Every top built with them this day missed: a detailed
+  route that did not converge at the force strip's corner, a clock tree whose
+  strip leaves came 45 to 97 ps from the mean, or setup at the engine port
+  (``ie_out_ready``) 16 ps short, and the last build (run 12P) stopped in its
+  timing ECO on a router marker. Each tile build gave the top a new netlist,
+  since the top synthesizes against the tile's Liberty, and each fix moved
+  the top's clock tree and routes again. The fixes tried are in the run
+  record.
+* The top's qualification change (STATUS bit 6): it fitted on run 12H's top
+  and not on run 12J's, since only two clusters lie within 40 um of the
+  register port. It has no sign-off.
+* Flat timing, the top's cell classes, drop and power of release 1.2: not
+  measured, since the top is release 1.1's.
+* Power. Sign-off's power of the block adds the specification's estimates of
+  the SRAMs (80 mW: 4 mW a force store and 6 mW a bead store) to each SRAM
+  model's own Liberty power (60.27 mW in all), so it counts the SRAMs twice.
+  Release 1.1's 433.64 mW splits into the top's own cells 9.92 mW, the eight
+  tiles 283.45 mW, the estimates 80 mW and the models' 60.27 mW; with the
+  estimates alone the block draws 373.37 mW.
+
+Known weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The metal-only ECO stage finds a change's difference by random patterns and
+  makes it safe by a proof of the placed patch; a patch on a tight path (such
+  as the tile's ``rt_ready`` path, about 10 ps of slack) misses timing, and
+  the stage's own timing estimate reads about 100 ps optimistic on port
+  paths, without sign-off's budgets.
+* The tile's change's own test runs in the tile bench, which sign-off runs
+  only inside coverage and mutants, and in ``make metal-eco-tile-test``.
+* The tile's timing ECO reads its constraints again before it reports, since
+  the repair leaves its aims in the session (+1.5 ps there against +14.3 ps
+  fresh); its hold repair is off for the same reason, and hold rests on the
+  global route stage's repair (+4.8 ps at sign-off, 0.8 ps over the bar).
+* The tile's drop, 0.97%, is 0.03% under its share of 1%.
+* On this commit the top is built on release 1.1's tile, while ``make
+  signoff`` signs off the new tile first and gives the top's sign-off that
+  run's report, whose GDS the top does not hold; the top's levels check would
+  need release 1.1's tile report (``-D tile_report=...``). ``make signoff``
+  was not run. ``make metal-eco-top`` finds no spares in this top.
+
 Release 1.1
 -----------
 

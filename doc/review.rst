@@ -185,3 +185,46 @@ description gives ``+verilator+rand+reset+2 +verilator+seed+7`` for that run.
        section "Release 1.0"
      - frozen passed 4 of 4 items in the top's release run of run 11K;
        the README's section "Release 1.0" gives the rebuild from 47425fa
+   * - E1
+     - a synthesized cone cannot be put on the spare mix; the stage computes
+       only the difference and checks the spares in reach before routing
+     - the qualification changes in eco/ (``make metal-eco-tile``,
+       ``metal-eco-top``) and ``make metal-eco-tile-too-large``
+     - the tile's change (a mark on a repeated FLUSH) on the release 1.2
+       tile (run 12M): one changed and two new registers, a patch of 4
+       NAND2, 2 NOR2, 4 INV, 1 AO22, 1 AOI21 and 2 flops, on the same spares
+       in four clusters, 26 nets rerouted; the too-large change stopped at
+       the fit check (683 gates, ``g111`` a NAND2 without a free spare within
+       20 um). The top's change (STATUS bit 6) fitted on run 12H's top and
+       not on run 12J's (8 gates, one free NAND2 within 40 um of the register
+       port); it has no sign-off yet
+   * - E2
+     - release 1.0's placement rebuilt on release 1.0's own tile views
+     - ``make check-pins-top`` and the top's frozen check, with the tile
+       views of commit b6802e6 rebuilt by ``make views-release-1.1``
+     - the rebuilt tile of b6802e6 came out byte for byte (final DEF
+       16e8127c, LEF 95dbbd73, SS Liberty ff98dd28); release 1.0's global
+       placement on it kept its md5 (02aac9dc) and ``check-pins-top``
+       passed; the top's release run of release 1.2 was not made
+   * - E3
+     - spare flops are scan flops in the chains, D held low
+     - the chain check and the scan flush of both levels; the spare report's
+       scan part
+     - tile (run 12M): 114 spare flops, all in chains; chains of 1,401 to
+       1,406 flops (release 1.1: 1,389 and 1,390); the flush passed (8
+       chains, 11,403 bits) and failed on the cut chain (718 errors).
+       The top holds no spares yet
+   * - E4
+     - the mix names an AO22 (the kit has no 2:1 mux)
+     - the spare report by type at each level
+     - tile: 57 AO22x1 among the 741 spares of 57 whole clusters; the top
+       holds no spares yet
+   * - E5
+     - each ECO result has its own configuration, judged by a whole run
+     - ``make metal-eco-signoff-tile`` and ``metal-eco-signoff-top``
+       (``signoff/pfe_tile_eco.toml``, ``signoff/pfe_top_eco.toml``)
+     - the tile's change: SIGNOFF PASS, 28 checks (frozen base layers, pins,
+       pin order, outline and ports; equiv with the resynthesized netlist;
+       bench with the change's test patch), cells added, removed, resized and
+       moved 0, nets rerouted 26; the top's change: not run
+

@@ -176,10 +176,26 @@ date, time   level    stage reached       RTL         WNS     TNS     hold    ov
 12-25 08:12  both     make signoff,       2a1f879     +12.2,  --      +4.7,   --        0      --
                       clean checkout of               +10.5           +5.0
                       b6802e6, PASS both
+12-25 12:11  tile     sign-off subset,    2a1f879     +4.6    --      +1.8    --        --     --
+                      run 12A (spares)
+12-25 13:18  tile     sign-off, whole,    2a1f879     +11.6   --      +6.1    --        0      8,622.8
+                      run 12E, FAIL
+                      (record)
+12-25 14:21  tile     sign-off, whole,    2a1f879     +12.8   --      +5.6    --        0      8,491.7
+                      run 12J, PASS
+12-25 15:41  tile     sign-off,           2a1f879     +13.8   --      +4.8    --        0      8,440.7
+                      --release, run
+                      12M, PASS, 9b94f7e
+12-25 16:24  top      routed, run 12P     2a1f879     -120.9  -533    +3.9    --        0      --
+                      (spares), stopped
+                      in its ECO
 ===========  =======  ==================  ==========  ======  ======  ======  ========  =====  ================
 
 Notes on the rows:
 
+* Rows from 12-25 12:11 on: the runs of release 1.2, described in *Release
+  1.2 runs of 12-25* and named there 12A to 12P; times are those at which each
+  run ended. The tile's sign-off subset row is ``--only slack,clocks``.
 * Rows from 12-24 23:33 on: the runs of release 1.1, described in *Release
   1.1 runs of 12-25* and named there 11A to 11L and 11Z1 to 11Z3 (route a to
   c: release 1.0's global route routed again); times are those at which each

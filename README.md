@@ -15,33 +15,59 @@ the tile `pfe_tile` and a top, `pfe_top`, with 16 SRAM macros.
 
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 25 ps of setup
 uncertainty and 5% derates, hold at the fast corner (FF) with 8 ps, as
-sign-off measured them on the routed layouts. Release 1.1 (commit b6802e6) is
-the top's layout of run 11K (*Release 1.1 runs of 12-25*): the layout of its
-first build, run 11H (commit a89bd68), with the power grid's missing rail vias
-added; release 1.0 (commit 47425fa) is run Z1 (*Release 1.0 runs of 12-24*). The tile's layout, of
-commit f2952e9, is the same in both, and both levels have the RTL of 2a1f879.
-The runs are recorded in `runs/`.
+sign-off measured them on the routed layouts. Release 1.2 adds spare cells to
+the tile (*Release 1.2 runs of 12-25*): its tile is run 12M of commit
+9b94f7e; its top is not done, and the block stays release 1.1's. Release 1.1 (commit b6802e6) is the top's
+layout of run 11K (*Release 1.1 runs of 12-25*) with the tile of commit
+f2952e9, which release 1.0 (commit 47425fa, run Z1) has too. Every release has
+the RTL of 2a1f879. The runs are recorded in `runs/`.
 
-| target (specification) | pfe_tile | pfe_top, release 1.0 | pfe_top, release 1.1 | run |
-|---|---|---|---|---|
-| sign-off, release bars | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | release runs, 47425fa and b6802e6 |
-| clk 1.35 GHz (740.7 ps), setup at SS | +12.2 ps | +5.3 ps | +10.5 ps | release runs |
-| hold at FF | +4.7 ps | +4.0 ps | +5.0 ps | release runs |
-| cfg_clk 200 MHz; scan shift 100 MHz, setup at SS | (no cfg_clk); shift +7,765.9 ps | shift +180.5 ps | shift +163.8 ps | release runs |
-| port budgets: links 400 ps, engine 300 ps, register port 2 ns | partition budgets met; port register skew 15.0 ps (limit 30.0) | port register skew 22.8 ps (limit 37.0) | port register skew 15.1 ps (limit 37.0) | release runs |
-| pairs per cycle, at least 15.0 | | 15.222 (PAIRS 466,752 / CAND_CYCLES 30,663) | 15.222 (same RTL) | bench `+test=workload` |
-| cells: tile about 38,000, top about 25,000 of its own | 41,743 synthesized, 48,955 placed | 20,623 synthesized, 39,422 placed | 20,623 synthesized, 35,668 placed | release runs |
-| SLVT at most 25% of cells | 8.5% | 12.9% | 2.7% | the flow's routed reports, tile of f2952e9, top runs Z1 and 11K |
-| utilization at the start: tile 64%, top 62% | 64.1% placed (67.9% routed) | 63.1% placed (63.3% routed) | 62.6% placed (63.1% routed) | the flow's placed and routed reports |
-| outline goal: tile at most 12,390 um2, top at most 196,630 um2 | 12,386.8 um2 | 196,624 um2 | 196,624 um2 (frozen check: pins, pin order, outline, ports as release 1.0) | release runs |
-| tile channels at most 12 um | | 10.07 um | 10.07 um | `make reports-top` |
-| layers: tile M1 to M6, top M1 to M7 | met | met (routing 6 of 6) | met (routing 6 of 6) | sign-off routing check |
-| static IR drop 3% per rail: tile 1%, top 2% | 0.95% | 1.53% (10.7 mV) | 1.53% (10.7 mV; 1.90% in run 11H) | release runs |
-| power of the workload at TT | 35.4 mW | 433.72 mW | 433.64 mW | release runs |
-| DRC | 0 judged markers (36 of 140 windows) | 0 judged markers (396 of 1,980 windows) | 0 judged markers (396 of 1,980 windows) | sign-off drc check, on the windows it draws |
-| router markers | 0 | 0 | 0 | the flow's router check |
-| coverage 90% lines and branches | 99.7% / 99.5% | 99.8% / 99.8% | 99.8% / 99.8% | release runs |
-| mutants: 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 by the top's bench alone (release run); 30 of 30, 19 of 20 with the tile bench (whole run) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (the same survivors) | release runs; tile's whole run in `make signoff` |
+| target (specification) | pfe_tile, releases 1.0 and 1.1 | pfe_top, release 1.0 | pfe_top, release 1.1 | pfe_tile, release 1.2 (run 12M) | run |
+|---|---|---|---| --- |---|
+| sign-off, release bars | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 29 checks | release runs, 47425fa, b6802e6 and 9b94f7e |
+| clk 1.35 GHz (740.7 ps), setup at SS | +12.2 ps | +5.3 ps | +10.5 ps | +13.8 ps | release runs |
+| hold at FF | +4.7 ps | +4.0 ps | +5.0 ps | +4.8 ps | release runs |
+| cfg_clk 200 MHz; scan shift 100 MHz, setup at SS | (no cfg_clk); shift +7,765.9 ps | shift +180.5 ps | shift +163.8 ps | shift +7,741.0 ps | release runs |
+| port budgets: links 400 ps, engine 300 ps, register port 2 ns | partition budgets met; port register skew 15.0 ps (limit 30.0) | port register skew 22.8 ps (limit 37.0) | port register skew 15.1 ps (limit 37.0) | port register skew 11.4 ps | release runs |
+| pairs per cycle, at least 15.0 | | 15.222 (PAIRS 466,752 / CAND_CYCLES 30,663) | 15.222 (same RTL) | (same RTL) / 15.222 | bench `+test=workload` |
+| cells: tile about 38,000, top about 25,000 of its own | 41,743 synthesized, 48,955 placed | 20,623 synthesized, 39,422 placed | 20,623 synthesized, 35,668 placed | 41,743 synthesized, 49,369 placed (741 spares) | release runs |
+| SLVT at most 25% of cells | 8.5% | 12.9% | 2.7% | 1.8% | the flow's routed reports, tile of f2952e9, top runs Z1 and 11K |
+| utilization at the start: tile 64%, top 62% | 64.1% placed (67.9% routed) | 63.1% placed (63.3% routed) | 62.6% placed (63.1% routed) | 64.1% placed, 64.9% with the spares | the flow's placed and routed reports |
+| outline goal: tile at most 12,390 um2, top at most 196,630 um2 | 12,386.8 um2 | 196,624 um2 | 196,624 um2 (frozen check: pins, pin order, outline, ports as release 1.0) | 12,386.8 um2 (frozen: as release 1.1) | release runs |
+| tile channels at most 12 um | | 10.07 um | 10.07 um | | `make reports-top` |
+| layers: tile M1 to M6, top M1 to M7 | met | met (routing 6 of 6) | met (routing 6 of 6) | met | sign-off routing check |
+| static IR drop 3% per rail: tile 1%, top 2% | 0.95% | 1.53% (10.7 mV) | 1.53% (10.7 mV; 1.90% in run 11H) | 0.97% | release runs |
+| power of the workload at TT | 35.4 mW | 433.72 mW | 433.64 mW | 35.71 mW | release runs |
+| DRC | 0 judged markers (36 of 140 windows) | 0 judged markers (396 of 1,980 windows) | 0 judged markers (396 of 1,980 windows) | 0 judged markers (36 of 140 windows) | sign-off drc check, on the windows it draws |
+| router markers | 0 | 0 | 0 | 0 | the flow's router check |
+| coverage 90% lines and branches | 99.7% / 99.5% | 99.8% / 99.8% | 99.8% / 99.8% | 99.7% / 99.5% | release runs |
+| mutants: 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 by the top's bench alone (release run); 30 of 30, 19 of 20 with the tile bench (whole run) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (the same survivors) | 28 of 30, 18 of 20 | release runs; tile's whole run in `make signoff` |
+
+The targets of release 1.2, against release 1.1, on the final databases
+(*Elvan-PFE plan*, "Release 1.2"); the tile's with its spares in magenta is
+`runs/pfe_tile_routed_1_2.png`:
+
+| figure | release 1.1 | bar | release 1.2 | met | run |
+|---|---|---|---|---|---|
+| `signoff run --release`, both levels | PASS (tile 28, top 31) | PASS | tile PASS, 29 checks; top not run | tile only | tile release run, run 12M |
+| setup at SS: tile / top / flat | +12.2 / +10.5 / +10.5 ps | at least +9.2 / +7.5 / +7.5 ps | tile +13.8 ps; top and flat not measured | tile only | tile release run |
+| hold at FF: tile / top / flat | +4.7 / +5.0 / +4.7 ps | at least +4.0 ps each | tile +4.8 ps; top and flat not measured | tile only | tile release run |
+| port register skew: tile / top | 15.0 / 15.1 ps | at most 17.0 / 17.1 ps | tile 11.4 ps | tile only | tile release run |
+| spare cells | none | at least 1% of the area; reach 20 um (tile), 40 um (top) | tile 57 clusters, 1.15%, farthest 16.1 um; top none | tile only | `make spares-report-tile`, run 12M |
+| spare flops in chains; scan flush | -- | all; both levels flush | tile 114 of 114, flush passed | tile only | `make scan-test-tile`, run 12M |
+| IR drop: tile / top | 0.95% / 1.53% | within 1% / 2% | tile 0.97% | tile only | tile release run |
+| power: tile / top | 35.43 / 433.64 mW | at most 1% over release 1.1 | tile 35.71 mW (+0.8%) | tile only | tile release run |
+| SLVT share: tile / top | 8.5% / 2.7% | no higher | tile 1.8% | tile only | `make reports-tile`, run 12M |
+| router markers, DRC, channels | 0, 0, 10.07 um | no worse | tile 0 and 0 (36 of 140 windows) | tile only | tile release run |
+| the top's cell classes | setup repair 4,040, hold 3,131, electrical 7,181 | each within 2%, spares aside | not measured | no | |
+| qualification change, each level | -- | SIGNOFF PASS of its own configuration | tile SIGNOFF PASS, 28 checks; top not signed off | tile only | `make metal-eco-signoff-tile` on run 12M |
+
+Sign-off's power of the block counts the SRAMs twice: it adds the
+specification's estimates (80 mW: 4 mW a force store, 6 mW a bead store) to
+each SRAM model's own Liberty power (60.27 mW in all). Release 1.1's 433.64
+mW is the top's own cells' 9.92 mW, the tiles' 283.45 mW, the estimates' 80
+mW and the models' 60.27 mW; with the estimates alone the block draws 373.37
+mW.
 
 The targets of release 1.1, against release 1.0, on the final database
 (*Elvan-PFE plan*, "Release 1.1"):
@@ -63,6 +89,17 @@ The targets of release 1.1, against release 1.0, on the final database
 | `signoff run --release`, both levels | PASS | PASS | PASS (tile 28, top 31) | yes | release runs |
 
 ## Status
+
+Release 1.2 is under way (*Release 1.2 runs of 12-25*). Its tile, with 57
+spare clusters, a timing ECO on the routed database and SLVT recovery, is run
+12M of commit 9b94f7e: `signoff run --release` gave SIGNOFF PASS pfe_tile, 29
+passed (12-25 15:17-15:41), and the metal-only ECO stage took a qualification
+change through it to SIGNOFF PASS of its own configuration (28 passed). The
+top is not done: every top built with spares missed (a route that did not
+converge, clock tree leaves far from the mean, or setup at the engine port),
+so the block stays release 1.1's, built on release 1.1's tile, and the new
+tile reaches the chip only with a new top. `make signoff` from a clean
+checkout was not run for release 1.2. The release notes list what is open.
 
 Release 1.1 is commit b6802e6 (*Release 1.1 runs of 12-25*): a new
 implementation of the top from its placement on, for area and power, with
@@ -110,8 +147,20 @@ Release 1.0 stays buildable from its commit: `git worktree add ../elvan-pfe-1.0
 47425fa`, then `make signoff` in that folder, rebuilds both levels and signs
 them off as released (top final DEF md5 e1c660ec, tile 16e8127c; *Release 1.0
 runs of 12-24*). `make placement-release-1.0` rebuilds it only as far as its
-global placement, in `build/release-1.0`, for the frozen check and the
-released pins.
+global placement, in `build/release-1.0`, for the top's frozen check and the
+released pins. That rebuild reads release 1.0's own tile views, those of the
+tile of release 1.1 rebuilt in `build/release-1.1/build/pfe_tile/views`, which
+has the same layout, and no longer the tile views of the same build. The make
+output names them with the md5 of their LEF and SS Liberty.
+
+## Release 1.1
+
+Release 1.1 builds the same way from its commit: `git worktree add
+../elvan-pfe-1.1 b6802e6`, then `make signoff` in that folder (top final DEF
+md5 848b1c9b, tile 16e8127c; *Release 1.1 runs of 12-25*). `make
+placement-release-1.1` rebuilds its tile only as far as its placement, in
+`build/release-1.1`, for the tile's frozen check, and `make views-release-1.1`
+as far as its views. The tile is built at the 6 threads of the release.
 
 ## Repeating the layout
 
