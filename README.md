@@ -199,7 +199,7 @@ It runs the reference model's self-test, the pipe and tile unit checks, the
 flow's own checks on bad inputs, sign-off's function checks of both levels
 (lock, design, bench, coverage, mutants), and both levels' flows at full size
 through routing, with early sign-off, equivalence, the scan flush and the
-four-state reset check of each routed netlist. Its steps run in three lanes
+four-state reset check of each routed netlist; the top's flow is built on release 1.1's tile, which it rebuilds from commit b6802e6 (`make views-release-1.1`). Its steps run in three lanes
 side by side, and it ends with `ci: N passed, M failed`.
 
     make signoff
