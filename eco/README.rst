@@ -49,8 +49,13 @@ nothing into the level's own build folder.
    clusters were placed). The stage stops there and names the gate when one
    does not fit. Otherwise each gate takes the nearest free spare, the
    spare's inputs leave their tie nets, and a new register takes a spare
-   flip-flop, whose D pin leaves the tie-low net and whose QN is the
-   register's inverted output. The flop stays in its scan chain.
+   flip-flop of its own clock (the clock port that the spare's clock pin
+   reaches through the tree's buffers; the difference names each register's
+   clock), whose D pin leaves the tie-low net and whose QN is the register's
+   inverted output. The flop stays in its scan chain. Without the clock's
+   match, the top's change put its ``clk`` register on a ``cfg_clk`` spare
+   flop (run 12T, *Release 1.2 runs of 12-25*), and the stage's own timing
+   look read -699.5 ps on the crossing.
 5. ``prove_patch.py`` proves, before routing, that the placed patch gives each
    changed and new register the resynthesized netlist's next state: the new
    netlist's logic of the register against the patch on the chosen base nets

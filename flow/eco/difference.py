@@ -447,7 +447,8 @@ def main():
             sums[source] = [[literal_input(literal) for literal in cube] for cube in sums[source]]
         else:
             visit(d_net)
-        target = {"register": source, "kind": kind, "net": d_net}
+        target = {"register": source, "kind": kind, "net": d_net,
+                  "clock": new_synth.instances[new_instance[source]].pins.get("CLK")}
         if kind == "changed":
             target["base_instance"] = base_instance[source]
             final_flop = base_final.instances.get(base_instance[source])

@@ -65,6 +65,7 @@ def driver(net):
 
 # free spares: every input on its cluster's tie net and the output open; a flop with D tied
 spares = {}
+spare_clocks = {}
 for instance, (master, x, y, _) in base.components.items():
     match = re.match(r"spare_(\d+)_(\w+)$", instance)
     if not match or match.group(2).startswith("tie"):
@@ -176,6 +177,39 @@ def fits(master, wanted):
     return master == wanted or (wanted.startswith("SDFH") and master.startswith("SDFH"))
 
 
+# The clock port behind a flop's clock pin, up through the clock tree's buffers: a new
+# register goes only on a spare flop of its own clock. The top's spares stand on clk
+# and on cfg_clk, and a register of clk put on a cfg_clk spare left its paths between
+# the clocks untimed as a crossing (-699.5 ps at the stage's first look).
+def clock_port(instance):
+    net = net_of.get((instance, "CLK"))
+    for _ in range(60):
+        if net is None:
+            return None
+        pins = base.nets[net]["pins"]
+        ports = [pin for inst, pin in pins if inst == "PIN"]
+        if ports:
+            return ports[0]
+        source = driver(net)
+        if source is None or not base.components[source][0].startswith(("BUF", "HB")):
+            return None
+        net = net_of.get((source, "A"))
+    return None
+
+
+for register in new_registers:
+    clock = [t.get("clock") for t in description["outputs"].values() if t.get("register") == register][0]
+    if clock is None:
+        fail(f"fit: the patch gives new register {register} no clock")
+    elements["register " + register]["clock"] = clock
+for spare, master in list(spares.items()):
+    if master.startswith("SDFH"):
+        spares_clock = clock_port(spare)
+        if spares_clock is None:
+            fail(f"fit: spare flop {spare} has no clock port behind its clock pin")
+        spare_clocks[spare] = spares_clock
+
+
 # The fit check, before anything is changed: a spare is in reach of an element when it
 # lies within the reach of one of its anchors; nearer to all of them is better
 for name, element in elements.items():
@@ -183,7 +217,8 @@ for name, element in elements.items():
     element["point"] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
     element["candidates"] = sorted((sum(distance(place(s), p) for p in points) / len(points), s)
                                    for s, m in spares.items()
-                                   if fits(m, element["master"]) and min(distance(place(s), p) for p in points) <= reach)
+                                   if fits(m, element["master"]) and min(distance(place(s), p) for p in points) <= reach
+                                   and element.get("clock", spare_clocks.get(s)) == spare_clocks.get(s))
 needed = {}
 for element in elements.values():
     needed[element["master"]] = needed.get(element["master"], 0) + 1

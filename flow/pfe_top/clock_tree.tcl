@@ -70,6 +70,21 @@ foreach iterm $tile_pins {
   $iterm disconnect
 }
 
+# The spare flops' clock pins, off their clock while the tree builder works: the tree
+# is then built for the logic alone, and each spare flop joins the leaf of its nearest
+# flop once the tree stands. Spare flops among the tree's sinks moved its strip leaves
+# with a few sinks more or less (link transmit leaves 64 to 97 ps late in runs 12G and
+# 12K; engine port leaves early in run 12M) and drew hold buffers into the force strip.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match "spare_*" [$inst getName]] && [string match "SDF*" [[$inst getMaster] getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    lappend spare_flops $inst [[$clock_pin getNet] getName]
+    $clock_pin disconnect
+  }
+}
+puts "clock tree: [expr {[llength $spare_flops] / 2}] spare flops off the clock while the tree is built"
+
 # The register trees. Branches behind the clock gates are balanced against the rest,
 # and the SRAMs' clock pins are sinks like the flops'.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -439,6 +454,123 @@ dict for {name inst} $port_flops {
 }
 estimate_parasitics -placement
 puts "clock tree: $port_moves port registers moved to another leaf"
+
+# Each spare flop takes the leaf net of the nearest flop of its clock that no clock gate
+# drives, as a flop of the logic there would, where that flop lies within 20 um. The
+# flops that no clock gate drives are few and far between in the top (41 of 138 spare
+# flops lay over 40 um from one), and a spare flop hung so far out on a leaf broke the
+# clock slew limit at its pin (80.3 ps against 60 at TT, sign-off's clocks check on
+# such a build). The other clusters get a buffer of their own beside them, fed by the
+# nearest free leaf outside the port strips, one cluster to a leaf, so that their flops
+# come one buffer later than that leaf's (the recovery stage keeps their scan inputs'
+# hold with a margin of their own, since some of these feeds are long). Fed from the
+# nets above the free leaves, 14 such buffers hung on one net in the band's east end,
+# and a link register on a leaf of that net came 43.6 ps late; fed also from the clock
+# gates' nets, two clusters beside the force strip drew their clock from its gates, and
+# the detailed route's detours there left the engine port's ready input 116.1 ps short.
+# Fed from the leaves, the nets above them and the gates' nets together, one or two to a
+# net, a port register came 48.7 ps late, or the engine port missed setup by 57.1 ps.
+# This build (run 12XR) broke the clock slew limit at 82 flops of the feeding leaves
+# (94.5 ps against 60 at TT) with its feeds of up to 355 um; a buffer beside the leaf's
+# own and one every 100 um on such feeds (run 12XH) moved the routes again, and the
+# engine port's ready input missed by 69.9 ps.
+set spare_reach 20.0
+set spare_leaf_buffer BUFx4_ASAP7_75t_L
+proc clock_root_name {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+set free_leaf_flops {}
+set free_leaf_buffers {}
+dict for {name leaf} [leaf_nets] {
+  lassign $leaf leaf_net leaf_x leaf_y pins domain
+  if {$domain ne ""} {
+    continue
+  }
+  set root [clock_root_name $leaf_net]
+  set leaf_driver [[$leaf_net getFirstOutput] getInst]
+  if {[$leaf_driver getGroup] eq "NULL"} {
+    lappend free_leaf_buffers [list $root $leaf_x $leaf_y $leaf_net]
+  }
+}
+dict for {name leaf} [leaf_nets] {
+  lassign $leaf leaf_net leaf_x leaf_y pins domain
+  if {$domain ne ""} {
+    continue
+  }
+  set root [clock_root_name $leaf_net]
+  foreach iterm [$leaf_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match SDF* [[$inst getMaster] getName]]
+        && ![string match "spare_*" [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend free_leaf_flops [list $root [um $x] [um $y] $leaf_net]
+    }
+  }
+}
+proc nearest_of {items root x y {used {}} {most 0}} {
+  set best ""
+  set best_distance ""
+  foreach item $items {
+    lassign $item item_root item_x item_y net
+    if {$item_root ne $root} {
+      continue
+    }
+    if {$most > 0 && [dict exists $used [$net getName]] && [dict get $used [$net getName]] >= $most} {
+      continue
+    }
+    set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  list $best $best_distance
+}
+set spare_joined 0
+set spare_buffers 0
+set cluster_nets [dict create]
+set feeds_used [dict create]
+foreach {inst root} $spare_flops {
+  lassign [$inst getLocation] x y
+  set x [um $x]
+  set y [um $y]
+  lassign [nearest_of $free_leaf_flops $root $x $y] best distance
+  if {$best eq ""} {
+    error "clock tree: no leaf of $root for [$inst getName]"
+  }
+  if {$distance <= $spare_reach} {
+    [$inst findITerm CLK] connect $best
+    incr spare_joined
+    continue
+  }
+  regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster
+  set key "$cluster $root"
+  if {![dict exists $cluster_nets $key]} {
+    lassign [nearest_of $free_leaf_buffers $root $x $y $feeds_used 1] feed
+    if {$feed eq ""} {
+      error "clock tree: no net of $root left to feed the leaf buffer of $cluster"
+    }
+    dict incr feeds_used [$feed getName]
+    set net [new_net "clock_${cluster}_${root}_leaf"]
+    clock_buffer "clock_${cluster}_${root}_leaf" $spare_leaf_buffer $x $y $feed $net
+    dict set cluster_nets $key $net
+    incr spare_buffers
+  }
+  [$inst findITerm CLK] connect [dict get $cluster_nets $key]
+}
+puts "clock tree: [expr {[llength $spare_flops] / 2}] spare flops back on the clock: $spare_joined on the leaves of flops within $spare_reach um, the others behind $spare_buffers leaf buffers of their clusters"
+detailed_placement
+estimate_parasitics -placement
 
 # the scan pieces by leaf clock net, before hold repair
 source [file dirname [info script]]/scan_reorder.tcl

@@ -403,6 +403,13 @@ class Connectivity:
         macro = self.macros[self.masters[instance]]
         return any(use == "CLOCK" for use in macro.uses.values())
 
+    # a hardened block's scan pin
+    def is_scan_port(self, instance, pin):
+        master = self.masters.get(instance)
+        if master is None or instance == "PIN":
+            return False
+        return self.macros[master].kind.startswith("BLOCK") and pin.startswith(("scan_in", "scan_out"))
+
     def is_repeater(self, instance):
         master = self.masters.get(instance)
         if master is None or not master.startswith(REPEATER_PREFIXES):
@@ -779,14 +786,17 @@ def check_flop(component, role, used, cluster, tie_nets, connectivity, flop_line
     source = None
     if pin_nets["SI"] is not None:
         source = connectivity.source(pin_nets["SI"], name, "SI")
-    if source is not None and (source[0] == "PIN" or connectivity.is_flop(source[0])):
+    # a chain may come from a hardened block's scan output (the top's chains run through
+    # the tiles)
+    if source is not None and (source[0] == "PIN" or connectivity.is_flop(source[0])
+                               or connectivity.is_scan_port(source[0], source[1])):
         flop_lines["scan_in"] += 1
     else:
         faults.append(f"{name} SI not driven from a chain")
     loads = []
     if pin_nets["QN"] is not None:
         loads = connectivity.leaf_loads(pin_nets["QN"], name, "QN")
-    if any(load[0] == "PIN" or load[1] == "SI" for load in loads):
+    if any(load[0] == "PIN" or load[1] == "SI" or connectivity.is_scan_port(load[0], load[1]) for load in loads):
         flop_lines["scan_out"] += 1
     else:
         faults.append(f"{name} QN reaches no SI")

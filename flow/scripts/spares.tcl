@@ -76,7 +76,7 @@ proc spare_logic_cells {priority} {
 # at the farthest logic until every bin, and every extra point, lies within reach (um)
 # of one, in a strip only where no other place reaches it. The start is deterministic: the heaviest bin, then
 # the farthest each time.
-proc spare_centres {cells count reach {extra {}}} {
+proc spare_centres {cells count reach {extra {}} {dense {}} {dense_count 1}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set bin [expr {4 * $dbu}]
   set bins [dict create]
@@ -111,6 +111,16 @@ proc spare_centres {cells count reach {extra {}}} {
     lappend points [list [expr {$sx / $sw}] [expr {$sy / $sw}] $sw [expr {$area / ($around * 16.0)}]]
   }
   set points [lsort -real -decreasing -index 2 [lsort -real -index 0 [lsort -real -index 1 $points]]]
+  # The logic to reach is every bin; the places for a cluster leave out the keep-out
+  # boxes, and take the points just outside them instead.
+  set reach_points $points
+  set places {}
+  foreach point $points {
+    if {![spare_kept_out {*}[lrange $point 0 1]]} {
+      lappend places $point
+    }
+  }
+  set points [concat $places [spare_keepout_edges]]
   set sites {}
   foreach point $points {
     if {![spare_in_strip {*}[lrange $point 0 1]]} {
@@ -121,11 +131,11 @@ proc spare_centres {cells count reach {extra {}}} {
 
   set centres [list [lmap value [lrange [lindex $sites 0] 0 1] { expr {round($value)} }]]
   while {[llength $centres] < $count} {
-    lappend centres [spare_place $points $sites [lrange [spare_farthest $points $centres] 0 1] $radius]
+    lappend centres [spare_place $points $sites [lrange [spare_farthest $reach_points $centres] 0 1] $radius]
   }
   for {set round 0} {$round < 20} {incr round} {
     set sums [lrepeat [llength $centres] {0.0 0.0 0.0}]
-    foreach point $points {
+    foreach point $reach_points {
       lassign $point x y weight
       set nearest [lindex [spare_nearest $centres $x $y] 0]
       lassign [lindex $sums $nearest] sx sy sw
@@ -146,13 +156,60 @@ proc spare_centres {cells count reach {extra {}}} {
 
   set limit [expr {$reach * $dbu}]
   while {1} {
-    set far [spare_farthest [concat $points $extra] $centres]
+    set far [spare_farthest [concat $reach_points $extra] $centres]
     if {[lindex $far 3] <= $limit} {
       break
     }
     set centre [spare_place [concat $points $extra] $sites [lrange $far 0 1] $radius]
     if {$centre in $centres} {
       error "spares: logic at [lrange $far 0 1] lies out of reach of every place for a cluster"
+    }
+    lappend centres $centre
+  }
+
+  # The dense points (the logic where late changes are likeliest) get dense_count
+  # clusters within reach each: the farthest such point's dense_count-th nearest cluster
+  # gets another cluster beside it, at a place apart from every cluster.
+  while {[llength $dense] > 0 && [llength $centres] >= $dense_count} {
+    set worst ""
+    set worst_distance -1
+    foreach point $dense {
+      lassign $point x y
+      set distances [lsort -real [lmap centre $centres {
+        expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}
+      }]]
+      set distance [lindex $distances [expr {$dense_count - 1}]]
+      if {$distance > $worst_distance} {
+        set worst $point
+        set worst_distance $distance
+      }
+    }
+    if {$worst_distance <= $limit} {
+      break
+    }
+    set apart {}
+    foreach point $points {
+      lassign $point x y
+      set free 1
+      foreach centre $centres {
+        if {hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) < 6.0 * $dbu} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend apart $point
+      }
+    }
+    set apart_sites {}
+    foreach point $apart {
+      if {![spare_in_strip {*}[lrange $point 0 1]]} {
+        lappend apart_sites $point
+      }
+    }
+    set centre [spare_place $apart $apart_sites [lrange $worst 0 1] $radius]
+    if {$centre eq "" || [lindex [spare_nearest $centres {*}$centre] 1] < 6.0 * $dbu} {
+      error "spares: no place apart from the clusters near [lrange $worst 0 1]"
     }
     lappend centres $centre
   }
@@ -322,7 +379,8 @@ proc spare_cluster {index x y flops reach} {
       # place the tile's spare flops made leaves of their own, and the tile took 237
       # more clock buffers and 839 more hold buffers (run 12E).
       lassign [$next getLocation] next_x next_y
-      if {hypot($next_x - $x, $next_y - $y) <= 5 * [$block getDbUnitsPerMicron]} {
+      if {hypot($next_x - $x, $next_y - $y) <= 5 * [$block getDbUnitsPerMicron]
+          && ![spare_kept_out $next_x $next_y]} {
         $inst setLocation $next_x $next_y
       }
       spare_connect $inst D $net
@@ -368,7 +426,7 @@ proc spare_legalize {} {
 
 # Clusters of the level: the count that the area share asks for (share of the
 # placed standard-cell area, in per cent), more where the reach (um) needs them
-proc spare_insert {priority share reach} {
+proc spare_insert {priority share reach {dense_prefixes {}} {dense_count 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells [spare_logic_cells $priority]
@@ -394,9 +452,23 @@ proc spare_insert {priority share reach} {
       }
     }
   }
-  set centres [spare_centres $cells $count $reach $extra]
-  puts [format "spares: %d clusters of %.3f um2 (%d for %.2f%% of %.1f um2, %d more for a reach of %.0f um)" \
-    [llength $centres] $cluster_area $count $share $placed_area [expr {[llength $centres] - $count}] $reach]
+  # the cells of the dense prefixes, one point for each bin of 4 um
+  set dense [dict create]
+  foreach inst [$block getInsts] {
+    foreach prefix $dense_prefixes {
+      if {[string match "${prefix}*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lassign [scan_centre $inst] x y
+        set bin [expr {4 * $dbu}]
+        dict set dense [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $x $y]
+        break
+      }
+    }
+  }
+  set dense [dict values $dense]
+  set centres [spare_centres $cells $count $reach $extra $dense $dense_count]
+  puts [format "spares: %d clusters of %.3f um2 (%d for %.2f%% of %.1f um2, %d more for a reach of %.0f um%s)" \
+    [llength $centres] $cluster_area $count $share $placed_area [expr {[llength $centres] - $count}] $reach \
+    [expr {[llength $dense] > 0 ? " and $dense_count clusters within it of [join $dense_prefixes {, }]" : ""}]]
 
   set flops {}
   foreach inst [$block getInsts] {
@@ -445,4 +517,31 @@ proc spare_in_strip {x y} {
     }
   }
   return 0
+}
+
+# Keep-out boxes for clusters, {x1 y1 x2 y2} in dbu, set by the level: areas whose
+# routing has no room for a cluster's pins and tie nets.
+set ::spare_keepout {}
+
+proc spare_kept_out {x y} {
+  foreach box $::spare_keepout {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Places just outside each keep-out box's west and east ends, halfway up: a cluster there
+# reaches the logic inside from outside.
+proc spare_keepout_edges {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set edges {}
+  foreach box $::spare_keepout {
+    lassign $box x1 y1 x2 y2
+    set middle [expr {($y1 + $y2) / 2.0}]
+    lappend edges [list [expr {$x1 - 3.0 * $dbu}] $middle 0 0.0] [list [expr {$x2 + 3.0 * $dbu}] $middle 0 0.0]
+  }
+  return $edges
 }
