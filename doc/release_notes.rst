@@ -33,6 +33,11 @@ What changed
   ``metal-eco-top``), with its own sign-off configurations
   (``signoff/pfe_tile_eco.toml``, ``signoff/pfe_top_eco.toml``), qualified on
   the tile.
+* The metal-only ECO stage's fit gives a new register a spare flop of its own
+  clock, and the spare report takes a hardened block's scan pin as the end of
+  a chain. The shared spare script takes keep-out boxes and a denser reach
+  for named logic, which the tile does not use (its spares came out byte for
+  byte as before).
 * The top's flow reads release 1.1's tile (``make views-release-1.1``) and
   is release 1.1's otherwise, so it rebuilds release 1.1's top.
 
@@ -81,17 +86,27 @@ and the scan flush, drop 0.97% (1%), power 35.71 mW, +0.8% (1%), SLVT 1.8%
 (8.5%), router markers 0, DRC 0 judged markers (36 of 140 windows), and the
 qualification change's SIGNOFF PASS. Open:
 
-* The top's spares. Every top built with them this day missed: a detailed
-  route that did not converge at the force strip's corner, a clock tree whose
-  strip leaves came 45 to 97 ps from the mean, or setup at the engine port
-  (``ie_out_ready``) 16 ps short, and the last build (run 12P) stopped in its
-  timing ECO on a router marker. Each tile build gave the top a new netlist,
-  since the top synthesizes against the tile's Liberty, and each fix moved
-  the top's clock tree and routes again. The fixes tried are in the run
-  record.
-* The top's qualification change (STATUS bit 6): it fitted on run 12H's top
-  and not on run 12J's, since only two clusters lie within 40 um of the
-  register port. It has no sign-off.
+* The top's spares. Every top built with them missed. In the first attempt:
+  a detailed route that did not converge at the force strip's corner, a
+  clock tree whose strip leaves came 45 to 97 ps from the mean, or setup at
+  the engine port (``ie_out_ready``) 16 ps short, and the last build (run
+  12P) stopped in its timing ECO on a router marker. The second attempt
+  (runs 12Q to 12XH; commit 5fb3f11 holds the flow of run 12XR) found the
+  cause of the route's misses, the force strip's congestion, which every
+  build shares (release 1.1's too), and kept the clusters out of it; it took
+  the spare flops off the clock while the tree is built and then gave them a
+  clock of their own. Its best build, run 12XR, passes the flow's reports and
+  the spare report (69 clusters, 1.76% of the area, farthest logic cell 38.1
+  um from a whole cluster), but sign-off's clock slew check fails at 82 flops
+  (94.5 ps at TT, limit 60) on the leaves that feed the spare clusters' clock
+  buffers, and its slack (setup +3.5 ps, hold +0.8 ps) is under the release
+  bars. Each change to the tree or to the buffering near the force strip
+  moved the detailed route there by 60 to 120 ps.
+* The top's qualification change (STATUS bit 6): it fitted, was routed and
+  checked clean on runs 12H, 12T and 12X, and has no sign-off. The fit now
+  gives a new register a spare flop of its own clock (run 12T had put a
+  ``clk`` register on a ``cfg_clk`` spare flop); the tile's change came out
+  byte for byte as before.
 * Flat timing, the top's cell classes, drop and power of release 1.2: not
   measured, since the top is release 1.1's.
 * Power. Sign-off's power of the block adds the specification's estimates of

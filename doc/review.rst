@@ -197,7 +197,11 @@ description gives ``+verilator+rand+reset+2 +verilator+seed+7`` for that run.
        the fit check (683 gates, ``g111`` a NAND2 without a free spare within
        20 um). The top's change (STATUS bit 6) fitted on run 12H's top and
        not on run 12J's (8 gates, one free NAND2 within 40 um of the register
-       port); it has no sign-off yet
+       port); on runs 12T and 12X, with three clusters by the register block,
+       it fitted, once the fit gave its new register a spare flop of its own
+       clock (run 12T first put it on a ``cfg_clk`` flop), and was proved,
+       routed and checked clean; it has no sign-off, since those tops are not
+       closed
    * - E2
      - release 1.0's placement rebuilt on release 1.0's own tile views
      - ``make check-pins-top`` and the top's frozen check, with the tile

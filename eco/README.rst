@@ -148,13 +148,18 @@ the stage stopped before routing with
 20 um are taken by other gates of the patch``.
 
 The top's qualification was not signed off. On the top of run 12J the stage
-found one changed register
-(``u_cfg_bridge.held_read_data[6]``) and one new one, a patch of 8 gates, but
-only one free NAND2 within 40 um of the register port, so the fit check
-stopped it. On the top of run 12H the same change fitted (6 gates and a flop on
-spare clusters 35 and 17), was proved, routed and checked clean, and no
-sign-off ran on it. Two top changes tried before were refused by the fit
-check: an ERROR bit for a write to an unmapped address (17 gates against the
-18 spare gates of the two clusters within 40 um of the register port, five of
-them NOR2 against two) and an ERROR bit for a write to CTRL without START (the
-same count).
+found one changed register (``u_cfg_bridge.held_read_data[6]``) and one new
+one, a patch of 8 gates, but only one free NAND2 within 40 um of the register
+port, so the fit check stopped it. On the top of run 12H the same change
+fitted (6 gates and a flop on spare clusters 35 and 17), was proved, routed
+and checked clean, and no sign-off ran on it. Two top changes tried before
+were refused by the fit check: an ERROR bit for a write to an unmapped
+address (17 gates against the 18 spare gates of the two clusters within 40 um
+of the register port, five of them NOR2 against two) and an ERROR bit for a
+write to CTRL without START (the same count). On the tops of runs 12T and 12X
+(*Release 1.2 runs of 12-25*, "The top, second attempt"), with three clusters
+within reach of every cell of the register block and its port, the change
+fitted on cluster 62 (6 gates and a ``clk`` spare flop), was proved, routed
+(16 nets) and checked clean; the stage's own timing look read +252.4 ps and
++302.3 ps at its two registers. Those tops did not close, and the top's
+release base holds no spares, so ``make metal-eco-top`` finds none there.

@@ -109,11 +109,93 @@ stage, since no top built with them passed, and builds the top on release
   the libraries' limits. The same flow in CI (commit 9b94f7e) would have
   stopped the same way, so the top's spares were taken out (commit 5198493).
 
-What the top needs next: the top's clock tree builds strip leaves whose
-lateness changes with a few sinks more or less, and the engine port's input
-path (``ie_out_ready``) and the force strip's corner are the first to fail.
-A top with spares needs a clock tree whose port register leaves are judged on
-routes, not on placement estimates, before its spares can be judged.
+The top, second attempt
+-----------------------
+
+A second attempt (12-25 17:37-20:30) took the causes above one at a time, on
+run 12M's tile views, each run judged at global route or at the flow's own
+reports before the next. Its runs were built in scratch clones of the
+project at 4 threads; commit 5fb3f11 holds the flow of run 12XR, and the
+commit after it takes the top's spare work out again, as 5198493 did.
+
+* Run 12Q, a diagnosis: release 1.1's top scripts on run 12M's tile views,
+  without spares. Its global routes overflowed by 1,236 tracks (release 1.1:
+  1,287; run 12P: 1,916), and global route's repair ended at -11.3 ps, so
+  the new tile's netlist is not the cause. In every build the overflow lies
+  in one place: the force strip (the engine port's output registers and
+  their multiplexers, 407 to 444 um, under tile 5's east end) and the mouth
+  of the channel between tiles 5 and 4 beside it; in release 1.1, 1,409 of
+  the 1,428 overflowed tracks of the congestion report lie there. Run 12P had
+  clusters at 403 and 449 um, on both sides of it; its worst path, from
+  ``ie_out_ready``, had an OA332 driving 39 fF round the congestion to a
+  NAND2 17 um away (-120.9 ps).
+* Run 12R: no cluster in the force strip or within 12 um of its ends, from
+  the core's edge up to the tile row (395.1 to 455.5 um); places just
+  outside the box reach its logic. Overflow 1,333 tracks. With the spare
+  flops among the clock tree's sinks, the tree stage put 169 hold buffers
+  into those rows (run 12Q: 47), and global route's repair ended at -34.2 ps
+  (``nl_rx_valid`` to the link receiver's clock gate).
+* Run 12S: the spare flops are off the clock while the tree is built, so the
+  tree is the logic's alone, and then join the leaf of the nearest flop that
+  no clock gate drives. Overflow 1,278 tracks, global route -3.1 ps, routed
+  -13.1 ps, timing ECO +4.4 ps. Sign-off's ``--only slack,clocks`` passed
+  slack (setup +6.0 ps, hold +2.6 ps) and failed the clock slew at 34 spare
+  flops' clock pins (80.3 ps at TT, limit 60): most flops of the top sit
+  behind clock gates, and a spare flop lay up to 125 um from a flop of its
+  leaf.
+* Run 12T: three clusters within 34 um of every cell of the register block
+  and its port (69 clusters in all). The top's qualification change fitted
+  (four NAND2 in reach), but the stage put its new register, which ``clk``
+  clocks, on a spare flop of ``cfg_clk``, and its timing look read -699.5 ps
+  on the crossing. The fit now gives a new register a spare flop of its own
+  clock; the change's register then took a ``clk`` spare flop (+320.3 ps).
+  The tile's qualification change came out byte for byte as before (final
+  DEF d93b8faa).
+* Runs 12U to 12Z: a spare flop joins the leaf of a free flop within 10 um
+  (runs 12U to 12W) or 20 um (runs 12X to 12Z), and every other cluster gets
+  a clock buffer of its own beside it:
+
+  - fed from the net above the nearest free leaf (run 12U): 14 such buffers
+    hung on one net in the band's east end, and a link register on a leaf of
+    that net came 43.6 ps late (the limit is 37);
+  - also from the clock gates' nets, two to a net (run 12V): the clusters
+    beside the force strip drew their clock from its gates, the detailed
+    route took 1,693 s and the ready input missed by 116.1 ps;
+  - from the free leaves outside the strips, one cluster to a leaf (runs 12W
+    and 12X): run 12W's timing ECO stopped on a buffer that it could not put
+    before a cluster's clock buffer; run 12X passed every report of the flow
+    (setup +7.5 ps, hold +5.3 ps, port registers within 32.5 ps of the
+    mean);
+  - from all three kinds, one or two to a net (runs 12Y and 12Z): a port
+    register came 48.7 ps late, or the ready input missed by 57.1 ps.
+
+* Run 12XR is run 12X with two changes in its recovery stage. The feed of one
+  cluster in the south-east corner ran 355 um from its leaf, and sign-off
+  read 0.0 ps of hold at FF at that cluster's spare flop's scan input, where
+  the flow read 14.6 ps (the cluster's clock buffer 117.1 ps here, 131.6 ps
+  there); the spare flops behind such buffers now keep 19 ps of hold at
+  their scan inputs in the flow (45 hold cells). The clock tree stage had
+  sized one spare flop to SLVT, which the spare report refuses; spare flops
+  go back to LVT there. The spare report then passed: 69 whole clusters,
+  117.2 um2 (1.76% of the other standard cells), farthest logic cell 38.05 um
+  from a whole cluster (bar 40). Sign-off's ``--only slack,clocks`` (20:14)
+  passed slack (setup +3.5 ps, hold +0.8 ps, both under the release bars of
+  +7.5 and +4.0 ps) and failed the clock slew at 82 flops of the feeding
+  leaves (94.5 ps at TT at ``u_output.read_index[6]``): the long feeds load
+  the leaves. The spare report's chain check also took a tile's scan output
+  for a break in the chain, and now takes a tile's scan pins as chain ends.
+* Run 12XH: on feeds over 40 um, a buffer beside the leaf's own and one every
+  100 um to the cluster. The detailed route moved again: -69.9 ps at the
+  ready input, and the timing ECO stopped on three router markers.
+
+What the top needs next: its spare flops need a clock that neither moves the
+logic's tree nor loads its leaves, in a top whose free clock leaves are few
+(68 of 138 spare flops lie within 20 um of a free flop), and the force
+strip's congestion has to leave room for the routes to change. Each attempt
+here that touched the tree or the buffering near the force strip moved the
+detailed route there by 60 to 120 ps. Widening the force strip's region, or
+a tree built with the spare flops' leaves placed by hand away from the
+strips, were not tried.
 
 The metal-only ECO stage
 ------------------------
@@ -145,7 +227,13 @@ changes (an ERROR bit for a write to an unmapped address, and one for a write
 to CTRL without START) needed 17 gates, five of them NOR2, where the two
 clusters within 40 um of the register port hold 18 gates and two NOR2. The
 register block, spread over 180 um of the band, has fewer clusters near its
-port than such a change needs.
+port than such a change needs. With three clusters within reach of every cell
+of the register block and its port (runs 12T and 12X of the second attempt)
+the change fitted: 6 gates (1 NAND2, 1 NOR2, 2 INV, 2 AOI21) and a flop on
+cluster 62, with four free NAND2 and four NOR2 in reach; it was proved, routed
+(16 nets, 0 router markers) and checked, and the stage's timing look read
++252.4 ps at ``u_cfg_bridge.held_read_data[6]`` and +302.3 ps at the new
+register (run 12X). It was not signed off, since neither top is closed.
 
 Release runs
 ------------

@@ -189,13 +189,31 @@ date, time   level    stage reached       RTL         WNS     TNS     hold    ov
 12-25 16:24  top      routed, run 12P     2a1f879     -120.9  -533    +3.9    --        0      --
                       (spares), stopped
                       in its ECO
+12-25 17:40  top      global route, run   2a1f879     -11.3   -35.6   +5.8    1,236     --     --
+                      12Q (no spares)
+12-25 17:45  top      global route, run   2a1f879     -34.2   -93.0   +7.0    1,333     --     --
+                      12R (keep-out)
+12-25 17:57  top      final, run 12S      2a1f879     +9.4    0       +6.7    1,278     0      --
+12-25 18:10  top      sign-off subset,    2a1f879     +6.0    --      +2.6    --        --     --
+                      run 12S, FAIL
+                      (clock slew)
+12-25 19:22  top      final, run 12X      2a1f879     +7.5    0       +5.3    1,455     0      --
+12-25 20:14  top      sign-off subset,    2a1f879     +3.5    --      +0.8    --        --     --
+                      run 12XR, FAIL
+                      (clock slew),
+                      5fb3f11
+12-25 20:26  top      routed, run 12XH,   2a1f879     -69.9   -297.0  +6.3    1,451     0      --
+                      stopped in its ECO
 ===========  =======  ==================  ==========  ======  ======  ======  ========  =====  ================
 
 Notes on the rows:
 
 * Rows from 12-25 12:11 on: the runs of release 1.2, described in *Release
-  1.2 runs of 12-25* and named there 12A to 12P; times are those at which each
-  run ended. The tile's sign-off subset row is ``--only slack,clocks``.
+  1.2 runs of 12-25* and named there 12A to 12XH; times are those at which each
+  run ended. The sign-off subset rows are ``--only slack,clocks``. The top's
+  rows from 17:40 on are the second attempt, built in scratch clones; run
+  12XR is the flow of commit 5fb3f11, and the overflow of the final rows is
+  that of their global route stage.
 * Rows from 12-24 23:33 on: the runs of release 1.1, described in *Release
   1.1 runs of 12-25* and named there 11A to 11L and 11Z1 to 11Z3 (route a to
   c: release 1.0's global route routed again); times are those at which each

@@ -188,14 +188,10 @@ proc held_constant {inst} {
 }
 
 # A buffer comes out by odb: its loads go to its input net. What is kept allows it to be
-# put back exactly, with its own name, place, nets and group: a buffer in a strip that
-# came back without its strip's group was taken out of the strip by the legalizer, 32.6
-# um away, and its end missed setup by 84 ps (release 1.2, run 12E).
+# put back exactly, with its own name, place and nets.
 proc take_out_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  set group [$inst getGroup]
-  set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
   lassign [$inst getLocation] x y
   set loads {}
   foreach iterm [$output getITerms] {
@@ -206,17 +202,14 @@ proc take_out_buffer {inst} {
     }
   }
   set record [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] \
-    [$input getName] [$output getName] $loads $group_name]
+    [$input getName] [$output getName] $loads]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
   return $record
 }
 proc put_back_buffer {record} {
-  lassign $record name master_name x y orient input_name output_name loads group_name
+  lassign $record name master_name x y orient input_name output_name loads
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
-  if {$group_name ne ""} {
-    [$::block findGroup $group_name] addInst $inst
-  }
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -818,51 +811,6 @@ foreach net_name [add_rail_vias $block] {
 }
 route_again $touched_nets $reports rerouted
 
-# Scan inputs of the spare flops behind their clusters' own clock buffers (clock_tree.tcl).
-# Such a buffer is fed over a long wire, up to 355 um, whose delay this stage's extraction
-# reads shorter than sign-off's: at spare_42_flop_a/SI this stage read 14.6 ps of hold at
-# FF where sign-off read 0.0 ps (run 12X; the buffer's delay 117.1 ps here, 131.6 ps
-# there). Each such input keeps the hold bar (4.0 ps) plus that gap, rounded up, and a
-# hold cell goes in front of one that does not, twice at most.
-set spare_hold_margin 19.0
-set spare_hold_cells 0
-for {set round 1} {$round <= 2} {incr round} {
-  set short {}
-  foreach inst [$block getInsts] {
-    if {![string match "spare_*" [$inst getName]] || ![string match "SDF*" [[$inst getMaster] getName]]} {
-      continue
-    }
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net eq "NULL" || ![string match "clock_spare_*" [[[$clock_net getFirstOutput] getInst] getName]]} {
-      continue
-    }
-    set pin_name "[$inst getName]/SI"
-    set slack [pin_slack $pin_name min]
-    if {$slack < $spare_hold_margin} {
-      lappend short $pin_name $slack
-    }
-  }
-  if {[llength $short] == 0} {
-    break
-  }
-  global_route -start_incremental
-  set reroute [dict create]
-  set new_cells {}
-  foreach {pin_name slack} $short {
-    set buffer [insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [list [get_pins $pin_name]] \
-      -buffer_name hold -net_name hold_net]
-    set inst [$block findInst [get_full_name $buffer]]
-    lappend new_cells $inst
-    note_reroute [[$inst findITerm A] getNet]
-    note_reroute [[$inst findITerm Y] getNet]
-    puts $log "hold buffer added: [$inst getName] in front of $pin_name ($slack ps, spare margin)"
-    incr spare_hold_cells
-  }
-  legalize $new_cells
-  route_again $reroute $reports rerouted_spare_$round
-}
-puts "recover: $spare_hold_cells hold buffers added in front of spare flops' scan inputs"
-
 # Ends that the new wires left under their margin, or worse than they were: the changes on
 # their paths are undone, and an end still under its hold margin gets a hold buffer in
 # front of its pin. Those cells are placed and their nets routed again, twice at most.
@@ -1071,25 +1019,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_counts "after the SLVT swap"
 report_broken "after the SLVT swap"
-
-# The spare mix is LVT. The clock tree stage's SLVT repair may size a spare flop to SLVT
-# (run 12X: spare_42_flop_b as SDFHx4_ASAP7_75t_SL, on the scan links alone, since its
-# data input is tied), and the swap above keeps it where a scan link would lose its
-# margin. Spare flops go back to the LVT cell of their size here, whatever the margin:
-# only their scan links run through them, at the shift clock's 10 ns.
-set spare_lvt 0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[string match "spare_*" [$inst getName]] && [string match "SDFH*_ASAP7_75t_SL" $master_name]} {
-    set lvt [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master_name]
-    replace_cell [$inst getName] $lvt
-    puts $log "spare flop to LVT: [$inst getName] ($master_name to $lvt)"
-    incr spare_lvt
-  }
-}
-puts "recover: $spare_lvt spare flops back to LVT"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 close $log
 
 # The database, netlist and parasitics. end_route_stage finds the rows full and no

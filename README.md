@@ -98,8 +98,13 @@ change through it to SIGNOFF PASS of its own configuration (28 passed). The
 top is not done: every top built with spares missed (a route that did not
 converge, clock tree leaves far from the mean, or setup at the engine port),
 so the block stays release 1.1's, built on release 1.1's tile, and the new
-tile reaches the chip only with a new top. `make signoff` from a clean
-checkout was not run for release 1.2. The release notes list what is open.
+tile reaches the chip only with a new top. A second attempt found the cause of
+the route's misses (the force strip's congestion, shared by every build) and
+kept the clusters out of it; its best top, run 12XR (the flow of commit
+5fb3f11), passes the flow's reports and the spare report but fails sign-off's
+clock slew check at 82 flops (94.5 ps at TT, limit 60) and the release bars
+of setup and hold. `make signoff` from a clean checkout was not run for
+release 1.2. The release notes list what is open.
 
 Release 1.1 is commit b6802e6 (*Release 1.1 runs of 12-25*): a new
 implementation of the top from its placement on, for area and power, with
