@@ -91,7 +91,7 @@ qualification change's SIGNOFF PASS. Open:
   clock tree whose strip leaves came 45 to 97 ps from the mean, or setup at
   the engine port (``ie_out_ready``) 16 ps short, and the last build (run
   12P) stopped in its timing ECO on a router marker. The second attempt
-  (runs 12Q to 12XH; commit 5fb3f11 holds the flow of run 12XR) found the
+  (runs 12Q to 12XT; commit 5fb3f11 holds the flow of run 12XR) found the
   cause of the route's misses, the force strip's congestion, which every
   build shares (release 1.1's too), and kept the clusters out of it; it took
   the spare flops off the clock while the tree is built and then gave them a
@@ -100,8 +100,11 @@ qualification change's SIGNOFF PASS. Open:
   um from a whole cluster), but sign-off's clock slew check fails at 82 flops
   (94.5 ps at TT, limit 60) on the leaves that feed the spare clusters' clock
   buffers, and its slack (setup +3.5 ps, hold +0.8 ps) is under the release
-  bars. Each change to the tree or to the buffering near the force strip
-  moved the detailed route there by 60 to 120 ps.
+  bars; its whole sign-off failed only clocks and record (29 passed, drc and
+  lvs among them; power 436.43 mW, drop 1.53%). A tree of the spare flops' own (run 12XT) passed sign-off's clock
+  checks, but its route missed at the force strip. Each change to the tree
+  or to the buffering near the force strip moved the detailed route there by
+  60 to 120 ps, so the force strip's congestion comes first.
 * The top's qualification change (STATUS bit 6): it fitted, was routed and
   checked clean on runs 12H, 12T and 12X, and has no sign-off. The fit now
   gives a new register a spare flop of its own clock (run 12T had put a

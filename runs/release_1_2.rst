@@ -112,7 +112,7 @@ stage, since no top built with them passed, and builds the top on release
 The top, second attempt
 -----------------------
 
-A second attempt (12-25 17:37-20:30) took the causes above one at a time, on
+A second attempt (12-25 17:37-21:15) took the causes above one at a time, on
 run 12M's tile views, each run judged at global route or at the flow's own
 reports before the next. Its runs were built in scratch clones of the
 project at 4 threads; commit 5fb3f11 holds the flow of run 12XR, and the
@@ -184,18 +184,40 @@ commit after it takes the top's spare work out again, as 5198493 did.
   leaves (94.5 ps at TT at ``u_output.read_index[6]``): the long feeds load
   the leaves. The spare report's chain check also took a tile's scan output
   for a break in the chain, and now takes a tile's scan pins as chain ends.
+  A whole sign-off of run 12XR in its scratch clone (20:40-22:00, release
+  1.0's placement and run 12M's tile views and report given by ``-D``):
+  SIGNOFF FAIL pfe_top, 29 passed; failed: clocks (the slew above) and record
+  (excepted endpoints 1,428 against the recorded 1,432). Every other check
+  passed, drc (4,892 s), lvs, frozen, equiv and mutants among them: power
+  436.43 mW (+0.6% on release 1.1's 433.64), drop 1.53%, cell area 6,501.2
+  um2, port register skew 31.7 ps.
 * Run 12XH: on feeds over 40 um, a buffer beside the leaf's own and one every
   100 um to the cluster. The detailed route moved again: -69.9 ps at the
   ready input, and the timing ECO stopped on three router markers.
 
-What the top needs next: its spare flops need a clock that neither moves the
-logic's tree nor loads its leaves, in a top whose free clock leaves are few
-(68 of 138 spare flops lie within 20 um of a free flop), and the force
-strip's congestion has to leave room for the routes to change. Each attempt
-here that touched the tree or the buffering near the force strip moved the
-detailed route there by 60 to 120 ps. Widening the force strip's region, or
-a tree built with the spare flops' leaves placed by hand away from the
-strips, were not tried.
+* Run 12XT (21:15, in a scratch clone, not committed): the flow of 5fb3f11
+  with the spare flops on a tree of their own, built by the tree builder
+  from a buffer on their clock's port net once the logic's tree stands, and
+  four delay cells in front of it (the spare flops' mean arrival 625.2 ps
+  against the registers' 632.2 ps, placement estimate). The tree stage ended
+  at +0.2 ps and global route at -7.2 ps, but the detailed route missed at
+  the ready input by 75.0 ps (``ie_out_ready`` to
+  ``u_ie_port.ie_out_data[72]``), as in runs 12P, 12V and 12XH, and the
+  final top of the flow by 29.8 ps. Sign-off's ``--only clocks`` on that
+  final top (21:38) passed, 16 of 16: clock pin slew 37.9 ps at TT (limit
+  60), port register skew 31.0 ps at SS (limit 37.0; the release bar is
+  17.1).
+
+What the top needs next: the force strip's congestion comes first. Every
+build overflows there, and every change to the tree or to the buffering
+moved the detailed route there by 60 to 120 ps at the engine port's ready
+input; a top with spares can be judged only once that route holds. Widening
+the force strip's region along the edge, or keeping other cells out of the
+rows round it, were not tried. For the spare flops' clock, a tree of their
+own (run 12XT) leaves the logic's tree and leaves as they were, and passed
+sign-off's clock checks; the port register skew (31.0 ps) stays over the
+release bar of 17.1 ps in each top of this attempt that sign-off measured
+(35.6, 31.7 and 31.0 ps in runs 12S, 12XR and 12XT).
 
 The metal-only ECO stage
 ------------------------

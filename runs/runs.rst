@@ -204,13 +204,23 @@ date, time   level    stage reached       RTL         WNS     TNS     hold    ov
                       5fb3f11
 12-25 20:26  top      routed, run 12XH,   2a1f879     -69.9   -297.0  +6.3    1,451     0      --
                       stopped in its ECO
+12-25 21:15  top      routed, run 12XT    2a1f879     -75.0   -580.7  +4.7    1,507     0      --
+                      (spare tree)
+12-25 21:38  top      sign-off subset     2a1f879     --      --      --      --        --     --
+                      (clocks only), run
+                      12XT, PASS
+12-25 22:00  top      sign-off, whole,    2a1f879     +3.5    --      +0.8    --        0      6,501.2
+                      run 12XR, FAIL
+                      (clocks, record),
+                      5fb3f11
 ===========  =======  ==================  ==========  ======  ======  ======  ========  =====  ================
 
 Notes on the rows:
 
 * Rows from 12-25 12:11 on: the runs of release 1.2, described in *Release
-  1.2 runs of 12-25* and named there 12A to 12XH; times are those at which each
-  run ended. The sign-off subset rows are ``--only slack,clocks``. The top's
+  1.2 runs of 12-25* and named there 12A to 12XT; times are those at which each
+  run ended. The sign-off subset rows are ``--only slack,clocks`` but for
+  run 12XT's, which is ``--only clocks``. The top's
   rows from 17:40 on are the second attempt, built in scratch clones; run
   12XR is the flow of commit 5fb3f11, and the overflow of the final rows is
   that of their global route stage.

@@ -103,7 +103,8 @@ the route's misses (the force strip's congestion, shared by every build) and
 kept the clusters out of it; its best top, run 12XR (the flow of commit
 5fb3f11), passes the flow's reports and the spare report but fails sign-off's
 clock slew check at 82 flops (94.5 ps at TT, limit 60) and the release bars
-of setup and hold. `make signoff` from a clean checkout was not run for
+of setup and hold (its whole sign-off: SIGNOFF FAIL, 29 passed; failed clocks
+and record). `make signoff` from a clean checkout was not run for
 release 1.2. The release notes list what is open.
 
 Release 1.1 is commit b6802e6 (*Release 1.1 runs of 12-25*): a new
