@@ -45,13 +45,10 @@ TOP_SHIFT_SDC := constraints/pfe_top.shift.sdc
 SRAM_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram_256x64.lef
 SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 
-# The tile's abstract and timing views, which the top's synthesis waits for. The top
-# stays at release 1.1 while its spare cells are not closed, so it is built on the tile
-# of release 1.1, rebuilt from that commit (make views-release-1.1 in flow/release.mk),
-# and not on the tile of this build, which holds release 1.2's spares. Give
-# TOP_TILE_VIEWS=build/pfe_tile/views TOP_TILE_TARGET=views-tile for the new tile.
-TOP_TILE_VIEWS ?= $(BUILD)/release-1.1/build/pfe_tile/views
-TOP_TILE_TARGET ?= views-release-1.1
+# The tile's abstract and timing views, from the tile's flow (make views-tile), which
+# the top's synthesis waits for.
+TOP_TILE_VIEWS ?= $(BUILD)/pfe_tile/views
+TOP_TILE_TARGET ?= views-tile
 TILE_LEF := $(TOP_TILE_VIEWS)/pfe_tile.lef
 TILE_LIB_SS := $(TOP_TILE_VIEWS)/pfe_tile_ss.lib
 
@@ -150,6 +147,8 @@ endef
 place-top: resize-top
 	@$(call top_stage,timing,repair_timing.tcl,$(TOP_STAGES)/resized.odb)
 	$(top_reports)
+	@$(call top_stage,spares,spares.tcl,$(TOP_STAGES)/placed.odb,flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl)
+	@grep '^spares:' $(TOP_LOGS)/spares.log
 
 report-top:
 	$(top_reports)
@@ -176,13 +175,14 @@ top_late_stage = $(call top_run,$(1),$(3) flow/pfe_top/$(2) flow/pfe_top/read.tc
   env $(top_session) $(top_late_session) $(5) TOP_INPUT=$(3) $(call tool_layout,flow/pfe_top/$(2)))
 
 clock-tree-top: place-top
-	@$(call top_late_stage,clock_tree,clock_tree.tcl,$(TOP_STAGES)/placed.odb,flow/pfe_top/clock_latency.tcl \
+	@$(call top_late_stage,clock_tree,clock_tree.tcl,$(TOP_STAGES)/spares.odb,flow/pfe_top/clock_latency.tcl \
 	  flow/pfe_top/scan_reorder.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_chain_check.tcl)
 	@grep -E '^clock tree: legal places' $(TOP_LOGS)/clock_tree.log
 	@grep -A3 -E '^after clock tree repair' $(TOP_LOGS)/clock_tree.log
 
 global-route-top: clock-tree-top
-	@$(call top_late_stage,global_route,global_route.tcl,$(TOP_STAGES)/clock_tree.odb)
+	@$(call top_late_stage,global_route,global_route.tcl,$(TOP_STAGES)/clock_tree.odb,flow/pfe_top/clock_latency.tcl)
+	@grep -E '^global route: ' $(TOP_LOGS)/global_route.log
 	@grep -A3 -E '^after global route repair' $(TOP_LOGS)/global_route.log
 
 route-top: global-route-top
@@ -228,12 +228,12 @@ recover-top: eco-top
 
 # The stages whose DEF md5 and slack reports-top writes into reports/stage_record.txt,
 # so that a rebuild can be compared with a release stage by stage
-TOP_RECORD_STAGES := floorplan scan grid global resized placed clock_tree global_route routed eco final
+TOP_RECORD_STAGES := floorplan scan grid global resized placed spares clock_tree global_route routed eco final
 
 # The project's own reports on the final top (after the ECO): limits of the floorplan,
 # utilization, SLVT share and timing at both corners on the extracted parasitics (reports/final_*),
 # skew and insertion delay across the levels at each corner (reports/clock_levels_*),
-# and the picture of the routed top.
+# and the pictures of the routed top (the spare cells in magenta in pfe_top_spares.png).
 TOP_REPORT_INPUTS := $(TOP_STAGES)/final.odb $(TOP_STAGES)/final.spef $(TOP_REPORTS)/recover/markers.txt \
   flow/pfe_top/report_placed.tcl flow/scripts/router_markers.tcl \
   flow/pfe_top/read.tcl flow/scripts/timing_summary.tcl $(TOP_FUNC_SDC) $(TOP_FAST_LIBS) $(wildcard signoff/pending)
@@ -268,11 +268,14 @@ reports-top: recover-top
 	else \
 	  cp $(TOP_REPORTS)/pfe_top_routed_full.png $(TOP_REPORTS)/pfe_top_routed.png; \
 	fi
+	@$(PIN) klayout -zz -r $(ROOT)/flow/scripts/picture.py -rd lefs="$(TECH_LEF) $(TOP_LEFS)" \
+	  -rd def=$(ROOT)/$(TOP_STAGES)/final.def -rd image=$(ROOT)/$(TOP_REPORTS)/pfe_top_spares.png > $(TOP_LOGS)/picture_spares.log 2>&1 || \
+	  { tail -5 $(TOP_LOGS)/picture_spares.log; exit 1; }
 
 # The cells that the layout stages add to the synthesized netlist, by class and by the
 # stage that added them, the SLVT cells by the setup slack through them, and the hold
 # buffers by the mode and the path that need them (reports/added_cells.txt)
-TOP_STAGE_ORDER := floorplan scan global resized placed clock_tree global_route routed eco
+TOP_STAGE_ORDER := floorplan scan global resized placed spares clock_tree global_route routed eco
 TOP_STAGE_DEFS := $(foreach stage,$(TOP_STAGE_ORDER),$(TOP_STAGES)/$(stage).def)
 cells-top: recover-top
 	@$(call top_run,added_cells,$(TOP_STAGES)/final.odb $(TOP_STAGES)/final.spef $(TOP_STAGE_DEFS) \
@@ -325,7 +328,7 @@ flat-timing: views-sdc-top
 # they follow it, and so does the four-state reset check of the final netlist. TOP_SIGNOFF_FLAGS=--record renews the top's row of
 # runs/signoff.csv.
 TOP_SIGNOFF_FLAGS ?=
-signoff-top: gds-top reports-top scan-test-top views-top check-pins-top
+signoff-top: gds-top reports-top scan-test-top views-top check-pins-top spares-report-top
 	$(PIN) $(SIGNOFF) run signoff/pfe_top.toml -j $(TOP_SIGNOFF_JOBS) -D tile_views=$(TOP_TILE_VIEWS) \
 	  $(TOP_SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff
 	@$(MAKE) --no-print-directory flat-timing views-check-top reset-check-top
@@ -372,17 +375,19 @@ early-top: place-top
 TOP_EQUIVALENCE_LIBS := $(SS_LIBS) $(SRAM_LIBS) $(TILE_LIB_SS)
 
 # Equivalence of the top's last netlist, the routed one, with its RTL, tiles and SRAMs
-# at their pins. The scan outputs leave both, since the stitched chains drive them.
+# at their pins. The scan outputs leave both, since the stitched chains drive them, and
+# the free spare cells leave the netlist (flow/scripts/drop_spares.py).
 equiv-top: recover-top
 	@mkdir -p $(TOP_BUILD)/reference
 	@$(call tool_top_reference,$(TOP_BUILD)/reference/ref.v) > $(TOP_LOGS)/reference.log 2>&1 || \
 	  { tail -20 $(TOP_LOGS)/reference.log; exit 1; }
-	@env $(top_session) TOP_INPUT=$(TOP_STAGES)/final.odb TOP_EQUIVALENCE_NETLIST=$(TOP_BUILD)/reference/final.v \
+	@env $(top_session) TOP_INPUT=$(TOP_STAGES)/final.odb TOP_EQUIVALENCE_NETLIST=$(TOP_BUILD)/reference/final_spares.v \
 	  $(call tool_layout,flow/pfe_top/equivalence_netlist.tcl) > $(TOP_LOGS)/equivalence_netlist.log 2>&1 || \
 	  { tail -20 $(TOP_LOGS)/equivalence_netlist.log; exit 1; }
+	@python3 flow/scripts/drop_spares.py $(TOP_BUILD)/reference/final_spares.v $(TOP_BUILD)/reference/final.v
 	@$(call tool_top_equivalence,$(TOP_BUILD),$(TOP_BUILD)/reference/final.v,$(TOP_BUILD)/reference/ref.v)
 
 # The top's flow at full size through detailed routing and the timing ECO, then its
 # checks: unrouted nets stop route-top and eco-top, and reports-top stops on router
 # markers or a negative slack that the pending list does not hold.
-ci-top: place-top check-sources-top early-top recover-top reports-top equiv-top scan-test-top
+ci-top: place-top check-sources-top early-top recover-top reports-top equiv-top scan-test-top spares-report-top

@@ -70,6 +70,21 @@ foreach iterm $tile_pins {
   $iterm disconnect
 }
 
+# The spare flops' clock pins, off their clock while the tree builder works: the tree
+# is then built for the logic alone, and the spare flops get a tree of their own once
+# it stands (below). Spare flops among the tree's sinks moved its strip leaves with a
+# few sinks more or less (link transmit leaves 64 to 97 ps late in runs 12G and 12K;
+# engine port leaves early in run 12M) and drew hold buffers into the force strip.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match "spare_*" [$inst getName]] && [string match "SDF*" [[$inst getMaster] getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    lappend spare_flops $inst [[$clock_pin getNet] getName]
+    $clock_pin disconnect
+  }
+}
+puts "clock tree: [expr {[llength $spare_flops] / 2}] spare flops off the clock while the tree is built"
+
 # The register trees. Branches behind the clock gates are balanced against the rest,
 # and the SRAMs' clock pins are sinks like the flops'.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -439,6 +454,61 @@ dict for {name inst} $port_flops {
 }
 estimate_parasitics -placement
 puts "clock tree: $port_moves port registers moved to another leaf"
+
+# The spare flops get a tree of their own, from a buffer on their clock's port net,
+# built once the logic's tree stands, and delay cells in front of it until their mean
+# arrival is no more than 12 ps before the top's registers'. Hung on the leaves of the
+# logic's tree instead, or on buffers of their own fed from those leaves over up to
+# 355 um, they broke the clock slew limit at 82 flops of the feeding leaves (94.5 ps at
+# TT, limit 60; run 12XR), and every change of those feeds moved the detailed route
+# (runs 12U to 12XH). On a tree of their own they leave the logic's tree as it was and
+# passed sign-off's clock checks (runs 12XT and 13E).
+set spare_nets {}
+set spare_roots [dict create]
+foreach {inst root} $spare_flops {
+  dict set spare_roots $root 1
+}
+foreach root [dict keys $spare_roots] {
+  set bterm [$block findBTerm $root]
+  set box [$bterm getBBox]
+  set bx [expr {[um [$box xMin]] + 3.0}]
+  set by [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set net [new_net "clock_spares_$root"]
+  clock_buffer "clock_spares_$root" BUFx12f_ASAP7_75t_L $bx $by [$bterm getNet] $net
+  foreach {inst flop_root} $spare_flops {
+    if {$flop_root eq $root} {
+      [$inst findITerm CLK] connect $net
+    }
+  }
+  lappend spare_nets "clock_spares_$root"
+}
+clock_tree_synthesis -clk_nets $spare_nets -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
+  -max_skew $env(TOP_MAX_SKEW) -max_slew $env(TOP_CLOCK_SLEW) -no_inverters {*}$env(TOP_CTS_OPTIONS)
+detailed_placement
+estimate_parasitics -placement
+set spare_delays 0
+foreach root [dict keys $spare_roots] {
+  set pins {}
+  foreach {inst flop_root} $spare_flops {
+    if {$flop_root eq $root} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  set reference [expr {$root eq "clk" ? $register_pins : [register_clock_pins $root]}]
+  for {set round 0} {$round < 30} {incr round} {
+    lassign [arrival_statistics $pins] spare_mean
+    lassign [arrival_statistics $reference] reference_mean
+    puts [format "clock tree: spare flops of %s at %.1f ps, registers at %.1f ps" $root $spare_mean $reference_mean]
+    if {$spare_mean >= $reference_mean - 12.0} {
+      break
+    }
+    delay_in_front [$block findInst "clock_spares_${root}_buffer"] "clock_spares_${root}_delay_$round"
+    incr spare_delays
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+puts "clock tree: [expr {[llength $spare_flops] / 2}] spare flops on trees of their own, $spare_delays delay cells in front"
 
 # the scan pieces by leaf clock net, before hold repair
 source [file dirname [info script]]/scan_reorder.tcl

@@ -39,6 +39,51 @@ foreach bterm [$block getBTerms] {
 }
 puts "global placement: $port_buffers port buffers kept from removal"
 
+# A port buffer joins the strip of the cells that it serves, where its pin lies along
+# that strip, so that it stays at its pin: left out, it was kept out of the strip's
+# region and lay at one of its ends.
+proc strip_along {group bterm} {
+  if {![string match *_strip [$group getName]]} {
+    return 0
+  }
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x >= [$box xMin] && $x <= [$box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set joined 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer getGroup] ne "NULL"} {
+      continue
+    }
+    foreach other [$buffer getITerms] {
+      set other_net [$other getNet]
+      if {$other_net eq "NULL" || $other_net eq $net || [$other_net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach neighbour [$other_net getITerms] {
+        set group [[$neighbour getInst] getGroup]
+        if {[$neighbour getInst] ne $buffer && $group ne "NULL" && [$buffer getGroup] eq "NULL"
+            && [strip_along $group $bterm]} {
+          $group addInst $buffer
+          incr joined
+        }
+      }
+    }
+  }
+}
+puts "global placement: $joined port buffers joined the strip of the cells that they serve"
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1

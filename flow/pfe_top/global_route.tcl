@@ -22,6 +22,81 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
+# The levels balanced again, on the global routes. The clock tree stage balances the
+# top's registers against the tiles' on placement estimates, which the routed top missed
+# by 25 to 40 ps: the tiles' registers came 10.9 ps early in release 1.1 and 28.6 ps late
+# on release 1.2's first build (run 12F), while the global routes of that build had
+# foretold 26.6 ps. A delay cell goes in front of the early side, at the clk pin, until
+# the levels lie within the tolerance.
+source [file dirname [info script]]/clock_latency.tcl
+set tile_liberty [tile_liberty $env(TOP_LIBS)]
+set register_pins [register_clock_pins clk]
+proc level_difference {} {
+  lassign [arrival_statistics $::register_pins] register_mean
+  set sum 0.0
+  dict for {name values} [tile_register_arrivals $::tile_liberty] {
+    set sum [expr {$sum + [lindex $values 4]}]
+  }
+  expr {$register_mean - $sum / 8}
+}
+proc delay_in_front {side} {
+  set clock_net [[$::block findBTerm clk] getNet]
+  set tile_side {}
+  set register_side {}
+  foreach iterm [$clock_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string match clock_spine_* $name] || [string match clock_tile_delay_* $name]} {
+      lappend tile_side $iterm
+    } else {
+      lappend register_side $iterm
+    }
+  }
+  # The register side holds the registers' tree and the spare flops' own, which follows
+  # the registers' arrival, so a delay cell goes in front of both.
+  set loads [expr {$side eq "tile" ? $tile_side : $register_side}]
+  set load [lindex $loads 0]
+  set count 1
+  while {[$::block findInst clock_${side}_delay_${count}_buffer] ne "NULL"} {
+    incr count
+  }
+  set name clock_${side}_delay_${count}
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_buffer]
+  $inst setLocation {*}[[$load getInst] getLocation]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  foreach load $loads {
+    set held [[$load getInst] isDoNotTouch]
+    [$load getInst] setDoNotTouch 0
+    $load disconnect
+    $load connect $net
+    [$load getInst] setDoNotTouch $held
+  }
+  [$inst findITerm A] connect $clock_net
+  [$inst findITerm Y] connect $net
+  [$inst findITerm VDD] connect [$::block findNet VDD]
+  [$inst findITerm VSS] connect [$::block findNet VSS]
+  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
+  return ${name}_buffer
+}
+set_placement_padding -global -left 1 -right 1
+global_route -start_incremental
+for {set delays 0} {1} {incr delays} {
+  set difference [level_difference]
+  puts [format "global route: top registers less tile registers %+.1f ps" $difference]
+  if {abs($difference) < $env(TOP_LEVEL_TOLERANCE) || $delays >= 4} {
+    break
+  }
+  set cell [delay_in_front [expr {$difference > 0 ? "tile" : "register"}]]
+  puts "global route: $cell in front of the early side"
+  detailed_placement
+  estimate_parasitics -global_routing
+}
+if {abs($difference) >= $env(TOP_LEVEL_TOLERANCE)} {
+  error [format "global route: the levels stay %+.1f ps apart after %d delay cells" $difference $delays]
+}
+
 # Repair on the global routes: setup with scan_en held at 0, hold with it free, then
 # legal places and routes for the changed nets. No electrical repair here: on the
 # global routes it buffered 20,000 of the 48,000 nets of the top against coupling over
@@ -30,8 +105,6 @@ report_worst_slack -min -digits 1
 # The repair runs inside an incremental global route, so that only the nets that it
 # changes are routed again, on the routes that it timed: routing every net afresh
 # after the repair threw the slack from about -40 to -90 and -150 ps (runs K, L).
-set_placement_padding -global -left 1 -right 1
-global_route -start_incremental
 repair_timing -setup -setup_margin 0
 free_scan_enable
 # No mode times scan_en's own paths: both sign-off modes hold it constant, and the

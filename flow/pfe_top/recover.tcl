@@ -188,10 +188,14 @@ proc held_constant {inst} {
 }
 
 # A buffer comes out by odb: its loads go to its input net. What is kept allows it to be
-# put back exactly, with its own name, place and nets.
+# put back exactly, with its own name, place, nets and group: a buffer in a strip that
+# came back without its strip's group was taken out of the strip by the legalizer, 32.6
+# um away, and its end missed setup by 84 ps (release 1.2, run 12E).
 proc take_out_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
+  set group [$inst getGroup]
+  set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
   lassign [$inst getLocation] x y
   set loads {}
   foreach iterm [$output getITerms] {
@@ -202,14 +206,17 @@ proc take_out_buffer {inst} {
     }
   }
   set record [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] \
-    [$input getName] [$output getName] $loads]
+    [$input getName] [$output getName] $loads $group_name]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
   return $record
 }
 proc put_back_buffer {record} {
-  lassign $record name master_name x y orient input_name output_name loads
+  lassign $record name master_name x y orient input_name output_name loads group_name
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
+  if {$group_name ne ""} {
+    [$::block findGroup $group_name] addInst $inst
+  }
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -275,10 +282,20 @@ proc plain {name} {
   string map {\\ ""} $name
 }
 
+# An end is a register's pin or an output port (a port looked up as a pin names nothing,
+# and stopped the stage in run 13D).
+proc end_object {end} {
+  set object [get_pins -quiet $end]
+  if {[llength $object] == 0} {
+    set object [get_ports -quiet $end]
+  }
+  return $object
+}
+
 # the nets on the worst path to an end
 proc path_nets {kind corner end} {
   set nets {}
-  set path [lindex [find_timing_paths -path_delay $kind -corner $corner -to [get_pins $end] -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay $kind -corner $corner -to [end_object $end] -group_path_count 1] 0]
   if {$path eq ""} {
     return {}
   }
@@ -445,7 +462,7 @@ proc hold_ends {name corner} {
   return [list ok $ends]
 }
 proc end_slack {end kind corner} {
-  set path [lindex [find_timing_paths -path_delay $kind -corner $corner -to [get_pins $end] -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay $kind -corner $corner -to [end_object $end] -group_path_count 1] 0]
   if {$path eq ""} {
     return 1e6
   }
@@ -811,6 +828,78 @@ foreach net_name [add_rail_vias $block] {
 }
 route_again $touched_nets $reports rerouted
 
+# The scan paths into and out of the spare flops. The spare flops have a clock tree of
+# their own (clock_tree.tcl), spread over the whole top, whose arrival this stage's
+# extraction reads a few ps apart from sign-off's: on the path from spare_19_flop_a/QN
+# to the next flop's scan input this stage read 8.5 ps of hold at FF where sign-off read
+# 3.0 ps (run 13B). So each scan input that a spare flop feeds, through buffers and
+# inverters, and each spare flop's own scan input keep the hold bar (4.0 ps) plus that
+# gap, rounded up, and a hold cell goes in front of one that does not, twice at most.
+set spare_hold_margin 10.0
+proc spare_scan_ends {} {
+  set ends {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "spare_*" [$inst getName]] || ![string match "SDF*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend ends "[$inst getName]/SI"
+    set front [list [[$inst findITerm QN] getNet]]
+    for {set depth 0} {$depth < 6 && [llength $front] > 0} {incr depth} {
+      set next {}
+      foreach net $front {
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          set master [[$load getMaster] getName]
+          if {[string match "SDF*" $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend ends "[$load getName]/SI"
+          } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            lappend next [[$load findITerm Y] getNet]
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  lsort -unique $ends
+}
+set spare_ends [spare_scan_ends]
+puts "recover: [llength $spare_ends] scan inputs into and out of the spare flops"
+set spare_hold_cells 0
+for {set round 1} {$round <= 2} {incr round} {
+  set short {}
+  foreach pin_name $spare_ends {
+    set slack [pin_slack $pin_name min]
+    if {$slack < $spare_hold_margin} {
+      lappend short $pin_name $slack
+    }
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+  global_route -start_incremental
+  set reroute [dict create]
+  set new_cells {}
+  foreach {pin_name slack} $short {
+    set buffer [insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [list [get_pins $pin_name]] \
+      -buffer_name hold -net_name hold_net]
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend new_cells $inst
+    note_reroute [[$inst findITerm A] getNet]
+    note_reroute [[$inst findITerm Y] getNet]
+    puts $log "hold buffer added: [$inst getName] in front of $pin_name ($slack ps, spare margin)"
+    incr spare_hold_cells
+  }
+  legalize $new_cells
+  route_again $reroute $reports rerouted_spare_$round
+}
+puts "recover: $spare_hold_cells hold buffers added in front of the spare flops' scan paths"
+
 # Ends that the new wires left under their margin, or worse than they were: the changes on
 # their paths are undone, and an end still under its hold margin gets a hold buffer in
 # front of its pin. Those cells are placed and their nets routed again, twice at most.
@@ -963,7 +1052,7 @@ for {set pass 0} {$pass < 30} {incr pass} {
   set names {}
   foreach entry [broken_ends] {
     lassign $entry kind corner end
-    foreach path [find_timing_paths -path_delay $kind -corner $corner -to [get_pins $end] -group_path_count 1] {
+    foreach path [find_timing_paths -path_delay $kind -corner $corner -to [end_object $end] -group_path_count 1] {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port]} {
@@ -1019,6 +1108,25 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_counts "after the SLVT swap"
 report_broken "after the SLVT swap"
+
+# The spare mix is LVT. The clock tree stage's SLVT repair may size a spare flop to SLVT
+# (run 12X: spare_42_flop_b as SDFHx4_ASAP7_75t_SL, on the scan links alone, since its
+# data input is tied), and the swap above keeps it where a scan link would lose its
+# margin. Spare flops go back to the LVT cell of their size here, whatever the margin:
+# only their scan links run through them, at the shift clock's 10 ns.
+set spare_lvt 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match "spare_*" [$inst getName]] && [string match "SDFH*_ASAP7_75t_SL" $master_name]} {
+    set lvt [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master_name]
+    replace_cell [$inst getName] $lvt
+    puts $log "spare flop to LVT: [$inst getName] ($master_name to $lvt)"
+    incr spare_lvt
+  }
+}
+puts "recover: $spare_lvt spare flops back to LVT"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 close $log
 
 # The database, netlist and parasitics. end_route_stage finds the rows full and no

@@ -73,6 +73,11 @@ proc register_behind {net depth {gates 0}} {
   return $found
 }
 
+# Back through buffers and inverters to the register that drives an output port: the
+# register first, then the buffers and inverters on the way, which go into the strip
+# with it. Left out of the strip, they were kept out of its region and lay at its two
+# ends, so that each bit of the engine port's output crossed the strip twice more, from
+# its register out to the end and back to its pin (runs 12Q to 12XT).
 proc register_before {net depth} {
   if {$depth > 3} {
     return {}
@@ -89,7 +94,11 @@ proc register_before {net depth} {
     if {[is_buffer $master]} {
       foreach in [$inst getITerms] {
         if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
-          return [register_before [$in getNet] [expr {$depth + 1}]]
+          set found [register_before [$in getNet] [expr {$depth + 1}]]
+          if {[llength $found] > 0} {
+            lappend found $inst
+          }
+          return $found
         }
       }
     }
@@ -129,6 +138,7 @@ proc logic_cone {nets forward} {
 
 proc port_registers {pattern} {
   set registers {}
+  set output_path {}
   set input_nets {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
@@ -138,7 +148,9 @@ proc port_registers {pattern} {
       lappend registers {*}[register_behind [$bterm getNet] 0]
       lappend input_nets [$bterm getNet]
     } else {
-      lappend registers {*}[register_before [$bterm getNet] 0]
+      set found [register_before [$bterm getNet] 0]
+      lappend registers {*}[lrange $found 0 0]
+      lappend output_path {*}[lrange $found 1 end]
     }
   }
   set registers [lsort -unique $registers]
@@ -168,7 +180,7 @@ proc port_registers {pattern} {
       lappend port_logic $inst
     }
   }
-  concat $registers $port_logic
+  lsort -unique [concat $registers $port_logic $output_path]
 }
 
 # one region of the given box, holding the given cells
