@@ -125,6 +125,11 @@ proc next_size {master_name} {
   }
   return $next
 }
+# The scan enable is free here, so that its tree is held to the limits too: under case
+# analysis its nets have no slew, and a buffer of that tree that the clock tree stage's
+# setup repair took out left 61 scan enable pins behind one BUFx2 at 450.7 ps, over the
+# limit of 320 ps, which sign-off read in both modes (run 13E).
+free_scan_enable
 set sized 0
 extract_parasitics -ext_model_file $env(TOP_PLATFORM_DIR)/rcx_patterns.rules
 for {set step 0} {$step < 5} {incr step} {
@@ -195,6 +200,7 @@ for {set step 0} {$step < 5} {incr step} {
   extract_parasitics -ext_model_file $env(TOP_PLATFORM_DIR)/rcx_patterns.rules
 }
 puts "eco: $sized drivers sized up or buffered for the libraries' limits, [llength [limit_violators]] pins left over a limit"
+set_case_analysis 0 [get_ports scan_en]
 
 # A net whose pin stays over its limit with its driver at the largest size runs the long
 # way round the tiles on the lower layers, where a buffer halfway finds no row: run 11H's

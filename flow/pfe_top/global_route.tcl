@@ -97,6 +97,74 @@ if {abs($difference) >= $env(TOP_LEVEL_TOLERANCE)} {
   error [format "global route: the levels stay %+.1f ps apart after %d delay cells" $difference $delays]
 }
 
+# The spare flops' own trees, balanced again on the global routes. The clock tree stage
+# brings their mean arrival to within 12 ps of the registers' on placement estimates,
+# which read those trees' long wires slower than the routes do: on run 13E's global
+# routes the spare flops of clk came 45.8 ps before the registers (placement estimate:
+# 4.6 ps after), on its routed top 41.4 ps before, and a register that an ECO put on a
+# spare flop missed setup by 39.7 ps at sign-off. A delay cell goes in front of the
+# tree's first buffer until the spare flops come no more than 12 ps before the
+# registers.
+proc spare_clock_pins {clock_name spares} {
+  set found {}
+  foreach pin [register_clock_pins $clock_name] {
+    set spare [string match "spare_*" [get_full_name [get_property $pin instance]]]
+    if {$spare == $spares} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+proc spare_delay_in_front {root count} {
+  set target [$::block findInst "clock_spares_${root}_buffer"]
+  set input [$target findITerm A]
+  set feed [$input getNet]
+  set name "clock_spares_${root}_route_delay_$count"
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_buffer]
+  $inst setLocation {*}[$target getLocation]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  set held [$target isDoNotTouch]
+  set feed_held [$feed isDoNotTouch]
+  $target setDoNotTouch 0
+  $feed setDoNotTouch 0
+  $input disconnect
+  $input connect $net
+  [$inst findITerm A] connect $feed
+  $target setDoNotTouch $held
+  $feed setDoNotTouch $feed_held
+  [$inst findITerm Y] connect $net
+  [$inst findITerm VDD] connect [$::block findNet VDD]
+  [$inst findITerm VSS] connect [$::block findNet VSS]
+  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
+  return ${name}_buffer
+}
+foreach root {clk cfg_clk} {
+  if {[$block findInst "clock_spares_${root}_buffer"] eq "NULL"} {
+    continue
+  }
+  set spare_pins [spare_clock_pins $root 1]
+  set reference_pins [spare_clock_pins $root 0]
+  for {set count 0} {1} {incr count} {
+    lassign [arrival_statistics $spare_pins] spare_mean
+    lassign [arrival_statistics $reference_pins] reference_mean
+    puts [format "global route: spare flops of %s at %.1f ps, registers at %.1f ps" $root $spare_mean $reference_mean]
+    if {$spare_mean >= $reference_mean - 12.0 || $count >= 6} {
+      break
+    }
+    set cell [spare_delay_in_front $root $count]
+    puts "global route: $cell in front of the spare flops' tree"
+    detailed_placement
+    estimate_parasitics -global_routing
+  }
+  if {$spare_mean < $reference_mean - 12.0} {
+    error [format "global route: the spare flops of %s stay %.1f ps before the registers" $root \
+      [expr {$reference_mean - $spare_mean}]]
+  }
+}
+
 # Repair on the global routes: setup with scan_en held at 0, hold with it free, then
 # legal places and routes for the changed nets. No electrical repair here: on the
 # global routes it buffered 20,000 of the 48,000 nets of the top against coupling over

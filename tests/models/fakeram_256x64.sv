@@ -21,20 +21,23 @@ module fakeram_256x64 (
 
   // Inputs are launched by the rising edge of the macro's clock, so in a simulation
   // without delays none of them moves at its falling edge; one that does was
-  // launched half a cycle off (the macro's clock inverted, for instance).
+  // launched half a cycle off (the macro's clock inverted, for instance). Time 0 is
+  // left out: from a random start state the clock and the pins all take their first
+  // values there, which is no edge (a run from such a state, seed 7 of the reset_min
+  // test, stopped there).
   realtime fall_time = -1.0;
   realtime change_time = -2.0;
 
   always @(negedge clk) begin
     fall_time = $realtime;
-    if (change_time == $realtime) begin
+    if ($realtime > 0 && change_time == $realtime) begin
       $error("fakeram_256x64: a pin moved at the falling clock edge");
     end
   end
 
   always @(ce_in or we_in or addr_in or wd_in) begin
     change_time = $realtime;
-    if (fall_time == $realtime) begin
+    if ($realtime > 0 && fall_time == $realtime) begin
       $error("fakeram_256x64: a pin moved at the falling clock edge");
     end
   end
