@@ -450,18 +450,28 @@ release 1.0's, within their limits. The static drop is release 1.0's again
 Spare cells and metal-only ECOs
 -------------------------------
 
-From release 1.2 the tile holds clusters of spare cells in its base layers
-(the top follows once its own spares close; until then the block is release
-1.1's, with release 1.1's tile, *Elvan-PFE release notes*, "Release 1.2"): a NAND2, a NOR2, two inverters, an XOR2, an AO22, an AOI21, two
-buffers (BUFx2, BUFx4f) and two scan flops, with a tie-high and a tie-low cell
-that hold every input, all LVT and named ``spare_<cluster>_<role>``. The gates'
-outputs are open. The flops sit in the scan chains (so shift and the chain
-lengths include them) with D held low, and are clocked like the flop beside
-them. ``make spares-report-tile`` lists every cluster with its place, the
-spares by type and the farthest logic cell from a whole cluster: the tile has
-57 clusters, and every logic cell of it lies within 20 um of one (16.1 um at
-the farthest, run 12M). The top's own logic (band, port strips, link logic) is
-to have a whole cluster within 40 um of every cell.
+From release 1.2 both levels hold clusters of spare cells in their base
+layers (*Elvan-PFE release notes*, "Release 1.2"): a NAND2, a NOR2, two
+inverters, an XOR2, an AO22, an AOI21, two buffers (BUFx2, BUFx4f) and two
+scan flops, with a tie-high and a tie-low cell that hold every input, all LVT
+and named ``spare_<cluster>_<role>``. The gates' outputs are open. The flops
+sit in the scan chains (so shift and the chain lengths include them) with D
+held low. ``make spares-report-tile`` and ``make spares-report-top`` list
+every cluster with its place, the spares by type and the farthest logic cell
+from a whole cluster.
+
+* The tile has 57 clusters, and every logic cell of it lies within 20 um of
+  one (16.1 um at the farthest, run 12M). Its spare flops are clocked like
+  the flop beside them.
+* The top has 82 clusters, and every cell of its own logic (band, port
+  strips, link logic) lies within 40 um of one (34.5 um at the farthest, run
+  13G). None stands in the engine port's force strip or within 12 um of its
+  ends, where the routes are densest, and three lie within 32 um of every
+  cell of the register block and its port. Its spare flops (155 on ``clk``, 9
+  on ``cfg_clk``) are clocked by trees of their own, whose mean arrival lies
+  within 12 ps of the registers' (8.1 ps after them on the routed top), so
+  that a register put on a spare flop keeps about the timing of its
+  neighbours.
 
 A late change of function then needs new metal and via masks only: the
 routing layers M2 to M6 and vias V1 to V5 in the tile, M2 to M7 and V1 to V6

@@ -751,7 +751,8 @@ stitched by location in a serpentine over the bands that hold flops, and
 regrouped by leaf clock net within windows of 64 flops after the clock tree,
 each piece keeping its last flop. A flush of all nine chains of the routed top
 with its eight routed tiles (``make scan-test-top``) checks them: the clk chains
-hold 12,272 to 12,280 flops, the cfg_clk chain 74.
+hold 12,272 to 12,280 flops, the cfg_clk chain 74 (release 1.1; with release
+1.2's spare flops 12,374 to 12,434 and 83).
 
 Clock gating
 ------------
@@ -910,7 +911,10 @@ link logic, held there by a region, and beside it a free lane of 12 um for
 the chain hop from tile 3 to tile 4. Strips along the north and south edges,
 30 rows (8.1 um) high and as long as their pins' span plus 12 um, hold the
 port registers of ``nl_*`` and ``ie_*`` and the logic between their pins and
-those registers. Tiles are 10.044 um apart, with a margin of the same width
+those registers, the port buffers and the inverters behind the output
+registers included (until release 1.1 these were left out, and the placer
+put them at the strips' ends; *Release 1.2 runs of 12-25*, "The top, third
+attempt"). Tiles are 10.044 um apart, with a margin of the same width
 at each side for the chain's entry, its exit and the hop from tile 3 to tile
 4. The top's core width follows from the tile row, and its height from the
 62% utilization, with the band at least as high as the SRAM rows. These sizes
@@ -1089,10 +1093,9 @@ Release 1.2 puts spare cells into the base layers of both levels and adds a
 metal-only ECO stage that uses them, so that a late change of the function
 needs new metal masks only. The RTL (2a1f879), the testbench, the constraints
 and budgets, and each level's outline, pins, pin order and ports stay as
-released. Release 1.1 stays buildable from its commit, b6802e6. So far the
-tile carries its spares; the top stays release 1.1's, built on release 1.1's
-tile (``make views-release-1.1``), until its spares close (*Release 1.2 runs
-of 12-25*).
+released. Release 1.1 stays buildable from its commit, b6802e6. Both levels
+carry spares, and the top is built on the new tile's views (*Release 1.2
+runs of 12-25*).
 
 * Spare clusters. A cluster holds one of each: NAND2x1, NOR2x1, two INVx1,
   XOR2x1, AO22x1 (the kit has no 2:1 mux), AOI21x1, BUFx2 and BUFx4f, two
@@ -1116,6 +1119,17 @@ of 12-25*).
   spares-report-tile`` (``flow/scripts/spare_report.py``) lists the spares by
   type and cluster, the farthest logic cell from a whole cluster, the share
   of the area and the utilization at the start without them.
+* The top's spares. The same mix and stage, with a reach of 32 um against the
+  bar of 40 um (the repairs after the stage put buffers where no logic
+  stood), three clusters within that reach of every cell of the register
+  block and its port, and no cluster in the force strip or within 12 um of
+  its ends. The top's spare flops are off the clock while the logic's tree
+  is built, and then get a tree of their own from a buffer on their clock's
+  port net, with delay cells in front until their mean arrival is within 12
+  ps of the registers', on placement estimates at the clock tree stage and
+  again on the global routes, which foretell the routed tree (placement
+  estimates read its long wires some 45 ps slow). Hung on the logic's leaves
+  they broke the clock slew limit or moved the detailed route.
 * The tile gets a timing ECO on its routed database (``flow/pfe_tile/eco.tcl``):
   setup repaired on the extracted wires, aimed at 13 ps, then SLVT cells back
   to LVT wherever every path through them keeps that margin; hold stays with

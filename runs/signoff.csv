@@ -32,16 +32,16 @@ pfe_tile_eco,wire_length_um,284163
 pfe_top,bench_cycles,33810
 pfe_top,bench_pairs_per_cycle,15.222
 pfe_top,bench_stall_cycles,15123
-pfe_top,cell_area_um2,6524.81
+pfe_top,cell_area_um2,6532.51
 pfe_top,core_area_um2,194628
 pfe_top,die_area_um2,196624
-pfe_top,excepted_endpoints,1432
+pfe_top,excepted_endpoints,1428
 pfe_top,exceptions,26
-pfe_top,hold_slack_ns,0.004958
+pfe_top,hold_slack_ns,0.004208
 pfe_top,max_delays_ns,0.7407
 pfe_top,period_ns,0.7407
-pfe_top,power_mw,433.643
-pfe_top,setup_slack_ns,0.010457
-pfe_top,synth_cells,20623
-pfe_top,timed_endpoints,43874
-pfe_top,wire_length_um,1.04566e+06
+pfe_top,power_mw,436.648
+pfe_top,setup_slack_ns,0.010437
+pfe_top,synth_cells,20678
+pfe_top,timed_endpoints,44202
+pfe_top,wire_length_um,1.01332e+06

@@ -6,9 +6,14 @@
 
 source [file dirname [info script]]/../pfe_top/read.tcl
 set ::clock_tree_built 1
-read_sdc $env(TOP_SDC)
 set_propagated_clock [all_clocks]
 read_spef $env(WORST_SPEF)
+# The port budgets count from the register whose clock arrives nearest the mean, so the
+# constraints are read once the tree is propagated and its wires are loaded, as sign-off
+# reads them. Read before the parasitics, they took a register of another arrival as
+# the reference, and the engine port's paths read 22.5 ps under sign-off's (run 13G).
+read_sdc $env(TOP_SDC)
+set_propagated_clock [all_clocks]
 
 # the floorplan's region of a point, in um
 set tile_boxes {}
