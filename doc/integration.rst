@@ -410,10 +410,13 @@ patterns are part of this hand-off.
 Open items
 ----------
 
-Both levels are signed off for release 1.1 on commit b6802e6: ``signoff run
---release`` gives SIGNOFF PASS on the tile (28 passed) and on the top (31
-passed), see *Release 1.1 runs of 12-25*. The one row left in signoff/pending is the early
-run's, which the whole and release runs do not count:
+Both levels are signed off for release 1.2 on commit 2e12f4c: ``signoff run
+--release`` gives SIGNOFF PASS on the tile (29 passed) and on the top (31
+passed), see *Release 1.2 runs of 12-25*; for release 1.1 on commit b6802e6
+(tile 28, top 31, *Release 1.1 runs of 12-25*). Two rows stand in
+signoff/pending: the early run's, which the whole and release runs do not
+count, and one of the project's own flow reports, which sign-off does not
+read:
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +434,13 @@ run's, which the whole and release runs do not count:
        on the routed top (the farthest cell 12.42 um from a tap).
      - None: the rows hold no cell and no well. A chip-level check of tap
        distance per row, rather than per cell, reports them too.
+   * - ``pfe_top_placed_setup``
+     - The top's placed report misses its own placement goal (-305.7 ps
+       against -37.0 ps) on a wire estimate that the place-and-route tool
+       learned in the report's session only; the placement's timing stage
+       read +115.7 ps on the same cells.
+     - None: the paths meet on the global routes and at sign-off (setup
+       +10.4 ps).
 
 Run T's open rows are closed in run Z: the top's router markers at tile pins
 (0, by the tile's pin access regions), the placement check's missing verdict
@@ -445,7 +455,10 @@ buffers against 2,700, 35,668 cells against about 31,600, the plan's power
 split, which counts 60.3 mW of the SRAMs' own Liberty power as the top's, and
 a clock pin slew (34.3 ps) and shift setup (+163.8 ps) a little worse than
 release 1.0's, within their limits. The static drop is release 1.0's again
-(1.53%).
+(1.53%). Release 1.2 leaves open the top's port register skew
+(18.3 ps against its bar of 17.1 ps; the limit is 37 ps) and the top's
+electrical repair cells (7,769 against 7,181), neither of which touches a
+sign-off check (*Elvan-PFE release notes*, "Targets of release 1.2").
 
 Spare cells and metal-only ECOs
 -------------------------------

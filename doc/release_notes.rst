@@ -9,55 +9,73 @@ and adds a metal-only ECO stage that uses them (*Elvan-PFE plan*, "Release
 1.2"). The function does not change: the RTL (2a1f879), the testbench, the
 constraints and budgets, and each level's outline, pins, pin order and ports
 are release 1.1's. The runs are recorded in *Release 1.2 runs of 12-25*.
-
-Release 1.2 is not complete. The tile is done and signed off; the top is
-not, and the block stays release 1.1's (commit b6802e6), built on release
-1.1's tile, until the top's spares close.
+Release 1.2 is commit 2e12f4c: its tile is run 12M (the tile's files
+unchanged since 9b94f7e) and its top run 13G (the top's flow of 9ad5170).
+Both levels' release runs were made on it, and the commit after it holds
+their records. The chip takes 2e12f4c's views.
 
 What changed
 ~~~~~~~~~~~~
 
-* The tile's spares: 57 clusters (741 cells, 96.4 um2, 1.15% of the other
-  standard cells' area), inserted after the placed stage on free sites, the
-  spare flops in the scan chains (``make spares-report-tile``).
+* Spares in both levels: 57 clusters in the tile (741 cells, 96.4 um2, 1.15%
+  of the other standard cells' area) and 82 in the top (1,066 cells, 139.5
+  um2, 2.09%), inserted after the placed stage on free sites, the spare flops
+  in the scan chains (``make spares-report-tile``, ``spares-report-top``).
+  The top's clusters stay out of the engine port's force strip, and three lie
+  near every cell of the register block and its port.
 * The tile's flow: a timing ECO on the routed database (setup on the
   extracted wires, then SLVT back to LVT where the paths allow; the SLVT share
   fell from 8.5% to 1.8%), and scan chains that end on no flop whose output
   reaches a port.
-* The routed tile's equivalence leaves the free spare cells out
+* The top's flow:
+
+  - the port strips now hold the buffers and inverters between an output
+    register and its pin, and the port buffers: left out, they lay at the
+    strips' two ends, and each bit of the engine port's output crossed the
+    force strip twice more. The global routes' overflow fell from 1,236 to
+    755 tracks and the detailed route from about 20 minutes to one;
+  - the spare flops are off the clock while the logic's tree is built, and
+    then get trees of their own, balanced to the registers' mean arrival at
+    the clock tree and again on the global routes;
+  - the timing ECO repairs the libraries' limits with the scan enable free,
+    and the recovery keeps 10 ps of hold on the spare flops' scan paths;
+  - the top is built on the tile of the same build again (release 1.1's
+    top was built on release 1.1's tile while release 1.2's top was open).
+* The routed levels' equivalence leaves the free spare cells out
   (``flow/scripts/drop_spares.py``): they are not in the synthesized netlist,
   and with ``scan_en`` at 0 nothing reads them.
 * Frozen checks: the tile against release 1.1's tile, the top against release
   1.0's placement rebuilt on release 1.0's own tile views.
 * The metal-only ECO stage (eco/, ``make metal-eco-tile`` and
   ``metal-eco-top``), with its own sign-off configurations
-  (``signoff/pfe_tile_eco.toml``, ``signoff/pfe_top_eco.toml``), qualified on
-  the tile.
-* The metal-only ECO stage's fit gives a new register a spare flop of its own
-  clock, and the spare report takes a hardened block's scan pin as the end of
-  a chain. The shared spare script takes keep-out boxes and a denser reach
-  for named logic, which the tile does not use (its spares came out byte for
-  byte as before).
-* The top's flow reads release 1.1's tile (``make views-release-1.1``) and
-  is release 1.1's otherwise, so it rebuilds release 1.1's top.
+  (``signoff/pfe_tile_eco.toml``, ``signoff/pfe_top_eco.toml``), qualified at
+  both levels. Its fit gives a new register a spare flop of its own clock.
+* The SRAM models' check that no pin moves at the macro's falling clock edge
+  leaves time 0 out, where a random start state gives every pin its first
+  value (``tests/models/run_edge_check.sh``).
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~
 
-* A new tile: new base layers (every mask once, for the spares), the same
-  outline, pins, pin order and supply pins (sign-off's frozen check against
-  release 1.1's tile: 4 of 4), new timing models, netlist, parasitics and
-  GDS. Its mean clock arrival at SS is 226.3 ps (release 1.1: 227.9 ps), its
-  power 35.71 mW (35.43 mW) and its drop 0.97% (0.95%).
-* The block itself is release 1.1's. The new tile reaches the chip through
-  the top only once the top has been built and signed off on it.
+* New base layers at both levels (every mask once, for the spares), with the
+  same outlines, pins, pin orders and supply pins (sign-off's frozen checks:
+  the tile 4 of 4 against release 1.1's tile, the top 4 of 4 against release
+  1.0's placement), and new timing models, netlists, parasitics and GDS. The
+  tile's mean clock arrival at SS is 226.3 ps (release 1.1: 227.9 ps).
+* The block's figures: power 436.65 mW at TT in sign-off's split (release
+  1.1: 433.64 mW; 376.38 mW with the SRAMs' estimates alone, README), static
+  drop 1.53%, setup +10.4 ps at SS and hold +4.2 ps at FF (flat: +10.5 and
+  +4.3 ps), and the tiles' registers 14.4 ps after the top's flops at FF
+  (``make reports-top``). The abstract and pins are release 1.0's.
+* A late change of function can now be made on metal and via masks alone
+  (*Elvan-PFE integration notes*, "Spare cells and metal-only ECOs").
 
 What was not changed
 ~~~~~~~~~~~~~~~~~~~~
 
 The RTL and the testbench, the constraints and budgets, the clocks and modes,
-the outlines, pins, pin orders and supply pins, the power grids, the
-floorplan, and the top. Release 1.1 stays buildable from its commit (README,
+the outlines, pins, pin orders and supply pins, the power grids and the
+floorplan's sizes. Release 1.1 stays buildable from its commit (README,
 "Release 1.1"), and so does release 1.0.
 
 Verdicts
@@ -68,10 +86,19 @@ level      run                                  verdict
 =========  ===================================  ==============================
 pfe_tile   ``signoff run --release`` on run     SIGNOFF PASS, 29 passed,
            12M, 12-25 15:17-15:41               record included
+pfe_tile   ``signoff run --release`` on         SIGNOFF PASS, 29 passed,
+           2e12f4c, 12-26 02:14-02:32           record included
 pfe_tile   the tile's qualification change      SIGNOFF PASS, 28 passed
            through the metal-only ECO stage
            (``signoff/pfe_tile_eco.toml``)
-pfe_top    not signed off for release 1.2       the block is release 1.1's
+pfe_top    whole sign-off with ``--record`` on  SIGNOFF PASS, 30 passed
+           run 13G, 12-26 01:25-01:59
+pfe_top    ``signoff run --release`` on run     SIGNOFF PASS, 31 passed,
+           13G, 12-26 02:04-02:39               record included
+pfe_top    the top's qualification change       SIGNOFF PASS, 30 passed
+           through the metal-only ECO stage
+           (``signoff/pfe_top_eco.toml``),
+           12-26 01:25-02:11
 =========  ===================================  ==============================
 
 ``make signoff`` from a clean checkout was not run for release 1.2.
@@ -79,54 +106,43 @@ pfe_top    not signed off for release 1.2       the block is release 1.1's
 Targets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Met at the tile: setup +13.8 ps (bar +9.2), hold +4.8 ps (+4.0), port
-register skew 11.4 ps (17.0), spares 1.15% of the area with every logic cell
-within 16.1 um of a whole cluster (1% and 20 um), every spare flop in a chain
-and the scan flush, drop 0.97% (1%), power 35.71 mW, +0.8% (1%), SLVT 1.8%
-(8.5%), router markers 0, DRC 0 judged markers (36 of 140 windows), and the
-qualification change's SIGNOFF PASS. Open:
+Met: setup (tile +13.8, top +10.4, flat +10.5 ps; bars +9.2 and +7.5 ps),
+hold (+4.8, +4.2 and +4.3 ps; bar +4.0 ps), the tile's port register skew
+(11.4 ps, bar 17.0), the spares (tile 57 clusters, 1.15% of the area, every
+logic cell within 16.1 um of a whole cluster; top 82 clusters, 2.09%, within
+34.5 um; bars 1%, 20 and 40 um), every spare flop in a chain and both scan
+flushes, drop (0.97% and 1.53%; 1% and 2%), power (35.71 mW, +0.8%, and
+436.65 mW, +0.7%; 1%), SLVT (1.8% and 1.7%), router markers 0, DRC 0 judged
+markers, channels 10.07 um, and both qualification changes' SIGNOFF PASS.
+Missed:
 
-* The top's spares. Every top built with them missed. In the first attempt:
-  a detailed route that did not converge at the force strip's corner, a
-  clock tree whose strip leaves came 45 to 97 ps from the mean, or setup at
-  the engine port (``ie_out_ready``) 16 ps short, and the last build (run
-  12P) stopped in its timing ECO on a router marker. The second attempt
-  (runs 12Q to 12XT; commit 5fb3f11 holds the flow of run 12XR) found the
-  cause of the route's misses, the force strip's congestion, which every
-  build shares (release 1.1's too), and kept the clusters out of it; it took
-  the spare flops off the clock while the tree is built and then gave them a
-  clock of their own. Its best build, run 12XR, passes the flow's reports and
-  the spare report (69 clusters, 1.76% of the area, farthest logic cell 38.1
-  um from a whole cluster), but sign-off's clock slew check fails at 82 flops
-  (94.5 ps at TT, limit 60) on the leaves that feed the spare clusters' clock
-  buffers, and its slack (setup +3.5 ps, hold +0.8 ps) is under the release
-  bars; its whole sign-off failed only clocks and record (29 passed, drc and
-  lvs among them; power 436.43 mW, drop 1.53%). A tree of the spare flops' own (run 12XT) passed sign-off's clock
-  checks, but its route missed at the force strip. Each change to the tree
-  or to the buffering near the force strip moved the detailed route there by
-  60 to 120 ps, so the force strip's congestion comes first.
-* The top's qualification change (STATUS bit 6): it fitted, was routed and
-  checked clean on runs 12H, 12T and 12X, and has no sign-off. The fit now
-  gives a new register a spare flop of its own clock (run 12T had put a
-  ``clk`` register on a ``cfg_clk`` spare flop); the tile's change came out
-  byte for byte as before.
-* Flat timing, the top's cell classes, drop and power of release 1.2: not
-  measured, since the top is release 1.1's.
-* Power. Sign-off's power of the block adds the specification's estimates of
-  the SRAMs (80 mW: 4 mW a force store and 6 mW a bead store) to each SRAM
-  model's own Liberty power (60.27 mW in all), so it counts the SRAMs twice.
-  Release 1.1's 433.64 mW splits into the top's own cells 9.92 mW, the eight
-  tiles 283.45 mW, the estimates 80 mW and the models' 60.27 mW; with the
-  estimates alone the block draws 373.37 mW.
+* The top's port register skew: 18.3 ps against the bar of 17.1 ps (the
+  specification's limit is 37 ps). The link transmit registers in the north
+  strip come 18 ps before the port registers' mean. Run 13E gave 18.0 ps;
+  moving port registers between leaves against the port registers' own mean
+  with a tolerance of 10 ps (run 13F) gave 19.4 ps.
+* The top's cell classes: setup repair 2,409 (release 1.1: 4,040) and hold
+  buffers 2,399 (3,131) are within the bar, but the electrical repair's cells
+  rose to 7,769 (7,181), by 8.2% against the bar of 2%. Together with the setup
+  repair the two classes count 10,178 cells against 11,221.
+* ``make signoff`` from a clean checkout was not run.
+
+Power. Sign-off's power of the block adds the specification's estimates of
+the SRAMs (80 mW: 4 mW a force store and 6 mW a bead store) to each SRAM
+model's own Liberty power (60.27 mW in all), so it counts the SRAMs twice.
+Release 1.2's 436.65 mW splits into the top's own cells 10.73 mW, the eight
+tiles 285.65 mW, the estimates 80 mW and the models' 60.27 mW; with the
+estimates alone the block draws 376.38 mW (release 1.1: 373.37 mW).
 
 Known weaknesses of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The metal-only ECO stage finds a change's difference by random patterns and
-  makes it safe by a proof of the placed patch; a patch on a tight path (such
-  as the tile's ``rt_ready`` path, about 10 ps of slack) misses timing, and
-  the stage's own timing estimate reads about 100 ps optimistic on port
-  paths, without sign-off's budgets.
+  makes it safe by a proof of the placed patch. Its own timing look is an
+  estimate: on the top's qualification change it read +284.8 ps at the new
+  register where sign-off read +8.1 ps (and +239.5 ps against -39.7 ps on
+  run 13E), since the patch reads a net at the end of a long chain of
+  buffers. A change is judged only by its sign-off.
 * The tile's change's own test runs in the tile bench, which sign-off runs
   only inside coverage and mutants, and in ``make metal-eco-tile-test``.
 * The tile's timing ECO reads its constraints again before it reports, since
@@ -134,11 +150,13 @@ Known weaknesses of release 1.2
   fresh); its hold repair is off for the same reason, and hold rests on the
   global route stage's repair (+4.8 ps at sign-off, 0.8 ps over the bar).
 * The tile's drop, 0.97%, is 0.03% under its share of 1%.
-* On this commit the top is built on release 1.1's tile, while ``make
-  signoff`` signs off the new tile first and gives the top's sign-off that
-  run's report, whose GDS the top does not hold; the top's levels check would
-  need release 1.1's tile report (``-D tile_report=...``). ``make signoff``
-  was not run. ``make metal-eco-top`` finds no spares in this top.
+* The top's placed report misses its own goal on an estimate that learned its
+  wire model only in the report's session (the pending row
+  ``pfe_top_placed_setup``); the placement's timing stage repaired on
+  another estimate, which timed some nets without their wires.
+* The top's hold at sign-off is +4.2 ps, 0.2 ps over the release bar, and its
+  port register skew (18.3 ps) misses the release bar of 17.1 ps.
+* The top's electrical repair adds 7,769 cells (release 1.1: 7,181), 8% more.
 
 Release 1.1
 -----------

@@ -195,13 +195,13 @@ description gives ``+verilator+rand+reset+2 +verilator+seed+7`` for that run.
        NAND2, 2 NOR2, 4 INV, 1 AO22, 1 AOI21 and 2 flops, on the same spares
        in four clusters, 26 nets rerouted; the too-large change stopped at
        the fit check (683 gates, ``g111`` a NAND2 without a free spare within
-       20 um). The top's change (STATUS bit 6) fitted on run 12H's top and
-       not on run 12J's (8 gates, one free NAND2 within 40 um of the register
-       port); on runs 12T and 12X, with three clusters by the register block,
-       it fitted, once the fit gave its new register a spare flop of its own
-       clock (run 12T first put it on a ``cfg_clk`` flop), and was proved,
-       routed and checked clean; it has no sign-off, since those tops are not
-       closed
+       20 um). The top's change (STATUS bit 6) on the release 1.2 top (run
+       13G): one changed and one new register, a patch of 1 NAND2, 1 NOR2, 2
+       INV, 2 AOI21 and a flop on the same spares in clusters 33 and 81, 16
+       nets rerouted. Earlier it fitted on run 12H's top and not on run 12J's
+       (8 gates, one free NAND2 within 40 um of the register port); run 12T
+       first put its register on a ``cfg_clk`` spare flop, and the fit now
+       takes one of the register's own clock
    * - E2
      - release 1.0's placement rebuilt on release 1.0's own tile views
      - ``make check-pins-top`` and the top's frozen check, with the tile
@@ -209,7 +209,9 @@ description gives ``+verilator+rand+reset+2 +verilator+seed+7`` for that run.
      - the rebuilt tile of b6802e6 came out byte for byte (final DEF
        16e8127c, LEF 95dbbd73, SS Liberty ff98dd28); release 1.0's global
        placement on it kept its md5 (02aac9dc) and ``check-pins-top``
-       passed; the top's release run of release 1.2 was not made
+       passed (12-26 00:36) before the whole sign-off of run 13G, the
+       release 1.2 top, whose frozen check passed 4 of 4 against that
+       placement
    * - E3
      - spare flops are scan flops in the chains, D held low
      - the chain check and the scan flush of both levels; the spare report's
@@ -217,12 +219,18 @@ description gives ``+verilator+rand+reset+2 +verilator+seed+7`` for that run.
      - tile (run 12M): 114 spare flops, all in chains; chains of 1,401 to
        1,406 flops (release 1.1: 1,389 and 1,390); the flush passed (8
        chains, 11,403 bits) and failed on the cut chain (718 errors).
-       The top holds no spares yet
+       Top (run 13G): 164 spare flops, all in chains with D on their
+       cluster's tie-low net; the top's ``clk`` chains hold 12,374 to 12,434
+       flops with the tiles' (release 1.1: 12,272 to 12,280) and its
+       ``cfg_clk`` chain 83 (74); the flush passed (9 chains, 24,884 shifts,
+       0 errors) and failed on the cut chain (6,241 errors)
    * - E4
      - the mix names an AO22 (the kit has no 2:1 mux)
      - the spare report by type at each level
-     - tile: 57 AO22x1 among the 741 spares of 57 whole clusters; the top
-       holds no spares yet
+     - tile: 57 AO22x1 among the 741 spares of 57 whole clusters; top (run
+       13G): 82 AO22x1 among the 1,066 spares of 82 whole clusters (139.5
+       um2, 2.09% of the other standard cells), farthest logic cell 34.45 um
+       from a whole cluster
    * - E5
      - each ECO result has its own configuration, judged by a whole run
      - ``make metal-eco-signoff-tile`` and ``metal-eco-signoff-top``
@@ -230,5 +238,12 @@ description gives ``+verilator+rand+reset+2 +verilator+seed+7`` for that run.
      - the tile's change: SIGNOFF PASS, 28 checks (frozen base layers, pins,
        pin order, outline and ports; equiv with the resynthesized netlist;
        bench with the change's test patch), cells added, removed, resized and
-       moved 0, nets rerouted 26; the top's change: not run
+       moved 0, nets rerouted 26; the top's change on run 13G: SIGNOFF PASS,
+       30 checks (frozen base layers, pins, pin order, outline and ports;
+       equiv, 9,407 registers' next states; bench with its test patch; setup
+       +8.1 ps, hold +4.2 ps; routing, drc, lvs), cells added, removed,
+       resized and moved 0, nets rerouted 16. On run 13E the same change
+       failed setup at its new register (-39.7 ps), whose spare flop's
+       clock came early; release 1.2's top balances the spare flops' trees
+       on the global routes
 

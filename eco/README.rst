@@ -147,19 +147,52 @@ the stage stopped before routing with
 ``fit: FAIL patch gate g111 (NAND2x1_ASAP7_75t_L): its 3 free spares within
 20 um are taken by other gates of the patch``.
 
-The top's qualification was not signed off. On the top of run 12J the stage
-found one changed register (``u_cfg_bridge.held_read_data[6]``) and one new
-one, a patch of 8 gates, but only one free NAND2 within 40 um of the register
-port, so the fit check stopped it. On the top of run 12H the same change
-fitted (6 gates and a flop on spare clusters 35 and 17), was proved, routed
-and checked clean, and no sign-off ran on it. Two top changes tried before
-were refused by the fit check: an ERROR bit for a write to an unmapped
+The top's qualification ran on the release 1.2 top (run 13G, final DEF md5
+8eb222f9), 2026-12-26:
+
+=========================  =====  ===========  ==========================================
+cell                       patch  spares used  spares
+=========================  =====  ===========  ==========================================
+NAND2x1                    1      1            spare_33
+NOR2x1                     1      1            spare_33
+INVx1                      2      2            spare_33 (two)
+AOI21x1                    2      2            spare_33, spare_81
+SDFHx1 (new register)      1      1            spare_33_flop_a
+=========================  =====  ===========  ==========================================
+
+The difference found one changed register (``u_cfg_bridge.held_read_data[6]``,
+bit 6 of the register port's read data) and one new one (``u_registers.step_link_lost``), with 7
+inputs from the base. The patch's logic lies around (124.5, 153.2) um, in the
+register block, with 4 to 13 free spares of each cell it needs within 40 um.
+16 nets were rerouted: the 6 new nets of the patch, the new flop's QN net,
+the three tie nets of the two clusters used, and 6 nets of the base that the
+patch reads or that gained a load. The stage's checks of the result: 0 router markers, 0 wiring faults
+and 0 antenna violations, and the placed patch proved equal to the
+resynthesized netlist's next states before routing.
+
+``make metal-eco-signoff-top ECO_SIGNOFF_CPUS=8-13 ECO_SIGNOFF_JOBS=6
+ECO_SIGNOFF_FLAGS="--record -D tile_report=build/pfe_tile/signoff-release-12m/report.json"``
+(12-26 01:25-02:11; the tile's report is that of the tile's release run, which
+judged the tile's GDS that the top holds): SIGNOFF PASS pfe_top_eco, 30 checks
+passed, antenna, rebuilt and faults not applicable, and record not applicable
+in that first run, which wrote the configuration's figures to runs/signoff.csv.
+Frozen: base layers, pins, pin order, outline and ports without change;
+cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0,
+nets_rerouted 16. Equivalence with the resynthesized netlist: 9,407 of 9,407
+registers' next states. The bench passed with the change's test patch. Setup
+slack +8.1 ps, at the new register (from ``u_link_rx.peer_up_q``), hold +4.2
+ps; DRC on 396 of the die's 1,980 windows.
+
+The stage's own timing look read +284.8 ps at the new register, where
+sign-off read +8.1 ps: the patch reads a net at the end of a chain of
+buffers from the link receiver, which the look times without its wires. On
+run 13E, the same change read +239.5 ps in the look and -39.7 ps at sign-off,
+and its spare flop's clock came 41.4 ps before the registers'; release 1.2's
+top balances the spare flops' trees on the global routes for this. Earlier
+tops: on run 12J the fit check stopped the change (8 gates against one free
+NAND2 within 40 um of the register port); on runs 12H, 12T and 12X it fitted
+and was routed and checked clean, without sign-off. Two top changes tried
+before were refused by the fit check: an ERROR bit for a write to an unmapped
 address (17 gates against the 18 spare gates of the two clusters within 40 um
 of the register port, five of them NOR2 against two) and an ERROR bit for a
-write to CTRL without START (the same count). On the tops of runs 12T and 12X
-(*Release 1.2 runs of 12-25*, "The top, second attempt"), with three clusters
-within reach of every cell of the register block and its port, the change
-fitted on cluster 62 (6 gates and a ``clk`` spare flop), was proved, routed
-(16 nets) and checked clean; the stage's own timing look read +252.4 ps and
-+302.3 ps at its two registers. Those tops did not close, and the top's
-release base holds no spares, so ``make metal-eco-top`` finds none there.
+write to CTRL without START (the same count).

@@ -6,7 +6,7 @@ Release 1.2
 
 The ten worst setup paths at SS and hold paths at FF of release 1.2's top (run
 13G, final DEF md5 8eb222f9), functional mode, timed on sign-off's parasitics
-of that layout (its whole run of 12-26 00:38, ``--record``), as written by
+of that layout (its whole run of 12-26 01:25 to 01:59, ``--record``), as written by
 ``make worst-paths-top TOP_WORST_SIGNOFF=build/pfe_top/signoff``
 (``flow/scripts/worst_paths.tcl``). Sign-off's own worst figures on that layout
 are setup +10.44 ps at SS, from the input ``ie_out_ready`` to

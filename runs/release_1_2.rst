@@ -6,7 +6,10 @@ and adds the metal-only ECO stage that uses them (*Elvan-PFE plan*, "Release
 1.2"). The RTL (2a1f879), the testbench, the constraints and each level's
 outline, pins, pin order and ports are release 1.1's. Times are UTC; the tile
 runs at 6 threads and the top at 4, as committed. The runs of this record are
-named 12A to 12N, apart from the runs of earlier records.
+named 12A to 12XT and 13A to 13G, apart from the runs of earlier records; the
+third attempt at the top ran from 12-25 22:30 to 12-26 02:40. Release 1.2 is
+commit 2e12f4c: the tile of run 12M and the top of run 13G, on which both
+levels' release runs passed (below, "Release runs").
 
 The tile
 --------
@@ -219,6 +222,113 @@ sign-off's clock checks; the port register skew (31.0 ps) stays over the
 release bar of 17.1 ps in each top of this attempt that sign-off measured
 (35.6, 31.7 and 31.0 ps in runs 12S, 12XR and 12XT).
 
+The top, third attempt
+----------------------
+
+A third attempt (12-25 22:30 to 12-26 00:30) read where the force strip's cells
+lay on run 12XT's global route, before any change. The strip's region
+(407.1 to 443.5 um) held the engine port's output registers and the logic in
+front of them, but not the cells between a register and its pin: the
+inverter behind each register (the scan flop has only an inverted output)
+and the port buffer that the global placement puts at each port. The placer
+kept those out of the region and legalized them to its two ends: all 128
+inverters and all 192 buffers on the ways from the 128 registers to their
+pins (the port buffers and buffers of the repairs) lay outside it, at 400 to
+407 um or at 440 to 450 um, while the pins lie at 419 to 431 um. So each output bit crossed the strip
+twice more, from its register out to an end and back to its pin; bit 70's
+register stood at 422.0 um, its inverter at 444.5 um and its buffer at 444.8
+um. The input ports' buffers were kept out the same way. The fix
+(``flow/pfe_top/strips.tcl``, ``global_place.tcl``): the buffers and
+inverters between an output port and its register join the strip's group,
+and each port buffer joins the strip of the cells that it serves where its
+pin lies along that strip. The runs were built at 4 threads on run 12M's
+tile views, runs 13A to 13D and 13F in scratch clones.
+
+* Run 13A: release 1.1's top flow (commit 393bd34), without spares, with the
+  fix. Global-route overflow 545 tracks on 471 edges (run 12Q, the same flow
+  without the fix: 1,236 on 887), tightest area 118% of what detailed routing
+  can fill (163%), detailed route 44 s (run 12XT: 1,289 s); the final top of
+  the flow read setup +12.2 ps and hold +6.6 ps. Its clock levels failed at FF
+  (the SRAMs 37.1 ps from the tiles, limit 37), as every build of that flow on
+  this tile, which lacks the global route's balance of run 12G.
+* Run 13B: the flow of commit 5fb3f11 with run 12XT's tree for the spare
+  flops, and the fix. The global route's balance stopped: its delay cell went
+  in front of one load of the ``clk`` pin's net, and with the spare flops'
+  tree on that net it took that tree's buffer for the registers' (the levels
+  stayed 28.3 ps apart after four cells). The cell now goes in front of all
+  the loads of the early side. Then: overflow 758 tracks, global route's
+  repair -10.3 ps, detailed route 56 s, routed +31.0 ps, final +12.1 / +5.7
+  ps. Sign-off's ``--only slack,clocks`` passed (setup +8.7 ps; hold +3.0 ps
+  at FF from ``spare_19_flop_a/QN`` to the next flop's scan input, where the
+  flow read 8.5 ps; clock pin slew 33.0 ps at TT). The port register skew
+  figure was 28.6 ps, at a ``cfg_clk`` spare flop that its chain makes a port
+  register (limit 250 ps for ``cfg_clk``; ``clk`` 17.0 ps). The spare report
+  failed: 73 clusters, farthest logic cell 40.59 um from a whole cluster (a
+  slew buffer that a later repair put at the south edge, east of the home
+  strip).
+* Run 13C: clusters within 32 um of the logic (34 before). The spare report
+  passed: 82 clusters, 139.5 um2 (2.09% of the other standard cells),
+  farthest logic cell 34.45 um. Final +12.6 / +6.7 ps (flow); sign-off's
+  ``--only slack,clocks`` passed: setup +14.3 ps, hold +4.6 ps, port register
+  skew 18.0 ps (``u_link_tx.nl_tx_data[108]``, 18.0 ps before the mean at SS),
+  clock pin slew 31.2 ps at TT.
+* Run 13D: clusters within 30 um. The recovery stage stopped: it looked an
+  end at an output port (``nl_rx_credit[1]``) up as a pin. It now looks an end
+  up as a pin or a port.
+* Run 13E, the project's build of commit 60b9873: run 13C with two changes in
+  the recovery stage, the end lookup of run 13D and a guard on the spare
+  flops' scan paths from run 13B: each scan input that a spare flop feeds,
+  and each spare flop's own, keeps 10 ps of hold in the flow (the bar of 4.0
+  ps and the gap of 5.6 ps that run 13B showed), 224 inputs and 14 hold
+  cells. Final DEF 056cea7b; flow +12.6 / +6.7 ps; sign-off's ``--only
+  slack,clocks`` passed with run 13C's figures (setup +14.3 ps, hold +4.6 ps,
+  port register skew 18.0 ps).
+* Run 13E's whole sign-off (``--record``) stopped at its drc check when the
+  build machine's disk filled (12-25 23:19 to 23:30). Run again (23:40 to
+  12-26 00:15) it passed 20 checks and failed electrical, and was stopped: 65
+  scan enable pins at 450.7 ps at SS, over the limit of 320 ps, in both
+  modes, behind one BUFx2. The clock tree stage's setup repair had taken out
+  a buffer of the scan enable's tree and given its 61 scan enable pins to
+  that BUFx2; under the case analysis that holds ``scan_en`` at 0 the flow
+  sees no slew on those nets. The top's qualification change on run
+  13E fitted and routed, and the stage's own timing look read +239.5 ps at
+  its new register (``spare_33_flop_a``), but the whole sign-off of its
+  configuration read -39.7 ps there: the spare flops' tree came 41.4 ps
+  before the registers on the routed top (flow extraction), though 4.6 ps
+  after them on the clock tree stage's placement estimates, and the patch
+  reads a net at the end of a long chain of buffers from the link receiver.
+  Its mutants check stopped too, before any mutant: from a random start
+  state the SRAM models' check that no pin moves at the macro's falling edge
+  fired at time 0, where the clock and the pins take their first values.
+* Run 13G, the project's build of the commit after 60b9873: run 13E with the
+  spare flops' trees balanced once more on the global routes (two delay
+  cells in front of the ``clk`` spare tree: its flops from 43.5 ps before the
+  registers to 8.2 ps after; on the routed top 8.1 ps after), and the timing
+  ECO's repair of the libraries' limits made with the scan enable free
+  (``load_slew21571`` from BUFx2 to BUFx4). The SRAM models leave time 0 out
+  of their check (``tests/models/run_edge_check.sh`` shows it quiet on the
+  design from a random start state and firing on a copy with one SRAM's
+  clock inverted). Final DEF 8eb222f9; flow +12.1 / +6.6 ps; sign-off's
+  ``--only slack,clocks,electrical`` passed: setup +10.4 ps
+  (``ie_out_ready`` to ``u_ie_port.ie_out_data[91]``), hold +4.2 ps at FF (a
+  scan input in the link receiver's halo buffer), electrical 13 of 13,
+  clock pin slew 31.2 ps at TT, port register skew 18.3 ps.
+* Run 13F: the clock tree stage moves a port register to another leaf when it
+  lies over 10 ps from the port registers' own mean (15 ps from all the
+  registers' mean before): 20 moves against 8, and sign-off's port register
+  skew rose to 19.4 ps (``u_link_tx.nl_tx_data[64]``). Not taken.
+
+The placed top's own report reads -305.7 ps against its goal of -37.0 ps on
+every build of this attempt (the configuration port's requests into the
+controller's clear address), where the placement's timing stage read +115.7
+ps on the same cells. The place-and-route tool's placement estimate learns
+its wire model from the design when it can: in the report's session it did,
+in the timing stage's it could not (EST-0331) and timed some nets without
+their wires (STA-3446), so the stage's repair did not see those paths. In run
+12XT neither session learned, and the two agreed. The paths meet once the
+global routes are timed (the global route's repair, the routed and the final
+top), and the goal stands on the pending list with this reason.
+
 The metal-only ECO stage
 ------------------------
 
@@ -241,21 +351,36 @@ failing case              ``make metal-eco-tile-too-large``: 683 gates; the fit 
                           stopped at ``g111`` (NAND2x1), no free spare within 20 um
 ========================  ===========================================================
 
-The top's change (STATUS bit 6, the link lost in the last step) fitted on run
-12H's top (6 gates and a flop) and was routed and checked clean there, with
-no sign-off; on run 12J's top it needed 8 gates, with one free NAND2 within
-40 um of the register port, and the fit check stopped it. Two earlier top
-changes (an ERROR bit for a write to an unmapped address, and one for a write
-to CTRL without START) needed 17 gates, five of them NOR2, where the two
-clusters within 40 um of the register port hold 18 gates and two NOR2. The
-register block, spread over 180 um of the band, has fewer clusters near its
-port than such a change needs. With three clusters within reach of every cell
-of the register block and its port (runs 12T and 12X of the second attempt)
-the change fitted: 6 gates (1 NAND2, 1 NOR2, 2 INV, 2 AOI21) and a flop on
-cluster 62, with four free NAND2 and four NOR2 in reach; it was proved, routed
-(16 nets, 0 router markers) and checked, and the stage's timing look read
-+252.4 ps at ``u_cfg_bridge.held_read_data[6]`` and +302.3 ps at the new
-register (run 12X). It was not signed off, since neither top is closed.
+The top's qualification change (STATUS bit 6, the link lost in the last
+step) went through the stage on the release 1.2 top (run 13G) and its whole
+sign-off:
+
+========================  ===========================================================
+check                     result
+========================  ===========================================================
+difference                ``u_cfg_bridge.held_read_data[6]`` changed, one new register
+                          (``u_registers.step_link_lost``), 7 inputs from the base
+patch on the mix          1 NAND2, 1 NOR2, 2 INV, 2 AOI21, 1 SDFH
+spares used               the same, in clusters 33 and 81, within 40 um of the
+                          patch's logic (around 124.5, 153.2 um)
+nets rerouted             16
+frozen figures            cells added 0, removed 0, resized 0, moved 0; nets rerouted 16
+sign-off                  SIGNOFF PASS, 30 checks (``make metal-eco-signoff-top``,
+                          12-26 01:25-02:11), setup +8.1 ps, hold +4.2 ps
+========================  ===========================================================
+
+On run 13E the same change fitted and routed, and its whole sign-off failed
+setup at the new register by 39.7 ps (its spare flop's clock 41.4 ps early,
+the patch reading a net at the end of a chain of buffers from the link
+receiver); the spare flops' trees are balanced on the global routes since
+(run 13G). The stage's own timing look read +284.8 ps where sign-off read
++8.1 ps. Earlier tops: the change fitted on run 12H's top, not on run 12J's
+(8 gates, one free NAND2 within 40 um of the register port), and on runs 12T
+and 12X, with three clusters by the register block, it fitted once the fit
+gave its register a spare flop of its own clock. Two top changes tried before
+(an ERROR bit for a write to an unmapped address, and one for a write to CTRL
+without START) needed 17 gates, five of them NOR2, and were refused by the fit
+check on run 12J's top.
 
 Release runs
 ------------
@@ -304,8 +429,73 @@ The tile's release run ended so::
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS pfe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
 
-The top's release run was not made, since the top is release 1.1's; nor
-was ``make signoff`` from a clean checkout.
+On commit 2e12f4c, in the project's build folder, with the tile of run 12M
+and the top of run 13G:
+
+- ``signoff run signoff/pfe_tile.toml --release -j 6 --out
+  build/pfe_tile/signoff-release-13`` (12-26 02:14-02:32): SIGNOFF PASS
+  pfe_tile, 29 passed, record included, with run 12M's figures (setup +13.8
+  ps, hold +4.8 ps, power 35.71 mW, drop 0.97%, port register skew 11.4 ps).
+- ``signoff run signoff/pfe_top.toml -j 8 -D tile_views=build/pfe_tile/views
+  -D tile_report=build/pfe_tile/signoff-release-12m/report.json --record
+  --out build/pfe_top/signoff`` (01:25-01:59, run 13G): SIGNOFF PASS pfe_top,
+  30 passed, record not applicable, its 16 figures written to
+  runs/signoff.csv. The tile's report is that of the tile's release run,
+  which judged the GDS that the top holds; the build folder's
+  ``build/pfe_tile/signoff`` held an older tile's report, and a first whole
+  run without ``-D tile_report`` (00:38-01:23) failed levels on it and summed
+  no power of the tiles (151.0 mW).
+- ``signoff run signoff/pfe_top.toml --release -j 8`` with the same ``-D``
+  and ``--out build/pfe_top/signoff-release`` (02:04-02:39): SIGNOFF PASS
+  pfe_top, 31 passed, record included: setup +10.4 ps at SS, hold +4.2 ps at
+  FF, power 436.65 mW, drop 1.53% (10.7 mV), port register skew 18.3 ps,
+  clock pin slew 31.2 ps at TT, frozen 4 of 4 against release 1.0's global
+  placement, drc 0 judged markers on 396 of 1,980 windows, mutants 28 of 30
+  and 18 of 20, coverage 99.8% of lines and branches.
+- After the whole run: ``make flat-timing views-check-top reset-check-top``
+  (setup +10.5 ps at SS and hold +4.3 ps at FF, the ports within 0.2 ps of
+  sign-off's; views 6 of 6; the four-state reset check's 16 runs) and ``make
+  bench-full`` (BENCH PASS) passed.
+
+The top's release run ended so::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 42 s
+  PASS  placement    4 of 4 items passed, 49 s
+  PASS  structure    7 of 7 items passed, 50 s
+  PASS  design       14 of 14 items passed, 87 s
+  PASS  equiv        6 of 6 items passed, 105 s
+  PASS  frozen       4 of 4 items passed, 114 s
+  PASS  parasitics   3 of 3 items passed, 151 s
+  PASS  electrical   13 of 13 items passed, 151 s
+  PASS  corners      11 of 11 items passed, 154 s
+  PASS  slack        36 of 36 items passed, 154 s
+  PASS  grid         7 of 7 items passed, 170 s
+  PASS  crossings    8 of 8 items passed, 302 s
+  PASS  rtl          7 of 7 items passed, 433 s
+  PASS  exceptions   3 of 3 items passed, 480 s
+  PASS  constrained  19 of 19 items passed, 481 s
+  PASS  clocks       16 of 16 items passed, 481 s
+  PASS  bench        14 of 14 items passed, 481 s
+  PASS  sdc          23 of 23 items passed, 482 s
+  PASS  lvs          7 of 7 items passed, 540 s
+  PASS  macros       15 of 15 items passed, 556 s
+  PASS  coverage     3 of 3 items passed, 561 s
+  PASS  power        4 of 4 items passed, 711 s
+  PASS  gatesim      20 of 20 items passed, 773 s
+  PASS  routing      6 of 6 items passed, 814 s
+  PASS  ir           2 of 2 items passed, 960 s
+  PASS  mutants      2 of 2 items passed, 1754 s
+  PASS  drc          3 of 3 items passed, 2116 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS pfe_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make signoff`` from a clean checkout was not run for release 1.2.
 
 Before and after
 ----------------
@@ -332,3 +522,33 @@ drop                       0.95%         0.97%         1%
 The spares' own cost in the tile: 741 cells, 96.4 um2 (0.78% of the core),
 0.19 mW (the spare flops' clock pins; run 12E's instance power), and 114 more
 flops on the clock tree and in the chains.
+
+==========================  ============  ============  ========
+top figure                  release 1.1   run 13G       bar
+==========================  ============  ============  ========
+setup at SS                 +10.5 ps      +10.4 ps      +7.5 ps
+hold at FF                  +5.0 ps       +4.2 ps       +4.0 ps
+flat setup / hold           +10.5 / +4.7  +10.5 / +4.3  +7.5 / +4.0 ps
+port register skew          15.1 ps       18.3 ps       17.1 ps
+shift setup at SS           +163.8 ps     +70.5 ps
+clock pin slew (TT)         34.3 ps       31.2 ps
+power (TT)                  433.64 mW     436.65 mW     437.98 mW
+  the top's own cells       9.92 mW       10.73 mW
+cell area (sign-off)        6,524.8 um2   6,532.5 um2
+cells (flow, no taps)       35,668        35,199
+  spares                    --            1,066
+  setup repair              4,040         2,409
+  hold buffers              3,131         2,399
+  electrical repair         7,181         7,769
+SLVT share                  2.7%          1.7%
+global-route overflow       1,287         755
+drop                        1.53%         1.53%         2%
+==========================  ============  ============  ========
+
+Release 1.1's figures are those of its release run and ``make cells-top``
+on run 11K; run 13G's those of its whole sign-off (12-26 01:25-01:59), ``make
+flat-timing`` and ``make cells-top``. Shift setup is the worst path of the
+shift mode at SS; in run 13G it is a path of the register port under its
+maximum delay (``u_cfg_port.request_address[3]`` to
+``u_controller.clear_address[5]``), whose path in release 1.1 was not read
+here.

@@ -213,13 +213,61 @@ date, time   level    stage reached       RTL         WNS     TNS     hold    ov
                       run 12XR, FAIL
                       (clocks, record),
                       5fb3f11
+12-25 22:38  top      final, run 13A      2a1f879     +12.2   0       +6.6    545       0      --
+                      (no spares),
+                      levels FAIL
+12-25 22:40  top      final, run 13B      2a1f879     +12.1   0       +5.7    758       0      --
+12-25 22:48  top      sign-off subset,    2a1f879     +8.7    --      +3.0    --        --     --
+                      run 13B, PASS
+12-25 22:50  top      final, run 13C      2a1f879     +12.6   0       +6.7    755       0      --
+12-25 22:50  top      recovery, run 13D,  2a1f879     --      --      --      784       --     --
+                      stopped
+12-25 22:56  top      final, run 13E      2a1f879     +12.6   0       +6.7    755       0      6,811
+                      (63.1%), 60b9873
+12-25 22:59  top      sign-off subset,    2a1f879     +14.3   --      +4.6    --        --     --
+                      run 13C, PASS
+12-25 23:05  top      sign-off subset,    2a1f879     +14.3   --      +4.6    --        --     --
+                      run 13E, PASS
+12-25 23:04  top      final, run 13F      2a1f879     +1.5    0       +6.7    598       0      --
+12-25 23:13  top      sign-off subset     2a1f879     --      --      --      --        --     --
+                      (clocks only), run
+                      13F, PASS
+12-26 00:15  top      sign-off, whole,    2a1f879     +14.3   --      +4.6    --        --     --
+                      run 13E, stopped
+                      (electrical FAIL)
+12-26 00:20  top      final, run 13G,     2a1f879     +12.1   0       +6.6    755       0      6,801
+                      9ad5170                                                                  (63.1%)
+12-26 00:29  top      sign-off subset,    2a1f879     +10.4   --      +4.2    --        --     --
+                      run 13G, PASS
+12-26 01:23  top      sign-off, whole,    2a1f879     +10.4   --      +4.2    --        0      6,532.5
+                      run 13G, FAIL
+                      (levels: no tile
+                      report given)
+12-26 01:59  top      sign-off, whole,    2a1f879     +10.4   --      +4.2    --        0      6,532.5
+                      --record, run 13G,
+                      PASS
+12-26 02:11  top      sign-off, whole,    2a1f879     +8.1    --      +4.2    --        0      6,532.5
+                      ECO of run 13G,
+                      PASS
+12-26 02:32  tile     sign-off,           2a1f879     +13.8   --      +4.8    --        0      8,440.7
+                      --release, run
+                      12M, PASS, 2e12f4c
+12-26 02:39  top      sign-off,           2a1f879     +10.4   --      +4.2    --        0      6,532.5
+                      --release, run
+                      13G, PASS, 2e12f4c
 ===========  =======  ==================  ==========  ======  ======  ======  ========  =====  ================
 
 Notes on the rows:
 
 * Rows from 12-25 12:11 on: the runs of release 1.2, described in *Release
-  1.2 runs of 12-25* and named there 12A to 12XT; times are those at which each
-  run ended. The sign-off subset rows are ``--only slack,clocks`` but for
+  1.2 runs of 12-25* and named there 12A to 12XT and 13A to 13F; times are
+  those at which each run ended. Runs 13A to 13D and 13F, the third attempt
+  at the top, were built in scratch clones; runs 13E and 13G are the
+  project's builds of commits 60b9873 and 9ad5170, and their final rows'
+  area is the top's cells and taps with the core's utilization. The sign-off
+  subset rows of the third attempt are ``--only slack,clocks`` (run 13G's
+  also electrical); the ECO row is the top's qualification change on run 13G
+  (``signoff/pfe_top_eco.toml``). The sign-off subset rows are ``--only slack,clocks`` but for
   run 12XT's, which is ``--only clocks``. The top's
   rows from 17:40 on are the second attempt, built in scratch clones; run
   12XR is the flow of commit 5fb3f11, and the overflow of the final rows is

@@ -45,3 +45,19 @@ pfe_top,setup_slack_ns,0.010437
 pfe_top,synth_cells,20678
 pfe_top,timed_endpoints,44202
 pfe_top,wire_length_um,1.01332e+06
+pfe_top_eco,bench_cycles,33810
+pfe_top_eco,bench_pairs_per_cycle,15.222
+pfe_top_eco,bench_stall_cycles,15123
+pfe_top_eco,cell_area_um2,6532.51
+pfe_top_eco,core_area_um2,194628
+pfe_top_eco,die_area_um2,196624
+pfe_top_eco,excepted_endpoints,1432
+pfe_top_eco,exceptions,26
+pfe_top_eco,hold_slack_ns,0.004211
+pfe_top_eco,max_delays_ns,0.7407
+pfe_top_eco,period_ns,0.7407
+pfe_top_eco,power_mw,436.649
+pfe_top_eco,setup_slack_ns,0.008073
+pfe_top_eco,synth_cells,20603
+pfe_top_eco,timed_endpoints,44204
+pfe_top_eco,wire_length_um,1.01356e+06

@@ -9,65 +9,76 @@ force per home bead to the integration engine and one partial force per halo
 bead to the link. It is built on the ASAP7 kit for 1.35 GHz as eight copies of
 the tile `pfe_tile` and a top, `pfe_top`, with 16 SRAM macros.
 
-![The routed top of release 1.1 (run 11K): eight tiles in two rows around the band of bead-store and force-store SRAMs](runs/pfe_top_routed.png)
+![The routed top of release 1.2 (run 13G): eight tiles in two rows around the band of bead-store and force-store SRAMs](runs/pfe_top_routed.png)
 
 ## Targets and results
 
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 25 ps of setup
 uncertainty and 5% derates, hold at the fast corner (FF) with 8 ps, as
 sign-off measured them on the routed layouts. Release 1.2 adds spare cells to
-the tile (*Release 1.2 runs of 12-25*): its tile is run 12M of commit
-9b94f7e; its top is not done, and the block stays release 1.1's. Release 1.1 (commit b6802e6) is the top's
+both levels (*Release 1.2 runs of 12-25*): its tile is run 12M (the tile's
+files of commit 9b94f7e, unchanged since) and its top run 13G of commit
+2e12f4c (the flow of 9ad5170). Release 1.1 (commit b6802e6) is the top's
 layout of run 11K (*Release 1.1 runs of 12-25*) with the tile of commit
 f2952e9, which release 1.0 (commit 47425fa, run Z1) has too. Every release has
 the RTL of 2a1f879. The runs are recorded in `runs/`.
 
-| target (specification) | pfe_tile, releases 1.0 and 1.1 | pfe_top, release 1.0 | pfe_top, release 1.1 | pfe_tile, release 1.2 (run 12M) | run |
-|---|---|---|---| --- |---|
-| sign-off, release bars | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 29 checks | release runs, 47425fa, b6802e6 and 9b94f7e |
-| clk 1.35 GHz (740.7 ps), setup at SS | +12.2 ps | +5.3 ps | +10.5 ps | +13.8 ps | release runs |
-| hold at FF | +4.7 ps | +4.0 ps | +5.0 ps | +4.8 ps | release runs |
-| cfg_clk 200 MHz; scan shift 100 MHz, setup at SS | (no cfg_clk); shift +7,765.9 ps | shift +180.5 ps | shift +163.8 ps | shift +7,741.0 ps | release runs |
-| port budgets: links 400 ps, engine 300 ps, register port 2 ns | partition budgets met; port register skew 15.0 ps (limit 30.0) | port register skew 22.8 ps (limit 37.0) | port register skew 15.1 ps (limit 37.0) | port register skew 11.4 ps | release runs |
-| pairs per cycle, at least 15.0 | | 15.222 (PAIRS 466,752 / CAND_CYCLES 30,663) | 15.222 (same RTL) | (same RTL) / 15.222 | bench `+test=workload` |
-| cells: tile about 38,000, top about 25,000 of its own | 41,743 synthesized, 48,955 placed | 20,623 synthesized, 39,422 placed | 20,623 synthesized, 35,668 placed | 41,743 synthesized, 49,369 placed (741 spares) | release runs |
-| SLVT at most 25% of cells | 8.5% | 12.9% | 2.7% | 1.8% | the flow's routed reports, tile of f2952e9, top runs Z1 and 11K |
-| utilization at the start: tile 64%, top 62% | 64.1% placed (67.9% routed) | 63.1% placed (63.3% routed) | 62.6% placed (63.1% routed) | 64.1% placed, 64.9% with the spares | the flow's placed and routed reports |
-| outline goal: tile at most 12,390 um2, top at most 196,630 um2 | 12,386.8 um2 | 196,624 um2 | 196,624 um2 (frozen check: pins, pin order, outline, ports as release 1.0) | 12,386.8 um2 (frozen: as release 1.1) | release runs |
-| tile channels at most 12 um | | 10.07 um | 10.07 um | | `make reports-top` |
-| layers: tile M1 to M6, top M1 to M7 | met | met (routing 6 of 6) | met (routing 6 of 6) | met | sign-off routing check |
-| static IR drop 3% per rail: tile 1%, top 2% | 0.95% | 1.53% (10.7 mV) | 1.53% (10.7 mV; 1.90% in run 11H) | 0.97% | release runs |
-| power of the workload at TT | 35.4 mW | 433.72 mW | 433.64 mW | 35.71 mW | release runs |
-| DRC | 0 judged markers (36 of 140 windows) | 0 judged markers (396 of 1,980 windows) | 0 judged markers (396 of 1,980 windows) | 0 judged markers (36 of 140 windows) | sign-off drc check, on the windows it draws |
-| router markers | 0 | 0 | 0 | 0 | the flow's router check |
-| coverage 90% lines and branches | 99.7% / 99.5% | 99.8% / 99.8% | 99.8% / 99.8% | 99.7% / 99.5% | release runs |
-| mutants: 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 by the top's bench alone (release run); 30 of 30, 19 of 20 with the tile bench (whole run) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (the same survivors) | 28 of 30, 18 of 20 | release runs; tile's whole run in `make signoff` |
+| target (specification) | pfe_tile, releases 1.0 and 1.1 | pfe_top, release 1.0 | pfe_top, release 1.1 | pfe_tile, release 1.2 (run 12M) | pfe_top, release 1.2 (run 13G) | run |
+|---|---|---|---|---|---|---|
+| sign-off, release bars | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | release runs, 47425fa, b6802e6, 9b94f7e and 2e12f4c |
+| clk 1.35 GHz (740.7 ps), setup at SS | +12.2 ps | +5.3 ps | +10.5 ps | +13.8 ps | +10.4 ps | release runs |
+| hold at FF | +4.7 ps | +4.0 ps | +5.0 ps | +4.8 ps | +4.2 ps | release runs |
+| cfg_clk 200 MHz; scan shift 100 MHz, setup at SS | (no cfg_clk); shift +7,765.9 ps | shift +180.5 ps | shift +163.8 ps | shift +7,741.0 ps | shift +70.5 ps | release runs |
+| port budgets: links 400 ps, engine 300 ps, register port 2 ns | partition budgets met; port register skew 15.0 ps (limit 30.0) | port register skew 22.8 ps (limit 37.0) | port register skew 15.1 ps (limit 37.0) | port register skew 11.4 ps | port register skew 18.3 ps (limit 37.0) | release runs |
+| pairs per cycle, at least 15.0 | | 15.222 (PAIRS 466,752 / CAND_CYCLES 30,663) | 15.222 (same RTL) | (same RTL) / 15.222 | (same RTL) / 15.222 | bench `+test=workload` |
+| cells: tile about 38,000, top about 25,000 of its own | 41,743 synthesized, 48,955 placed | 20,623 synthesized, 39,422 placed | 20,623 synthesized, 35,668 placed | 41,743 synthesized, 49,369 placed (741 spares) | 20,678 synthesized, 35,199 placed (1,066 spares) | release runs |
+| SLVT at most 25% of cells | 8.5% | 12.9% | 2.7% | 1.8% | 1.7% | the flow's routed reports, tile of f2952e9 and run 12M, top runs Z1, 11K and 13G |
+| utilization at the start: tile 64%, top 62% | 64.1% placed (67.9% routed) | 63.1% placed (63.3% routed) | 62.6% placed (63.1% routed) | 64.1% placed, 64.9% with the spares | 62.4% placed, 62.5% with the spares (63.1% routed) | the flow's placed and routed reports |
+| outline goal: tile at most 12,390 um2, top at most 196,630 um2 | 12,386.8 um2 | 196,624 um2 | 196,624 um2 (frozen check: pins, pin order, outline, ports as release 1.0) | 12,386.8 um2 (frozen: as release 1.1) | 196,624 um2 (frozen: as release 1.0) | release runs |
+| tile channels at most 12 um | | 10.07 um | 10.07 um | | 10.07 um | `make reports-top` |
+| layers: tile M1 to M6, top M1 to M7 | met | met (routing 6 of 6) | met (routing 6 of 6) | met | met (routing 6 of 6) | sign-off routing check |
+| static IR drop 3% per rail: tile 1%, top 2% | 0.95% | 1.53% (10.7 mV) | 1.53% (10.7 mV; 1.90% in run 11H) | 0.97% | 1.53% (10.7 mV) | release runs |
+| power of the workload at TT | 35.4 mW | 433.72 mW | 433.64 mW | 35.71 mW | 436.65 mW | release runs |
+| DRC | 0 judged markers (36 of 140 windows) | 0 judged markers (396 of 1,980 windows) | 0 judged markers (396 of 1,980 windows) | 0 judged markers (36 of 140 windows) | 0 judged markers (396 of 1,980 windows) | sign-off drc check, on the windows it draws |
+| router markers | 0 | 0 | 0 | 0 | 0 | the flow's router check |
+| coverage 90% lines and branches | 99.7% / 99.5% | 99.8% / 99.8% | 99.8% / 99.8% | 99.7% / 99.5% | 99.8% / 99.8% | release runs |
+| mutants: 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 by the top's bench alone (release run); 30 of 30, 19 of 20 with the tile bench (whole run) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (the same survivors) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | release runs; tile's whole run in `make signoff` |
 
 The targets of release 1.2, against release 1.1, on the final databases
 (*Elvan-PFE plan*, "Release 1.2"); the tile's with its spares in magenta is
-`runs/pfe_tile_routed_1_2.png`:
+`runs/pfe_tile_routed_1_2.png`, the top's `runs/pfe_top_routed_1_2.png`:
 
 | figure | release 1.1 | bar | release 1.2 | met | run |
 |---|---|---|---|---|---|
-| `signoff run --release`, both levels | PASS (tile 28, top 31) | PASS | tile PASS, 29 checks; top not run | tile only | tile release run, run 12M |
-| setup at SS: tile / top / flat | +12.2 / +10.5 / +10.5 ps | at least +9.2 / +7.5 / +7.5 ps | tile +13.8 ps; top and flat not measured | tile only | tile release run |
-| hold at FF: tile / top / flat | +4.7 / +5.0 / +4.7 ps | at least +4.0 ps each | tile +4.8 ps; top and flat not measured | tile only | tile release run |
-| port register skew: tile / top | 15.0 / 15.1 ps | at most 17.0 / 17.1 ps | tile 11.4 ps | tile only | tile release run |
-| spare cells | none | at least 1% of the area; reach 20 um (tile), 40 um (top) | tile 57 clusters, 1.15%, farthest 16.1 um; top none | tile only | `make spares-report-tile`, run 12M |
-| spare flops in chains; scan flush | -- | all; both levels flush | tile 114 of 114, flush passed | tile only | `make scan-test-tile`, run 12M |
-| IR drop: tile / top | 0.95% / 1.53% | within 1% / 2% | tile 0.97% | tile only | tile release run |
-| power: tile / top | 35.43 / 433.64 mW | at most 1% over release 1.1 | tile 35.71 mW (+0.8%) | tile only | tile release run |
-| SLVT share: tile / top | 8.5% / 2.7% | no higher | tile 1.8% | tile only | `make reports-tile`, run 12M |
-| router markers, DRC, channels | 0, 0, 10.07 um | no worse | tile 0 and 0 (36 of 140 windows) | tile only | tile release run |
-| the top's cell classes | setup repair 4,040, hold 3,131, electrical 7,181 | each within 2%, spares aside | not measured | no | |
-| qualification change, each level | -- | SIGNOFF PASS of its own configuration | tile SIGNOFF PASS, 28 checks; top not signed off | tile only | `make metal-eco-signoff-tile` on run 12M |
+| `signoff run --release`, both levels | PASS (tile 28, top 31) | PASS | tile PASS, 29 checks; top PASS, 31 checks | yes | tile: run 12M (9b94f7e, and again on 2e12f4c); top: run 13G (2e12f4c) |
+| setup at SS: tile / top / flat | +12.2 / +10.5 / +10.5 ps | at least +9.2 / +7.5 / +7.5 ps | +13.8 / +10.4 / +10.5 ps | yes | release runs; `make flat-timing` on run 13G |
+| hold at FF: tile / top / flat | +4.7 / +5.0 / +4.7 ps | at least +4.0 ps each | +4.8 / +4.2 / +4.3 ps | yes | the same |
+| port register skew: tile / top | 15.0 / 15.1 ps | at most 17.0 / 17.1 ps | 11.4 / 18.3 ps | tile only: the top missed it in runs 13E (18.0 ps), 13F (19.4 ps, a tighter balance of the port registers) and 13G, below | release runs |
+| spare cells | none | at least 1% of the area; reach 20 um (tile), 40 um (top) | tile 57 clusters, 1.15%, farthest 16.1 um; top 82 clusters, 2.09%, farthest 34.5 um | yes | `make spares-report-tile`, `spares-report-top` |
+| spare flops in chains; scan flush | -- | all; both levels flush | tile 114 of 114, top 164 of 164; both flush | yes | `make scan-test-tile`, `scan-test-top` |
+| IR drop: tile / top | 0.95% / 1.53% | within 1% / 2% | 0.97% / 1.53% | yes | release runs |
+| power: tile / top | 35.43 / 433.64 mW | at most 1% over release 1.1 | 35.71 mW (+0.8%) / 436.65 mW (+0.7%) | yes | release runs |
+| SLVT share: tile / top | 8.5% / 2.7% | no higher | 1.8% / 1.7% | yes | `make reports-tile`, `reports-top` |
+| router markers, DRC, channels | 0, 0, 10.07 um | no worse | 0, 0 (tile 36 of 140 windows, top 396 of 1,980), 10.07 um | yes | release runs, `make reports-top` |
+| the top's cell classes | setup repair 4,040, hold 3,131, electrical 7,181 | each within 2%, spares aside | setup repair 2,409, hold 2,399, electrical 7,769 (+8.2%) | no: the electrical repair's cells rose | `make cells-top`, run 13G |
+| qualification change, each level | -- | SIGNOFF PASS of its own configuration | tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks | yes | `make metal-eco-signoff-tile` on run 12M, `metal-eco-signoff-top` on run 13G |
+
+The top's port register skew is 18.3 ps, 1.2 ps over the bar and within the
+specification's limit of 37 ps: the link transmit registers in the north
+strip come 18 ps before the port registers' mean. A tighter move of port
+registers between leaves at the clock tree stage (run 13F) gave 19.4 ps.
+The electrical class holds the resize stage's buffers (6,718) and the clock
+tree stage's (1,042); with the setup repair it counts 10,178 cells against
+release 1.1's 11,221.
 
 Sign-off's power of the block counts the SRAMs twice: it adds the
 specification's estimates (80 mW: 4 mW a force store, 6 mW a bead store) to
 each SRAM model's own Liberty power (60.27 mW in all). Release 1.1's 433.64
 mW is the top's own cells' 9.92 mW, the tiles' 283.45 mW, the estimates' 80
 mW and the models' 60.27 mW; with the estimates alone the block draws 373.37
-mW.
+mW. Release 1.2's 436.65 mW is the top's own cells' 10.73 mW, the tiles'
+285.65 mW (8 x 35.71), the estimates' 80 mW and the models' 60.27 mW; with
+the estimates alone the block draws 376.38 mW (run 13G's whole sign-off).
 
 The targets of release 1.1, against release 1.0, on the final database
 (*Elvan-PFE plan*, "Release 1.1"):
@@ -90,22 +101,33 @@ The targets of release 1.1, against release 1.0, on the final database
 
 ## Status
 
-Release 1.2 is under way (*Release 1.2 runs of 12-25*). Its tile, with 57
-spare clusters, a timing ECO on the routed database and SLVT recovery, is run
-12M of commit 9b94f7e: `signoff run --release` gave SIGNOFF PASS pfe_tile, 29
-passed (12-25 15:17-15:41), and the metal-only ECO stage took a qualification
-change through it to SIGNOFF PASS of its own configuration (28 passed). The
-top is not done: every top built with spares missed (a route that did not
-converge, clock tree leaves far from the mean, or setup at the engine port),
-so the block stays release 1.1's, built on release 1.1's tile, and the new
-tile reaches the chip only with a new top. A second attempt found the cause of
-the route's misses (the force strip's congestion, shared by every build) and
-kept the clusters out of it; its best top, run 12XR (the flow of commit
-5fb3f11), passes the flow's reports and the spare report but fails sign-off's
-clock slew check at 82 flops (94.5 ps at TT, limit 60) and the release bars
-of setup and hold (its whole sign-off: SIGNOFF FAIL, 29 passed; failed clocks
-and record). `make signoff` from a clean checkout was not run for
-release 1.2. The release notes list what is open.
+Release 1.2 puts spare cells into the base layers of both levels
+(*Release 1.2 runs of 12-25*). Its tile, with 57 spare clusters, a timing
+ECO on the routed database and SLVT recovery, is run 12M (the tile's files of
+9b94f7e): `signoff run --release` gave SIGNOFF PASS pfe_tile, 29 passed
+(12-25 15:17-15:41). Its top, with 82 spare clusters, is run 13G, built on
+that tile by the committed flow (final DEF 8eb222f9):
+
+- whole sign-off with `--record` (12-26 01:25-01:59): SIGNOFF PASS pfe_top,
+  30 passed; its figures are the top's rows of runs/signoff.csv;
+- `signoff run --release` on commit 2e12f4c (12-26 02:04-02:39): SIGNOFF
+  PASS pfe_top, 31 passed, record included; the tile's on the same commit
+  (02:14-02:32): SIGNOFF PASS pfe_tile, 29 passed;
+- flat timing +10.5 ps setup at SS and +4.3 ps hold at FF, the views read
+  back (6 of 6), the four-state reset check (16 runs) and the full-stores run
+  (BENCH PASS);
+- the qualification changes through the metal-only ECO stage: the tile's
+  SIGNOFF PASS (28 passed), the top's SIGNOFF PASS (30 passed, 12-26 01:25-02:11).
+
+The third attempt at the top found why its detailed route kept missing at
+the engine port: the port buffers and the inverters behind the output
+registers were left out of their strip's region, and the placer put them at
+the strip's ends, so each output bit crossed the strip twice more. Held in
+the strip, the global routes' overflow fell from 1,236 to 755 tracks and the
+route from about 20 minutes to one. Open: the top's port register skew
+(18.3 ps, bar 17.1 ps), the electrical repair's cells (+8.2%), and `make
+signoff` from a clean checkout, which was not run for release 1.2. The
+release notes list these and the known weaknesses.
 
 Release 1.1 is commit b6802e6 (*Release 1.1 runs of 12-25*): a new
 implementation of the top from its placement on, for area and power, with
@@ -179,9 +201,12 @@ DEF once a limit of 1,800 s was reached (*Release 1.1 runs of 12-25*, "The
 top's layout on another machine"). The tile's route keeps a limit of 1,800 s,
 which it does not come near. `make reports-top` writes each stage's DEF md5
 and slack into `build/pfe_top/reports/stage_record.txt`, to compare a rebuild
-with the release's record stage by stage. The released GDS of the top is the one
-that `make signoff` writes from the final DEF 848b1c9b (release 1.1, run 11K);
-in the clean-checkout run it has md5 f7268bec. A GDS holds the time at which
+with the release's record stage by stage. Release 1.2's top is the final DEF
+8eb222f9 (run 13G), and its tile the final DEF c102bde4 (run 12M); the GDS of
+the top that `make gds-top` wrote from it in the project's build has md5
+7ff42734. Release 1.1's released GDS of the top is the one that `make
+signoff` wrote from the final DEF 848b1c9b (run 11K), in the clean-checkout
+run with md5 f7268bec. A GDS holds the time at which
 it was written in its library and cell headers (the BGNLIB and BGNSTR
 records), so a rebuild's GDS differs from it there and nowhere else: the
 worktree build of run 11K differed in those 230 records alone.
@@ -205,7 +230,7 @@ It runs the reference model's self-test, the pipe and tile unit checks, the
 flow's own checks on bad inputs, sign-off's function checks of both levels
 (lock, design, bench, coverage, mutants), and both levels' flows at full size
 through routing, with early sign-off, equivalence, the scan flush and the
-four-state reset check of each routed netlist; the top's flow is built on release 1.1's tile, which it rebuilds from commit b6802e6 (`make views-release-1.1`). Its steps run in three lanes
+four-state reset check of each routed netlist; the top's flow is built on the tile that the same run builds. Its steps run in three lanes
 side by side, and it ends with `ci: N passed, M failed`.
 
     make signoff
@@ -217,7 +242,10 @@ level's views back in a fresh timing session and compares their port slacks
 with sign-off's, runs the four-state reset check, and, for the top, times both
 levels flat. It ends with `make bench-full`, the testbench's run with both
 bead stores full in one step (1,024 home and 1,024 halo beads), which
-sign-off's bench leaves out for its length. `make views-tile` and `make views-top` write
+sign-off's bench leaves out for its length. `tests/models/run_edge_check.sh`
+runs the SRAM models' check that no pin moves at the macro's falling clock
+edge, on the design from a random start state (quiet) and on a copy with one
+SRAM's clock inverted (it must fire). `make views-tile` and `make views-top` write
 the views alone, and `make help` lists the other targets. `build/` holds every
 result; on a development machine it is a link to a folder outside the
 repository, never committed.
