@@ -39,8 +39,9 @@ What changed
     the clock tree and again on the global routes;
   - the timing ECO repairs the libraries' limits with the scan enable free,
     and the recovery keeps 10 ps of hold on the spare flops' scan paths;
-  - the top is built on the tile of the same build again (release 1.1's
-    top was built on release 1.1's tile while release 1.2's top was open).
+  - the top's flow reads the tile views of the same build again; from
+    commit 5198493 to 26d312d, while the top's spares were open, it read
+    release 1.1's tile and rebuilt release 1.1's top.
 * The routed levels' equivalence leaves the free spare cells out
   (``flow/scripts/drop_spares.py``): they are not in the synthesized netlist,
   and with ``scan_en`` at 0 nothing reads them.
@@ -101,7 +102,10 @@ pfe_top    the top's qualification change       SIGNOFF PASS, 30 passed
            12-26 01:25-02:11
 =========  ===================================  ==============================
 
-``make signoff`` from a clean checkout was not run for release 1.2.
+``make signoff`` from a clean checkout of 2e12f4c (12-26 02:44-04:06) exited 0:
+SIGNOFF PASS pfe_tile (29 passed) and pfe_top (31 passed, record included), with the views read
+back, flat timing, the reset checks and the full-stores run; both final DEFs
+came out byte for byte as in the project's build.
 
 Targets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -125,7 +129,6 @@ Missed:
   buffers 2,399 (3,131) are within the bar, but the electrical repair's cells
   rose to 7,769 (7,181), by 8.2% against the bar of 2%. Together with the setup
   repair the two classes count 10,178 cells against 11,221.
-* ``make signoff`` from a clean checkout was not run.
 
 Power. Sign-off's power of the block adds the specification's estimates of
 the SRAMs (80 mW: 4 mW a force store and 6 mW a bead store) to each SRAM

@@ -495,7 +495,16 @@ The top's release run ended so::
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS pfe_top: 31 passed; not applicable: antenna, rebuilt, faults
 
-``make signoff`` from a clean checkout was not run for release 1.2.
+``make signoff`` from a clean clone of 2e12f4c, with an empty build folder and
+HOME (12-26 02:44-04:06; ``CPUS=8-13 TOP_CPUS=0-7 TOP_SIGNOFF_JOBS=8``), exited
+0: SIGNOFF PASS pfe_tile, 29 passed, and SIGNOFF PASS pfe_top, 31 passed (whole
+runs), the views read back at both levels (6 of 6 each), flat timing, the
+four-state reset checks and ``make bench-full`` (BENCH PASS). Its final DEFs
+are those of the project's build (tile c102bde4, top 8eb222f9); its GDS of
+the top differs from the project's build only in the time stamps of its
+headers (220 BGNLIB and BGNSTR records). The CI dry run of
+2e12f4c from a clean clone (02:37-02:55): ``ci: 10 passed, 0 failed in 1059
+s``, with the same two final DEFs.
 
 Before and after
 ----------------

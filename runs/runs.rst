@@ -255,6 +255,10 @@ date, time   level    stage reached       RTL         WNS     TNS     hold    ov
 12-26 02:39  top      sign-off,           2a1f879     +10.4   --      +4.2    --        0      6,532.5
                       --release, run
                       13G, PASS, 2e12f4c
+12-26 04:06  both     ``make signoff``,   2a1f879     +10.4   --      +4.2    --        0      6,532.5
+                      clean checkout of
+                      2e12f4c, PASS
+                      (tile 29, top 31)
 ===========  =======  ==================  ==========  ======  ======  ======  ========  =====  ================
 
 Notes on the rows:

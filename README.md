@@ -124,10 +124,13 @@ the engine port: the port buffers and the inverters behind the output
 registers were left out of their strip's region, and the placer put them at
 the strip's ends, so each output bit crossed the strip twice more. Held in
 the strip, the global routes' overflow fell from 1,236 to 755 tracks and the
-route from about 20 minutes to one. Open: the top's port register skew
-(18.3 ps, bar 17.1 ps), the electrical repair's cells (+8.2%), and `make
-signoff` from a clean checkout, which was not run for release 1.2. The
-release notes list these and the known weaknesses.
+route from about 20 minutes to one. `make signoff` from a clean checkout of
+2e12f4c (12-26 02:44-04:06, empty build folder and HOME) exited 0: SIGNOFF
+PASS pfe_tile, 29 passed, and SIGNOFF PASS pfe_top, 31 passed (record included), with the views
+read back, flat timing, the reset checks and the full-stores run; it rebuilt
+both final DEFs byte for byte (top 8eb222f9, tile c102bde4). Open: the top's
+port register skew (18.3 ps, bar 17.1 ps) and the electrical repair's cells
+(+8.2%). The release notes list these and the known weaknesses.
 
 Release 1.1 is commit b6802e6 (*Release 1.1 runs of 12-25*): a new
 implementation of the top from its placement on, for area and power, with
