@@ -127,8 +127,11 @@ know five things about them:
   setup and hold), which the kit supplies and the block uses at every corner.
   The top's constraints double the cell derate on the SRAMs (10%) to stand in
   for the missing corners. Every path through an SRAM, and each figure that
-  rests on one, is an estimate. No port path passes through an SRAM, since
-  every port is registered, so the models' port arcs do not depend on them.
+  rests on one, is an estimate. No port path passes through an SRAM, so the
+  models' port arcs do not depend on them: every port but ``ie_out_ready`` is
+  registered, and ``ie_out_ready`` reaches only the output register's load
+  enable, the class 1 buffer's and the output queue's pops, whose registers
+  hold no SRAM output on that path.
   The model's minimum period of ``clk`` may: at SS it is 729.5 ps in
   release 1.1 (run 11K; 731.2 ps in run 11H) and 683.9 ps in release 1.0 (run Z), and in run T (726.8 ps) it came from the worst internal path, which ended
   at an SRAM data input. The
@@ -146,8 +149,9 @@ tile). A chip that times shift mode must read copies of the kit's sequential
 Liberty without that condition on the timing arcs, as sign-off and the
 read-back do.
 
-The tile's models have only ``clk``, and every tile port is registered at its
-edge. Their clock tree path is 183.7 to 224.2 ps at SS and 112.3 to 136.0 ps
+The tile's models have only ``clk``, and every tile port but ``rt_ready`` is
+registered at its edge. ``rt_ready`` drives the enable of the return register
+(79 bits), the take of the next PARTIAL and the free of the head slot. Their clock tree path is 183.7 to 224.2 ps at SS and 112.3 to 136.0 ps
 at FF (tile views of 12-24 09:46, from the layout of 09:41).
 
 Outline and pins
@@ -164,9 +168,12 @@ top    596.916 x 329.400       594.756 x 327.240       196,624 (goal at
 
 The top's signal pins are placed as below (run Z's LEF; release 1.1 keeps
 them, as sign-off's frozen check shows). Distances are from
-the lower left corner of the die. Every port but the clocks, the resets and
-the scan ports has a register at the block edge, so the chip's wiring to a
-port sees one flop and a buffer inside the block.
+the lower left corner of the die. Every port but the clocks, the resets, the
+scan ports and ``ie_out_ready`` has a register at the block edge, so the
+chip's wiring to such a port sees one flop and a buffer inside the block.
+``ie_out_ready`` drives the load enable of the ``ie_out_data`` and
+``ie_out_valid`` registers and, through the pops, the class 1 buffer and the
+output queue.
 
 =======  =====  ===================================  ==============================
 edge     layer  ports                                span

@@ -81,8 +81,10 @@ scan_in                in    9      scan inputs: 7:0 clk chains, 8 cfg_clk chain
 scan_out               out   9      scan outputs
 =====================  ====  =====  ======================================
 
-Every port except the clocks, the resets and the scan ports is registered at
-the block edge.
+Every port except the clocks, the resets, the scan ports and ``ie_out_ready``
+is registered at the block edge. ``ie_out_ready`` goes straight to the load
+enable of the ``ie_out_data`` and ``ie_out_valid`` registers and, through the
+pops, to the class 1 buffer and the output queue.
 ``ie_*`` and ``nl_*`` are timed against ``clk`` and ``cfg_*`` against
 ``cfg_clk``.
 
@@ -114,7 +116,8 @@ bits          home force (kind 11)
 A remote force (kind 10) that arrives on ``nl_rx`` is passed to ``ie_out``
 unchanged, in every phase. In OUTPUT both kinds share ``ie_out``. When both
 are waiting, they alternate; their relative order is otherwise free, and the
-integration engine must add the remote forces to its own.
+integration engine must add the remote forces to its own. Remote forces leave
+on ``ie_out`` in their order of arrival.
 
 Neighbor link
 -------------
@@ -147,19 +150,22 @@ of a class only while it holds a credit of that class, and a flit's class is
 given by its kind. ``nl_rx_credit[c]`` is 1 for one cycle for every class-c
 entry that the receiver frees. Class 0 entries are freed only while the
 controller is in IDLE, when the halo record is written to the bead store; class
-1 entries are freed when the force moves on ``ie_out``.
+1 entries are freed when the force moves on ``ie_out``. A reserved flit is
+dropped as it arrives, ahead of any forces waiting in the class 1 buffer.
 
 ``nl_up`` is 1 while our link logic is out of reset. While ``nl_up`` or
 ``nl_peer_up`` is 0, the transmitter holds its credit counts at zero and sends
 nothing, and the receiver empties both buffers and returns no credits. In the
 first cycle in which both are 1, the receiver starts to return 8 credits per
 class, one per cycle and class. A peer therefore never holds more than 8
-credits of a class.
+credits of a class. ``nl_tx_valid`` and ``nl_rx_credit`` can still be 1 in the
+cycle in which ``nl_peer_up`` falls and in the next one.
 
 Flits in flight across a reset of one side are lost. When ``nl_peer_up`` falls
 while our transmitter has sent flits whose credits have not come back, ERROR.
-LINK_LOST is set. A halo record that arrives while 1,024 halo records are
-stored is dropped, its credit is returned, and ERROR.HALO_OVERFLOW is set.
+LINK_LOST is set. A halo record that is taken from the class 0 buffer while
+1,024 halo records are stored is dropped, its credit is returned, and
+ERROR.HALO_OVERFLOW is set.
 
 Only force flits are sent on ``nl_tx``: the node sends the partial force of
 every stored halo bead in OUTPUT, zero forces included.
@@ -276,8 +282,9 @@ is 1, from the cycle after the START write until OUTPUT ends.
      - bits 31:0 cycles in which the controller is not in IDLE
      - R
      - 0
-     - Cleared by START, counts up through CLEAR, BATCH and OUTPUT, and
-       holds its value after the step. A read returns the count so far.
+     - Cleared by START, counts up through CLEAR, BATCH and OUTPUT (whose
+       end item 4 of "Step sequence" gives), and holds its value after the
+       step. A read returns the count so far.
    * - 0x13
      - PAIRS
      - bits 31:0 pairs computed, beyond the fine cutoff included
@@ -323,7 +330,10 @@ Step sequence
 2. A write of CTRL.START in IDLE starts the step. The step takes every home
    record accepted on ``ie_in`` up to and including the clk cycle of the
    write (HOME_COUNT counts the last of them up to two cycles later), and
-   every halo record taken from the class 0 buffer before that cycle.
+   every halo record taken from the class 0 buffer before that cycle. A halo
+   record is taken at the earliest in the second cycle after it arrives on
+   ``nl_rx``, one per cycle in arrival order, and never in the cycle after a
+   home record is accepted.
    ``ie_in_ready`` is 0 from the next cycle, and later halo records wait in
    the class 0 buffer. The controller enters CLEAR and zeroes the force
    store (256 cycles).
@@ -334,12 +344,20 @@ Step sequence
    beads up to 128b are not streamed in batch b, because the pair-once rule
    gives them no pair there.
 4. OUTPUT. The home forces go to ``ie_out`` in index order, and then the
-   partial forces of the halo beads go to ``nl_tx`` in slot order. OUTPUT ends
-   when the last of them has moved.
+   partial forces of the halo beads go to ``nl_tx`` in slot order. The first
+   halo force can leave on ``nl_tx`` while the last home force still waits on
+   ``ie_out``. OUTPUT ends in the second cycle after the cycle in which the
+   last home force moves on ``ie_out``, and in the cycle after the last halo
+   force is sent on ``nl_tx``, whichever is later. For example, a step of 10
+   home beads whose START is performed in cycle 932 and whose last home force
+   moves in cycle 1,300 reads CYCLES 370 (1,300 - 932 + 2).
 5. In the cycle in which OUTPUT ends, HOME_COUNT and HALO_COUNT return to 0,
-   STATUS.done is set, and the controller enters IDLE. Records that arrive
-   from the next cycle on belong to the next step, including halo records that
-   were already waiting in the class 0 buffer.
+   STATUS.done is set, and the controller is in IDLE from the next cycle. A
+   START performed in the cycles between the last move and the end of OUTPUT
+   is refused with START_BUSY, as in any cycle of a step. ``ie_in_ready`` is 1
+   again from the second cycle after OUTPUT ends. Records that arrive from the
+   next cycle on belong to the next step, including halo records that were
+   already waiting in the class 0 buffer.
 
 A pair of home beads i and j is computed once, in the batch of the lower
 index. A home bead and a halo bead are always paired. A pair is computed when
@@ -375,10 +393,15 @@ clk-domain reset then passes two distribution registers, one of them beside
 each tile, so the top's clk-domain logic enters reset at the fourth clk edge
 after ``rst_n`` is sampled low and leaves it at the fourth edge after ``rst_n``
 is sampled high. Each tile registers its reset once more at its edge, so the
-tiles follow one edge later. The registered ports show it one cycle
-later. The cfg_clk side enters and leaves reset at the second cfg_clk edge
-after ``cfg_rst_n`` is sampled, and ``cfg_ack`` shows it at the third. Both
-clocks must run during a reset.
+tiles follow one edge later. ``ie_in_ready``, ``ie_out_valid``,
+``nl_tx_valid``, ``nl_rx_credit`` and ``nl_up`` are registers of the top's
+clk-domain logic and change at that same fourth edge: with ``rst_n`` sampled
+low at edge 71, ``nl_up`` is 0 after edge 75, and sampled high at edge 91, it
+is 1 after edge 95. The cfg_clk side enters and leaves reset at the second
+cfg_clk edge after ``cfg_rst_n`` is sampled, and ``cfg_ack``, one of its
+registers, falls at that same edge. Both clocks must run during a reset.
+``cfg_clk`` may stop while ``cfg_req`` and ``cfg_ack`` are 0 and ``cfg_rst_n``
+is high.
 
 ``rst_n`` alone resets all clk-domain logic except the register port's
 handshake: the controller returns to IDLE, HOME_COUNT and HALO_COUNT to 0, the
@@ -394,8 +417,9 @@ logic is out of reset, and is then performed once.
 side and the clk side of the handshake return to idle, and the read data
 register is cleared. An access in progress is abandoned. A write that had
 already reached the clk domain has taken effect; one that had not is lost. The
-requester must lower ``cfg_req`` during ``cfg_rst_n``. The clk-domain logic
-and the step carry on.
+requester must lower ``cfg_req`` during ``cfg_rst_n``. With ``cfg_req`` low,
+the requester may then change ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``. The
+clk-domain logic and the step carry on.
 
 At power-up both resets are asserted together. ``rst_n`` then stays low for at
 least 8 clk cycles and until at least 3 cfg_clk cycles after ``cfg_rst_n``

@@ -940,8 +940,12 @@ the width, above the link logic, ``ie_in_*`` on the south edge's west half
 toward the bead store, ``ie_out_*`` on its east half toward the force store,
 and ``clk`` on the west edge at the band's centre line, with ``cfg_*``,
 ``rst_n``, ``cfg_rst_n`` and ``scan_*`` on the west edge beside the band.
-Every port of both levels but the clocks, the resets and the scan ports is
-registered at the edge, and the
+Every port of both levels but the clocks, the resets, the scan ports,
+``ie_out_ready`` and the tile's ``rt_ready`` is registered at the edge.
+``ie_out_ready`` drives the load enable of the ``ie_out_data`` and
+``ie_out_valid`` registers and, through the pops, the class 1 buffer and the
+output queue. The tile's ``rt_ready`` drives the enable of the return register (79
+bits), the take of the next PARTIAL and the free of the head slot. The
 feeder-to-tile-0, tile-3-to-tile-4 and far-tile return wires each have a full
 cycle, flop to flop. The tile's constraints give each port the part of the
 cycle that lies outside the tile:

@@ -44,6 +44,10 @@ the RTL of 2a1f879. The runs are recorded in `runs/`.
 | coverage 90% lines and branches | 99.7% / 99.5% | 99.8% / 99.8% | 99.8% / 99.8% | 99.7% / 99.5% | 99.8% / 99.8% | release runs |
 | mutants: 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 by the top's bench alone (release run); 30 of 30, 19 of 20 with the tile bench (whole run) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (the same survivors) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | release runs; tile's whole run in `make signoff` |
 
+The top's setup at SS and hold at FF include the paths through the SRAMs,
+whose timing rests on the kit's typical-only view, derated by 10% at every
+corner, so those figures are estimates.
+
 The targets of release 1.2, against release 1.1, on the final databases
 (*Elvan-PFE plan*, "Release 1.2"); the tile's with its spares in magenta is
 `runs/pfe_tile_routed_1_2.png`, the top's `runs/pfe_top_routed_1_2.png`:
