@@ -84,7 +84,10 @@
       "+test=reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers",
-      "+test=review"
+      "+test=review",
+      "+test=credits_drop",
+      "+test=credits_link",
+      "+test=rate_normal"
     ],
     "timescale": "1ns/1ps"
   },

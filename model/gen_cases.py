@@ -101,6 +101,21 @@ def case_spread(home_count, halo_count, half):
     return build
 
 
+def case_cube(home_count, halo_count, side):
+    """Uniform positions in a cube of `side` units, or over the whole
+    coordinate space when `side` is None."""
+    def build(rng, ids):
+        corner = anywhere(rng)
+        def place():
+            if side is None:
+                return anywhere(rng)
+            return tuple((c + rng.randint(0, side - 1)) & 0xFFFF for c in corner)
+        home = [place() for _ in range(home_count)]
+        halo = [place() for _ in range(halo_count)]
+        return make_beads(rng, ids, home, 20000), make_beads(rng, ids, halo, 20000, tags=True)
+    return build
+
+
 def case_batches(home_count, halo_count):
     """Uniform home positions, except the last 2 home beads of every batch of
     128 and the last 16 of the step, which lie in one cluster with every halo
@@ -249,6 +264,8 @@ CASE_LIST = [
     ("start_race", 38, case_start_race),
     ("boundary", 40, case_boundary),
     ("link_drop", 41, case_link_drop),
+    ("rate_space", 44, case_cube(128, 1024, None)),
+    ("rate_cube_20000", 45, case_cube(128, 1024, 20000)),
 ]
 
 

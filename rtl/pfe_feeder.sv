@@ -63,7 +63,9 @@ module pfe_feeder (
   logic                 cand_halo;
   logic                 cand_first;
   logic [1:0]           gap;
-  logic [3:0]           credits [NUM_TILES];
+  localparam int CREDIT_W = $clog2(NUM_SLOTS + 1);
+
+  logic [CREDIT_W-1:0]  credits [NUM_TILES];
   logic [NUM_TILES-1:0] credit_free;
   logic                 credits_ready;
   logic                 cand_due;
@@ -92,18 +94,18 @@ module pfe_feeder (
 
   // slot credits
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_credit
-    assign credit_free[t] = (credits[t] != 4'd0);
+    assign credit_free[t] = (credits[t] != '0);
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        credits[t] <= 4'(NUM_SLOTS);
+        credits[t] <= CREDIT_W'(NUM_SLOTS);
       end else begin
-        credits[t] <= credits[t] + {3'd0, credit_return[t]} - {3'd0, cand_issue};
+        credits[t] <= credits[t] + CREDIT_W'(credit_return[t]) - CREDIT_W'(cand_issue);
       end
     end
 
     // design review R9: a count stays within 0 and NUM_SLOTS
-    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) credits[t] <= 4'(NUM_SLOTS));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) credits[t] <= CREDIT_W'(NUM_SLOTS));
     assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) !(cand_issue && !credit_free[t]));
   end
 

@@ -35,7 +35,7 @@ module pfe_link_rx (
   logic         is_halo;
   logic         is_force;
   logic [3:0]   owed [2];
-  logic [1:0]   freed;
+  logic [1:0]   freed [2];
   logic [1:0]   credit_due;
   logic [125:0] remote_data;
 
@@ -104,10 +104,10 @@ module pfe_link_rx (
 
   assign remote_word = {FLIT_FORCE, remote_data};
 
-  // credits: a force's entry counts as freed once the word has moved on
-  // ie_out, and a dropped flit's credit goes back at once
-  assign freed[0] = halo_pop;
-  assign freed[1] = remote_moved || bad_flit;
+  // Credits: a force's entry counts as freed once the word has moved on ie_out,
+  // and a dropped flit's credit goes back at once. Both can come in one cycle.
+  assign freed[0] = {1'b0, halo_pop};
+  assign freed[1] = {1'b0, remote_moved} + {1'b0, bad_flit};
 
   for (genvar c = 0; c < 2; c++) begin : g_class
     assign credit_due[c] = link_up && (owed[c] != 4'd0);
@@ -116,7 +116,7 @@ module pfe_link_rx (
       if (reset || !link_up) begin
         owed[c] <= 4'd8;
       end else begin
-        owed[c] <= owed[c] + {3'd0, freed[c]} - {3'd0, credit_due[c]};
+        owed[c] <= owed[c] + {2'd0, freed[c]} - {3'd0, credit_due[c]};
       end
     end
   end

@@ -4,7 +4,7 @@ package pfe_pkg;
   // sizing
   localparam int NUM_TILES = 8;
   localparam int NUM_PIPES = 2;
-  localparam int NUM_SLOTS = 8;
+  localparam int NUM_SLOTS = 16;
   localparam int NUM_ENTRIES = 16;
   localparam int NUM_MATCH = 4;
   localparam int NUM_CHAINS = 8;

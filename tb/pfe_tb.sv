@@ -382,6 +382,11 @@ module pfe_tb;
   int tx_lost = 0;
   int rx_sent [2] = '{0, 0};
   logic [127:0] stray_flits [$];
+  int credits_seen [2] = '{0, 0};
+
+  // A run can place class 1 flits on nl_rx cycle by cycle: bit 128 of an
+  // entry sends bits 127:0 in that cycle, an entry with it at 0 sends nothing.
+  logic [128:0] peer_script [$];
 
   function automatic void receive_tx(logic [127:0] flit);
     int flit_class;
@@ -431,6 +436,7 @@ module pfe_tb;
     bit up;
     bit can_send [2];
     int chosen;
+    logic [128:0] script_flit;
     up = bench_armed && nl_up && nl_peer_up;
     chosen = -1;
 
@@ -481,6 +487,7 @@ module pfe_tb;
       for (int c = 0; c < 2; c++) begin
         if (nl_rx_credit[c]) begin
           peer_credit[c]++;
+          credits_seen[c]++;
           if (peer_credit[c] > CREDITS) begin
             fail($sformatf("peer holds %0d credits of class %0d", peer_credit[c], c));
           end
@@ -495,7 +502,17 @@ module pfe_tb;
       // flits to the design
       can_send[0] = peer_credit[0] > 0 && peer_queue0.size() > 0;
       can_send[1] = peer_credit[1] > 0 && peer_queue1.size() > 0;
-      if ($urandom_range(99) < peer_send_percent) begin
+      if (peer_script.size() > 0) begin
+        script_flit = peer_script.pop_front();
+        if (script_flit[128]) begin
+          if (peer_credit[1] <= 0) begin
+            fail({"scripted class 1 flit without a credit: ", hex128(script_flit[127:0])});
+          end
+          peer_queue1.push_front(script_flit[127:0]);
+          chosen = 1;
+        end
+      end
+      else if ($urandom_range(99) < peer_send_percent) begin
         if (can_send[0] && can_send[1]) begin
           chosen = $urandom_range(1);
         end
@@ -1702,6 +1719,225 @@ module pfe_tb;
     check_link_idle("review");
   endtask
 
+  // class 1 credits
+  function automatic bit remote_is_pending(logic [127:0] word);
+    foreach (remote_pending[index]) begin
+      if (remote_pending[index] == word) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic wait_ie_out_valid(string what);
+    int waited;
+    waited = 0;
+    while (ie_out_valid !== 1'b1 && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (ie_out_valid !== 1'b1) begin
+      fail({what, ": the remote force does not reach ie_out"});
+    end
+  endtask
+
+  // A force flit, then a reserved flit `offset` cycles later, with ie_out
+  // empty and ready: the force's move and the drop free one entry each, and
+  // at one offset they fall in the same cycle.
+  task automatic credit_pair(int offset);
+    logic [127:0] force_flit;
+    logic [127:0] bad;
+    int seen;
+    string what;
+    what = $sformatf("credits, reserved flit %0d cycles after a force", offset);
+    wait_link_idle(400);
+    if (peer_credit[1] != CREDITS) begin
+      fail($sformatf("%s: the peer holds %0d class 1 credits before the flits", what, peer_credit[1]));
+    end
+    force_flit = random_remote_force();
+    bad = random_remote_force();
+    bad[127:126] = 2'b00;
+    seen = credits_seen[1];
+    peer_script.push_back({1'b1, force_flit});
+    for (int index = 1; index < offset; index++) begin
+      peer_script.push_back('0);
+    end
+    peer_script.push_back({1'b1, bad});
+    wait_clk(offset + 60);
+    if (credits_seen[1] - seen != 2 || peer_credit[1] != CREDITS) begin
+      fail($sformatf("%s: %0d class 1 credits came back for 2 freed entries, the peer holds %0d", what, credits_seen[1] - seen, peer_credit[1]));
+    end
+    if (remote_is_pending(force_flit)) begin
+      fail({what, ": the force did not move on ie_out"});
+    end
+  endtask
+
+  // remote forces at full rate, one flit in about eight of a reserved kind
+  task automatic credit_stream(int count, int stall_percent);
+    logic [127:0] flit;
+    int reserved;
+    ie_out_stall_percent = stall_percent;
+    reserved = 0;
+    for (int index = 0; index < count; index++) begin
+      flit = random_remote_force();
+      if ($urandom_range(7) == 0) begin
+        flit[127:126] = $urandom_range(1) ? 2'b11 : 2'b00;
+        reserved++;
+      end
+      peer_queue1.push_back(flit);
+    end
+    wait_link_idle(2000);
+    $display("credits: %0d class 1 flits, %0d of them reserved, ie_out stalled %0d%%: the peer holds %0d of %0d class 1 credits", count, reserved, stall_percent, peer_credit[1], CREDITS);
+    check_link_idle($sformatf("credits, stream with %0d reserved flits", reserved));
+  endtask
+
+  // A remote force waits on ie_out while the link is down. Its entry is one
+  // of the 8 credits returned at link-up, so its move returns none.
+  task automatic credit_wait_across_link_down();
+    logic [127:0] flit;
+    int seen;
+    int waited;
+    wait_link_idle(400);
+    ie_out_stall_percent = 100;
+    wait_clk(4);
+    flit = random_remote_force();
+    peer_queue1.push_back(flit);
+    wait_ie_out_valid("credits, force waiting across link-down");
+    wait_clk(10);
+    drive_peer_up(1'b0);
+    wait_clk(20);
+    drive_peer_up(1'b1);
+    wait_link_up();
+    waited = 0;
+    while (peer_credit[1] != CREDITS && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (peer_credit[1] != CREDITS) begin
+      fail($sformatf("credits, force waiting across link-down: the peer holds %0d class 1 credits after link-up", peer_credit[1]));
+    end
+    wait_clk(20);
+    if (!remote_is_pending(flit)) begin
+      fail("credits, force waiting across link-down: the force moved while ie_out_ready was 0");
+    end
+    seen = credits_seen[1];
+    ie_out_stall_percent = 0;
+    waited = 0;
+    while (remote_is_pending(flit) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (remote_is_pending(flit)) begin
+      fail("credits, force waiting across link-down: the force never moved on ie_out");
+    end
+    wait_clk(60);
+    $display("credits: force waiting across link-down, %0d class 1 credits after its move", credits_seen[1] - seen);
+    if (credits_seen[1] != seen) begin
+      fail($sformatf("credits, force waiting across link-down: %0d class 1 credits after its move, expected none", credits_seen[1] - seen));
+    end
+  endtask
+
+  // A remote force taken into the ie_out register before the link fell moves
+  // `offset` cycles around link-up (the bench's ready rises at the edge after
+  // negedge 20 + offset, the peer's nl_peer_up at negedge 20). Whatever the
+  // cycle, exactly 8 class 1 credits come back after link-up.
+  task automatic credit_move_at_link_up(int offset);
+    logic [127:0] flit;
+    string what;
+    what = $sformatf("credits, force moving at link-up %0d", offset);
+    wait_link_idle(400);
+    ie_out_stall_percent = 100;
+    wait_clk(4);
+    flit = random_remote_force();
+    peer_queue1.push_back(flit);
+    wait_ie_out_valid(what);
+    wait_clk(10);
+    @(negedge clk);
+    nl_peer_up = 1'b0;
+    for (int count = 1; count <= 28; count++) begin
+      @(negedge clk);
+      if (count == 20) begin
+        nl_peer_up = 1'b1;
+      end
+      if (count == 20 + offset) begin
+        ie_out_stall_percent = 0;
+      end
+    end
+    wait_link_up();
+    wait_clk(80);
+    if (remote_is_pending(flit)) begin
+      fail({what, ": the force never moved on ie_out"});
+    end
+    if (peer_credit[1] != CREDITS) begin
+      fail($sformatf("%s: the peer holds %0d class 1 credits after link-up, not %0d", what, peer_credit[1], CREDITS));
+    end
+  endtask
+
+  task automatic test_credits_drop();
+    credit_hold_percent = 0;
+    peer_send_percent = 100;
+    ie_out_stall_percent = 0;
+    for (int offset = 1; offset <= 6; offset++) begin
+      credit_pair(offset);
+    end
+    credit_stream(200, 0);
+    credit_stream(200, 20);
+    expect_register(REG_ERROR, 32'(1 << ERROR_BAD_FLIT), "ERROR after reserved flits");
+    check_link_idle("credits_drop");
+  endtask
+
+  task automatic test_credits_link();
+    credit_hold_percent = 0;
+    peer_send_percent = 100;
+    credit_wait_across_link_down();
+    for (int offset = -4; offset <= 3; offset++) begin
+      credit_move_at_link_up(offset);
+    end
+    ie_out_stall_percent = 0;
+    expect_register(REG_ERROR, 32'h0, "ERROR after link resets with no flit of ours in flight");
+    check_link_idle("credits_link");
+  endtask
+
+  // A normal step runs at the chain's rate, one candidate every 4 cycles, so a
+  // batch's CAND_CYCLES may only add its drain to 4 cycles per candidate gap:
+  // the last candidate's slot in tile 7 (about 52 cycles) and the merge's
+  // pop, sum and force-store write behind it (12).
+  localparam int RATE_DRAIN_CYCLES = 64;
+
+  task automatic check_rate(string what);
+    int batches;
+    int candidates;
+    int batch_candidates;
+    longint bound;
+    real per_candidate;
+    batches = (case_home_count + 127) / 128;
+    candidates = 0;
+    bound = 0;
+    for (int batch = 0; batch < batches; batch++) begin
+      batch_candidates = case_home_count - 128 * batch - 1 + case_halo_count;
+      candidates += batch_candidates;
+      bound += CAND_INTERVAL * (batch_candidates - 1) + RATE_DRAIN_CYCLES;
+    end
+    per_candidate = real'(last_cand_cycles) / real'(candidates);
+    $display("rate %s: %0d candidates, CAND_CYCLES %0d (%0.3f per candidate, at most %0d), STALL_CYCLES %0d, PAIRS %0d", what, candidates, last_cand_cycles, per_candidate, bound, last_stall_cycles, last_pairs);
+    if (longint'(last_cand_cycles) > bound) begin
+      fail($sformatf("%s: CAND_CYCLES %0d over %0d candidates (%0.3f per candidate), above %0d", what, last_cand_cycles, candidates, per_candidate, bound));
+    end
+  endtask
+
+  task automatic test_rate_normal();
+    string names [2] = '{"rate_space", "rate_cube_20000"};
+    ie_out_stall_percent = 0;
+    credit_hold_percent = 0;
+    ie_in_gap_percent = 0;
+    peer_send_percent = 100;
+    foreach (names[index]) begin
+      run_case(names[index]);
+      check_rate(names[index]);
+    end
+    check_link_idle("rate_normal");
+  endtask
+
   // watchdog, about twice each run's length
   function automatic longint run_limit(string name);
     case (name)
@@ -1748,6 +1984,9 @@ module pfe_tb;
       "reset_min": test_reset_min();
       "registers": test_registers();
       "review": test_review();
+      "credits_drop": test_credits_drop();
+      "credits_link": test_credits_link();
+      "rate_normal": test_rate_normal();
       default: fail({"unknown test ", test_name});
     endcase
     wait_clk(20);
