@@ -33,7 +33,9 @@ set_timing_derate -late 1.05 -net_delay
 #
 # Return, ready and reset: rt_* runs to the merge in the band and rst_n comes from the
 # reset distribution register there, across up to half the node's width. These get 70%
-# outside (518 ps), so 222 ps stay inside, which covers clock to output and two buffers.
+# outside (518 ps), so 222 ps stay inside. For the outputs and rst_n that covers clock
+# to output and two buffers. rt_ready is not registered: it drives the enable of the
+# return register (79 bits), the take of the next PARTIAL and the free of the head slot.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

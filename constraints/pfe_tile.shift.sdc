@@ -1,4 +1,4 @@
-# pfe_tile, scan shift mode: clk at 100 MHz, scan_en held high. Times in ps, capacitance in fF.
+# pfe_tile, scan shift mode: clk at 100 MHz. Times in ps, capacitance in fF.
 
 # clock
 set period 10000
@@ -6,8 +6,9 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# every scan flop shifts
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, with no case analysis, so that its own paths to every scan
+# flop and clock gate are timed against the test clock with the scan ports' budget.
+# The functional paths are then timed too, far inside the 10 ns period.
 
 # drivers and loads of the top
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -36,7 +37,7 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $port_budget $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

@@ -29,8 +29,10 @@ set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Port budgets, counted from the mean clock arrival at the top's registers.
-# Every one of these ports has a register at the block edge.
+# Port budgets, counted from the mean clock arrival at the top's registers. Every one
+# of these ports has a register at the block edge but ie_out_ready, which drives the
+# load enable of the ie_out_data and ie_out_valid registers and, through the pops, the
+# class 1 buffer and the output queue.
 source /opt/signoff/sdc.tcl
 set on_clk [at_mean_arrival clk]
 set on_cfg_clk [at_mean_arrival cfg_clk]

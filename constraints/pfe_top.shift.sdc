@@ -1,4 +1,4 @@
-# pfe_top, scan shift mode: every clock at 100 MHz, scan_en held high. Times in ps, capacitance in fF.
+# pfe_top, scan shift mode: every clock at 100 MHz. Times in ps, capacitance in fF.
 
 # clocks
 set period 10000
@@ -10,8 +10,10 @@ create_clock -name cfg_clk -period $period [get_ports cfg_clk]
 set_clock_uncertainty -setup 25 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
-# every scan flop shifts
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, with no case analysis, so that its own paths to every scan
+# flop and clock gate, the tiles' included, are timed against the test clock with the
+# scan ports' budget. The functional paths are then timed too, far inside the 10 ns
+# period, with the crossings' exceptions below.
 
 # drivers and loads outside the node
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -138,16 +138,18 @@ know five things about them:
   block's internal timing through the SRAMs must be judged again when SS and
   FF views of the macros are available.
 
-The timing models of both levels are of the functional mode, with
-``scan_en`` held at 0, and give ``scan_en`` no arc. Shift mode is timed from
-the netlists, the SPEF and the shift SDCs, and it needs care in OpenSTA,
-which sign-off uses. The kit's Liberty of
-its clock gate (ICG) puts a condition on the clock arc under which OpenSTA
-passes no clock edge while the gate's SE pin is 1, so every register behind a
-clock gate goes untimed in shift mode (14,956 unconstrained endpoints in the
-tile). A chip that times shift mode must read copies of the kit's sequential
-Liberty without that condition on the timing arcs, as sign-off and the
-read-back do.
+The timing models of both levels are of the functional mode, and they have
+the arcs of ``scan_en`` into the scan flops and clock gates. A chip holds
+``scan_en`` at 0 by case analysis in its functional mode and times it in its
+shift mode, as the block's shift SDCs do: they leave it free, with the scan
+ports' budget of a fifth of the test clock's period, so that its paths to
+every scan flop and clock gate of both levels are timed, and the functional
+paths with them, far inside the 10 ns period. Held at 1 instead, it would
+leave registers untimed in OpenSTA: the kit's Liberty of its clock gate (ICG)
+puts a condition on the clock arc under which no clock edge passes while the
+gate's SE pin is 1 (14,956 unconstrained endpoints in the tile). A chip that
+holds it at 1 must read copies of the kit's sequential Liberty without that
+condition, as sign-off does.
 
 The tile's models have only ``clk``, and every tile port but ``rt_ready`` is
 registered at its edge. ``rt_ready`` drives the enable of the return register

@@ -67,40 +67,40 @@ reason = "the node transmits force flits of class 1 only; halo records of class 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "reset pins, asserted and released through a two-flop synchronizer in their own domain"
 
 # The cfg_clk-domain reset, seen by the clk side of the register handshake
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reset_sync.u_cfg_rst_sync.stage2*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "synchronized cfg_clk-domain reset, synchronized again in clk for the handshake's clk side"
 
 # Register handshake: request into clk, acknowledge back into cfg_clk
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.request_flag*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "four-phase request flag into the clk side's two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_bridge.acknowledge_flag*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "four-phase acknowledge flag into the cfg_clk side's two-flop synchronizer"
 
 # Held data, read only after the synchronized flag
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.request_write*", "u_cfg_port.request_address*", "u_cfg_port.request_data*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "request fields, held from before the flag rises until the acknowledge, read in clk after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_bridge.held_read_data*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "read data, written before the acknowledge rises and captured in cfg_clk after the synchronized acknowledge"
 
 # The top's hand-off abstract stays that of release 1.0: outline, pins, pin order and

@@ -38,7 +38,7 @@ if {[regexp -nocase -line {^.*(warning|error).*$} $sdc_log line]} {
 foreach step [list \
   [list report_timing_summary $::env(FLOW_SLACK_GOAL) $reports/worst_paths.txt $::env(FLOW_PENDING) \
     pfe_tile_$::env(FLOW_STAGE)_setup $::env(FLOW_HOLD_GOAL) pfe_tile_$::env(FLOW_STAGE)_hold] \
-  [list report_utilization 60 75] \
+  [list report_utilization 60 75 $::env(FLOW_PENDING) pfe_tile_$::env(FLOW_STAGE)_utilization] \
   [list report_slvt_share 25] \
   [list report_cell_counts] \
   [list report_register_file] \

@@ -36,12 +36,16 @@ proc set_wires {} {
 }
 
 # Functional constraints. In the layout the scan enable is left free and timed as an
-# input, so that its buffer tree is built and shift paths get repair; sign-off holds it
-# by case analysis in each mode.
+# input, so that its buffer tree is built and shift paths get repair. Its late arrival
+# is a fifth of the functional period, far stricter than the shift mode's; its early
+# arrival is the shift mode's, from the registers' mean clock arrival, so that hold
+# repair sees what sign-off times there.
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock clk [expr {0.20 * [get_property [get_clocks clk] period]}] [get_ports scan_en]
+  set reference [at_mean_arrival clk]
+  set_input_delay {*}$reference -max [expr {0.20 * [get_property [get_clocks clk] period]}] [get_ports scan_en]
+  set_input_delay {*}$reference -min 0 [get_ports scan_en]
 }
 
 # Supply straps, shared by the grid and by the pin placement, which keeps M5 pins off them.

@@ -27,14 +27,20 @@ if {$::env(FLOW_CORNER) eq "ss"} {
 
 # The model must not count a driver of the constraints into every arc, since the top
 # times its own drivers, and a driving cell, once set, cannot be taken off a port. So
-# the constraints are read with set_driving_cell left out. Functional mode, scan_en
-# held at 0, port delays from the registers' mean clock arrival.
+# the constraints are read with set_driving_cell left out. Functional mode, port delays
+# from the registers' mean clock arrival. scan_en is left free, so that the model has its
+# arcs into the scan flops and clock gates: the top times them in its shift mode and
+# holds them constant by case analysis in its functional mode.
 read_spef $::env(FLOW_SPEF)
 rename set_driving_cell set_driving_cell_of_constraints
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set reference [at_mean_arrival clk]
+set_input_delay {*}$reference -max [expr {0.20 * [get_property [get_clocks clk] period]}] [get_ports scan_en]
+set_input_delay {*}$reference -min 0 [get_ports scan_en]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name pfe_tile_$::env(FLOW_CORNER) $views/pfe_tile_$::env(FLOW_CORNER).lib

@@ -48,8 +48,8 @@ remove_fillers
 # Rounds of repair on the extracted wires: setup at the slow corner and hold at both,
 # each round placed, routed again where the repair changed nets (their old wires go)
 # and extracted again, and a round that ends worse taken back. scan_en is free, so that
-# hold is repaired on the shift paths into the scan inputs too; its own setup is the
-# shift mode's, which sign-off checks, and is left out here. The repair of slew and
+# hold is repaired on the shift paths into the scan inputs too; its own setup is timed
+# in the shift mode, against the 10 ns test clock, and is left out here. The repair of slew and
 # capacitance is left out: on these wires it aimed at edges over the tiles sharper than
 # any limit of the libraries asks for, put in a thousand repeaters in one round and
 # broke the route (run H); the placed top's electrical repair meets the libraries'

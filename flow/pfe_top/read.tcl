@@ -68,8 +68,9 @@ proc instances_of {master_name} {
 
 # The scan enable's net gets its buffer tree only while it is free: under case analysis
 # it has no slew to repair. It is freed for the electrical repair and for hold repair,
-# so that the shift paths into the scan inputs get their hold buffers. Its own setup is
-# that of the shift mode, at 10 ns, which sign-off checks; timed against clk it would
+# so that the shift paths into the scan inputs and its own paths get their hold buffers.
+# Its own setup is timed in the shift mode, against the 10 ns test clock with the scan
+# ports' budget, where the shift constraints leave it free; timed against clk it would
 # show thousands of false setup misses, which hold repair then fights.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]

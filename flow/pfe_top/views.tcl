@@ -25,13 +25,16 @@ if {$corner eq "ss"} {
   write_abstract_lef -bloat_factor 0 $env(TOP_ABSTRACT)/abstract_exact.lef
 }
 
-# Functional mode, scan_en held at 0. The constraints are read again once the
-# parasitics are in, so that the port delays count from the registers' mean clock
-# arrival on the extracted wires.
+# Functional mode. The constraints are read again once the parasitics are in, so
+# that the port delays count from the registers' mean clock arrival on the extracted
+# wires. scan_en is left free, with the scan ports' budget, so that the model has its
+# arcs into the scan flops and clock gates for the chip's shift mode; the chip's
+# functional mode holds it at 0.
 read_spef $env(TOP_SPEF)
 set ::clock_tree_built 1
 read_sdc $env(TOP_SDC)
 set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 
 puts "views: corner $corner, [llength [get_ports *]] ports, clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
 report_worst_slack -max -digits 1

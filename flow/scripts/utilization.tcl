@@ -1,8 +1,9 @@
 # Utilization as the plan defines it: the area of every placed standard cell (logic,
 # flops, clock gates, buffers and taps; no fill or decap) over the core.
-# Fails outside the bounds given, in percent.
+# Fails outside the bounds given, in percent, unless the key is listed in the pending
+# file (listed_as_pending, timing_summary.tcl).
 
-proc report_utilization {low high} {
+proc report_utilization {low high {pending ""} {key ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -37,7 +38,12 @@ proc report_utilization {low high} {
     $share $cell_area $tap_area $core_area]
   puts $line
   if {$share < $low || $share > $high} {
-    error "utilization [format %.1f $share]% lies outside $low% to $high%"
+    set miss "utilization [format %.1f $share]% lies outside $low% to $high%"
+    if {$pending ne "" && [listed_as_pending $pending $key]} {
+      puts "$miss, listed as $key in the pending list"
+      return "$line; $miss, listed as $key in the pending list"
+    }
+    error $miss
   }
   return $line
 }

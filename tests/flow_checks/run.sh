@@ -76,6 +76,8 @@ fi
 tile_case utilization_good pass '^utilization 6[0-9]\.[0-9]%'
 tile_case utilization_dense fail 'utilization [0-9.]+% lies outside 60% to 75%'
 tile_case utilization_unplaced fail 'utilization: 1 cells are not placed'
+tile_case utilization_dense_pending pass 'lies outside 60% to 75%, listed as tile_final_utilization in the pending list'
+tile_case utilization_dense_other_pending fail 'utilization [0-9.]+% lies outside 60% to 75%'
 
 # SLVT share of the tile's cells, at most 25%
 tile_case slvt_good pass '^slvt share 0\.0%'
@@ -144,10 +146,12 @@ proc_case clock_levels_tiles fail 'clock levels over 37 ps: the tiles lie 52\.9 
 proc_case clock_levels_no_tile fail 'clock levels: no tile arrival'
 proc_case clock_levels_unparsed fail "clock levels: '' is not a time"
 
-# The top's reports on a small top: channels, utilization, SLVT share and timing when
-# placed; markers and slack when routed. Each case makes its own database.
+# The top's reports on a small top: channels, orientation of the tiles and SRAMs,
+# keep-outs, utilization, SLVT share and timing when placed; markers and slack when
+# routed. Each case makes its own database.
 # The marker count goes where the report reads it, the folder of the stage that routes last.
 # top_case NAME FIXTURE STAGE MARKERS OUTCOME PATTERN [VARIABLE=VALUE...]
+sram_blocks=$CHECKS_CASES/pfe_sram_block.lef
 marker_folder=$(sed -n 's|.*$env(TOP_REPORTS)/\([a-z_]*\)/markers.txt.*|\1|p' "$flow/pfe_top/report_placed.tcl" | head -n 1)
 top_case() {
   local name=$1 fixture=$2 stage=$3 markers=$4 outcome=$5 pattern=$6
@@ -163,18 +167,43 @@ top_case() {
     return
   fi
   check_case "top_$name" "$outcome" "$pattern" env TOP_THREADS="${THREADS:-3}" TOP_PLATFORM_DIR="$PLATFORM_DIR" \
-    TOP_TECH_LEF="$TECH_LEF" TOP_LEFS="$CELL_LEFS $CHECKS_CASES/pfe_tile_block.lef" TOP_LIBS="$CHECKS_LIBS" \
+    TOP_TECH_LEF="$TECH_LEF" TOP_LEFS="$CELL_LEFS $CHECKS_CASES/pfe_tile_block.lef $sram_blocks" TOP_LIBS="$CHECKS_LIBS" \
     TOP_SDC="$CHECKS_CASES/pfe_top.sdc" TOP_REPORTS="$folder/reports" TOP_REPORT_STAGE=$stage \
     TOP_INPUT="$folder/placed.odb" TOP_SPEF="$CHECKS_CASES/pfe_top.spef" TOP_PENDING="$folder/pending" "$@" \
     $LAYOUT "$flow/pfe_top/report_placed.tcl"
 }
 top_case placed_good placed_good placed none pass '^widest tile channel 10\.000 um \(limit 12\)'
+check_case top_placed_good_srams pass \
+  '^SRAM orientation: 4 SRAMs, 2 facing pairs in 2 rows with channels of 4\.000 to 4\.000 um, 2 west ones MY, 2 east ones R0' \
+  cat "$out/top/placed_good/reports/placed_summary.txt"
+check_case top_placed_good_keep_outs pass \
+  '^keep-outs: halo 2\.000 um .* 12 macros; 7 rows clear of the halos, 1 inside under hard blockages, 0 inside and open to cells; 0 of 5 cells' \
+  cat "$out/top/placed_good/reports/placed_summary.txt"
 top_case channel_wide channel_wide placed none fail 'MISS a tile channel is 13\.000 um wide, over 12 um'
 top_case tile_missing tile_missing placed none fail 'MISS the tiles stand in 2 rows with 5 channels, not in two rows of four'
-top_case utilization_low utilization_low placed none fail 'MISS utilization 36\.[0-9] % lies outside 58 % to 73 %'
+top_case utilization_low utilization_low placed none fail 'MISS utilization 35\.[0-9] % lies outside 58 % to 73 %'
 top_case region_good region_good placed none pass '^region port_strip: 2 cells inside, 0 outside'
 top_case region_outside region_outside placed none fail 'MISS region port_strip holds 0 cells, 2 lie outside it'
 top_case slvt_over slvt_over placed none fail 'MISS SLVT share 60\.0 % is over 25 %'
+top_case tile_lower_r0 tile_lower_r0 placed none fail 'MISS tile u_tile_5 in the lower row is placed R0, not R180'
+top_case tile_upper_r180 tile_upper_r180 placed none fail 'MISS tile u_tile_2 in the upper row is placed R180, not R0'
+top_case sram_west_r0 sram_west_r0 placed none fail \
+  'MISS SRAM u_force_bank_0, the west one of its pair with u_force_bank_1, is placed R0, not MY'
+top_case orientation_swapped orientation_swapped placed none pass \
+  '^tile orientation: 4 of 4 tiles in the upper row R0, 4 of 4 in the lower row R180'
+top_case halo_row halo_row placed none fail 'MISS 1 rows open to cells enter a macro.s halo, such as ROW_42_1 \(halo of u_bead_bank_0\)'
+top_case halo_row_open halo_row_open placed none fail \
+  'MISS 1 rows open to cells enter a macro.s halo, such as CHANNEL_ROW_0 \(halo of u_tile_[4-7]\)'
+top_case halo_cell halo_cell placed none fail 'MISS 1 cells lie inside a macro.s halo, such as tail_buffer \(halo of u_bead_bank_[01]\)'
+# the halo comes from the floorplan's tapcell command; a copy of the flow whose command
+# is given none cannot be judged
+rm -rf "$out/flow_no_halo"
+cp -r "$flow" "$out/flow_no_halo"
+sed -i 's/ -halo_width_x [^ ]*//' "$out/flow_no_halo/pfe_top/floorplan.tcl"
+flow_under_test=$flow
+flow=$out/flow_no_halo
+top_case halo_unset placed_good placed none fail 'keep-outs: the floorplan.s tapcell command sets no -halo_width_x'
+flow=$flow_under_test
 top_case placed_setup placed_good placed none fail 'MISS setup slack -[0-9.]+ ps misses the placement goal of -1\.0 ps' TOP_SDC="$CHECKS_CASES/pfe_top_tight.sdc"
 top_case final_good placed_good final 0 pass '^router markers 0$'
 top_case final_setup placed_good final 0 fail 'MISS setup slack -[0-9.]+ ps is below 0' TOP_SDC="$CHECKS_CASES/pfe_top_tight.sdc"
@@ -319,11 +348,11 @@ merge_case() {
     -rd lefs="$lefs" -rd gds="$gds" -rd black_boxes="fakeram_*" -rd def="$top_def" -rd top=pfe_top \
     -rd out="$out/$name.gds"
 }
-merge_case merge_good pass '^merge: .* 13 cell instances' "$CHECKS_LEFS $CHECKS_CASES/pfe_tile_block.lef" \
+merge_case merge_good pass '^merge: .* 17 cell instances' "$CHECKS_LEFS $CHECKS_CASES/pfe_tile_block.lef $sram_blocks" \
   "$gds_libs $out/pfe_tile_block.gds"
-merge_case merge_missing_lef fail 'merge: no LEF macro for pfe_tile' "$CHECKS_LEFS" "$gds_libs $out/pfe_tile_block.gds"
+merge_case merge_missing_lef fail 'merge: no LEF macro for pfe_tile' "$CHECKS_LEFS $sram_blocks" "$gds_libs $out/pfe_tile_block.gds"
 merge_case merge_missing_layout fail 'merge: 1 cells have no layout, such as pfe_tile' \
-  "$CHECKS_LEFS $CHECKS_CASES/pfe_tile_block.lef" "$gds_libs"
+  "$CHECKS_LEFS $CHECKS_CASES/pfe_tile_block.lef $sram_blocks" "$gds_libs"
 
 check_case picture_good pass '^picture: 17 cells' $PIN klayout -zz -r "$flow/scripts/picture.py" \
   -rd lefs="$CHECKS_LEFS" -rd def="$out/pfe_tile.def" -rd image="$out/picture_good.png"

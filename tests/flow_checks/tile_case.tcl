@@ -58,6 +58,18 @@ switch $env(CHECKS_CASE) {
     }
     report_utilization 60 75
   }
+  utilization_dense_pending {
+    foreach index {0 1 2} {
+      placed_cell SDFHx1_ASAP7_75t_L extra_$index
+    }
+    report_utilization 60 75 [pending_file tile_final_utilization] tile_final_utilization
+  }
+  utilization_dense_other_pending {
+    foreach index {0 1 2} {
+      placed_cell SDFHx1_ASAP7_75t_L extra_$index
+    }
+    report_utilization 60 75 [pending_file tile_placed_utilization] tile_final_utilization
+  }
   utilization_unplaced {
     [$block findInst scan_out_buffer_0] setPlacementStatus NONE
     report_utilization 60 75
