@@ -21,7 +21,6 @@ module pfe_ie_port (
   input  logic [127:0]               home_force_word,
   output logic                       home_force_take,
   output logic                       home_force_moved,
-  input  logic                       link_up,
   input  logic                       remote_valid,
   input  logic [127:0]               remote_word,
   output logic                       remote_take,
@@ -37,7 +36,6 @@ module pfe_ie_port (
   logic [BEAD_W-1:0] in_data_q;
   logic              out_load;
   logic              out_is_remote;
-  logic              out_owes_credit;
   logic              last_was_remote;
   logic              pick_remote;
 
@@ -100,19 +98,6 @@ module pfe_ie_port (
     end
   end
 
-  // A link reset counts the entry of a remote force that waits in the output
-  // register among the 8 credits it returns, so that force owes no credit of its
-  // own once the link has been down.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      out_owes_credit <= 1'b0;
-    end else if (out_load) begin
-      out_owes_credit <= remote_take && link_up;
-    end else if (!link_up) begin
-      out_owes_credit <= 1'b0;
-    end
-  end
-
   // words that moved on ie_out
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -120,7 +105,7 @@ module pfe_ie_port (
       remote_moved <= 1'b0;
     end else begin
       home_force_moved <= ie_out_valid && ie_out_ready && !out_is_remote;
-      remote_moved <= ie_out_valid && ie_out_ready && out_is_remote && out_owes_credit && link_up;
+      remote_moved <= ie_out_valid && ie_out_ready && out_is_remote;
     end
   end
 

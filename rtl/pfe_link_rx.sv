@@ -104,10 +104,39 @@ module pfe_link_rx (
 
   assign remote_word = {FLIT_FORCE, remote_data};
 
+  // A remote force that was out of the class 1 buffer while the link was down
+  // owes no credit when it moves on ie_out: the link reset counted its entry among
+  // the 8. The output register holds one word, and a move is reported one cycle
+  // later, so besides the flag of the last word taken the flag of the word before
+  // it is kept, for a move reported after the next word was taken.
+  logic taken_stale;
+  logic earlier_stale;
+  logic taken_last_cycle;
+  logic moved_stale;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken_stale <= 1'b1;
+      earlier_stale <= 1'b1;
+      taken_last_cycle <= 1'b0;
+    end else begin
+      if (remote_take) begin
+        taken_stale <= !link_up;
+        earlier_stale <= taken_stale || !link_up;
+      end else if (!link_up) begin
+        taken_stale <= 1'b1;
+        earlier_stale <= 1'b1;
+      end
+      taken_last_cycle <= remote_take;
+    end
+  end
+
+  assign moved_stale = taken_last_cycle ? earlier_stale : taken_stale;
+
   // Credits: a force's entry counts as freed once the word has moved on ie_out,
   // and a dropped flit's credit goes back at once. Both can come in one cycle.
   assign freed[0] = {1'b0, halo_pop};
-  assign freed[1] = {1'b0, remote_moved} + {1'b0, bad_flit};
+  assign freed[1] = {1'b0, remote_moved && !moved_stale} + {1'b0, bad_flit};
 
   for (genvar c = 0; c < 2; c++) begin : g_class
     assign credit_due[c] = link_up && (owed[c] != 4'd0);

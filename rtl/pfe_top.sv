@@ -243,7 +243,6 @@ module pfe_top (
     .home_force_word (home_force_word),
     .home_force_take (home_force_take),
     .home_force_moved(home_force_moved),
-    .link_up         (link_up),
     .remote_valid    (remote_valid),
     .remote_word     (remote_word),
     .remote_take     (remote_take),
