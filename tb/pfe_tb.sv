@@ -1837,6 +1837,58 @@ module pfe_tb;
     end
   endtask
 
+  // As above, with a second remote force, sent after link-up, waiting behind the
+  // first in the class 1 buffer. When ready rises the first moves in the cycle in
+  // which the second is taken, and only the second's move returns a credit.
+  task automatic credit_wait_with_next_behind();
+    logic [127:0] first;
+    logic [127:0] second;
+    int seen;
+    int waited;
+    string what;
+    what = "credits, force waiting across link-down with the next behind it";
+    wait_link_idle(400);
+    ie_out_stall_percent = 100;
+    wait_clk(4);
+    first = random_remote_force();
+    peer_queue1.push_back(first);
+    wait_ie_out_valid(what);
+    wait_clk(10);
+    drive_peer_up(1'b0);
+    wait_clk(20);
+    drive_peer_up(1'b1);
+    wait_link_up();
+    waited = 0;
+    while (peer_credit[1] != CREDITS && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (peer_credit[1] != CREDITS) begin
+      fail($sformatf("%s: the peer holds %0d class 1 credits after link-up", what, peer_credit[1]));
+    end
+    second = random_remote_force();
+    peer_queue1.push_back(second);
+    wait_clk(30);
+    if (!remote_is_pending(first) || !remote_is_pending(second)) begin
+      fail({what, ": a force moved while ie_out_ready was 0"});
+    end
+    seen = credits_seen[1];
+    ie_out_stall_percent = 0;
+    waited = 0;
+    while ((remote_is_pending(first) || remote_is_pending(second)) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (remote_is_pending(first) || remote_is_pending(second)) begin
+      fail({what, ": a force never moved on ie_out"});
+    end
+    wait_clk(60);
+    $display("credits: force waiting across link-down with the next behind it, %0d class 1 credits after the moves", credits_seen[1] - seen);
+    if (credits_seen[1] - seen != 1 || peer_credit[1] != CREDITS) begin
+      fail($sformatf("%s: %0d class 1 credits after the moves, expected 1; the peer holds %0d", what, credits_seen[1] - seen, peer_credit[1]));
+    end
+  endtask
+
   // A remote force taken into the ie_out register before the link fell moves
   // `offset` cycles around link-up (the bench's ready rises at the edge after
   // negedge 20 + offset, the peer's nl_peer_up at negedge 20). Whatever the
@@ -1890,6 +1942,7 @@ module pfe_tb;
     credit_hold_percent = 0;
     peer_send_percent = 100;
     credit_wait_across_link_down();
+    credit_wait_with_next_behind();
     for (int offset = -4; offset <= 3; offset++) begin
       credit_move_at_link_up(offset);
     end
