@@ -85,8 +85,7 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers",
       "+test=review",
-      "+test=credits_drop",
-      "+test=credits_link",
+      "+test=credits",
       "+test=rate_normal"
     ],
     "timescale": "1ns/1ps"

@@ -1938,6 +1938,14 @@ module pfe_tb;
     check_link_idle("credits_drop");
   endtask
 
+  // Both credit runs in one, the reserved kinds' error cleared between them
+  task automatic test_credits();
+    test_credits_drop();
+    cfg_write(REG_ERROR, 32'(1 << ERROR_BAD_FLIT));
+    expect_register(REG_ERROR, 32'h0, "ERROR after clearing BAD_FLIT");
+    test_credits_link();
+  endtask
+
   task automatic test_credits_link();
     credit_hold_percent = 0;
     peer_send_percent = 100;
@@ -2037,6 +2045,7 @@ module pfe_tb;
       "reset_min": test_reset_min();
       "registers": test_registers();
       "review": test_review();
+      "credits": test_credits();
       "credits_drop": test_credits_drop();
       "credits_link": test_credits_link();
       "rate_normal": test_rate_normal();
