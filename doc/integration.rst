@@ -393,39 +393,45 @@ Scan
 ----
 
 Every flop of the block is a mux-D scan flop, and shift runs at 100 MHz on
-both clocks with ``scan_en`` at 1, which also opens every clock gate. The top
-has nine chains:
+both clocks with ``scan_en`` at 1, which also opens every clock gate. The
+shift constraints leave ``scan_en`` free, so that its paths into every scan
+flop and clock gate are timed against the test clock with the scan ports'
+budget ("Timing models of the top"). The top has nine chains:
 
 =======  ===========  ============================================  ========
 chain    clock        route                                         flops
 =======  ===========  ============================================  ========
-0 to 7   ``clk``      ``scan_in[k]``, chain k of tiles 0 to 7 in    12,272
-                      turn (1,389 or 1,390 flops each), then a      to
-                      piece of the top's own flops, to              12,280
+0 to 7   ``clk``      ``scan_in[k]``, chain k of tiles 0 to 7 in    14,194
+                      turn (1,628 to 1,644 flops each), then a      to
+                      piece of the top's own flops, to              14,354
                       ``scan_out[k]``
-8        ``cfg_clk``  ``scan_in[8]`` through the register port's    74
+8        ``cfg_clk``  ``scan_in[8]`` through the register port's    82
                       cfg_clk flops to ``scan_out[8]``
 =======  ===========  ============================================  ========
 
-The lengths are those of run 11K's routed netlist, as in run Z's, traced by ``make
+The lengths are those of run 14C's routed netlist (*Runs of 12-26*), traced by ``make
 scan-test-top``, which also shifts a pattern through all nine chains of the
 routed netlist with its eight routed tiles. Chains never mix clocks, so
 ``clk`` and ``cfg_clk`` need not be in phase during shift. The scan flops have
-only an inverted output, so a chain inverts at every flop; each chain has an
-even number of inversions from input to output. The tile has 8 chains of
-1,389 or 1,390 flops on ``scan_in[7:0]`` and ``scan_out[7:0]``. No ATPG
+only an inverted output, so a chain inverts at every flop and at every
+inverter that the flow put on it. Chains 0, 1, 3, 5 and 6 of run 14C invert
+from input to output, and chains 2, 4, 7 and 8 do not (``make
+scan-test-top``). The tile has 8 chains of
+1,628 to 1,644 flops on ``scan_in[7:0]`` and ``scan_out[7:0]``. No ATPG
 patterns are part of this hand-off.
 
 Open items
 ----------
 
-Both levels are signed off for release 1.2 on commit 2e12f4c: ``signoff run
---release`` gives SIGNOFF PASS on the tile (29 passed) and on the top (31
-passed), see *Release 1.2 runs of 12-25*; for release 1.1 on commit b6802e6
-(tile 28, top 31, *Release 1.1 runs of 12-25*). Two rows stand in
-signoff/pending: the early run's, which the whole and release runs do not
-count, and one of the project's own flow reports, which sign-off does not
-read:
+The present layout (the tile of run 14A and the top of run 14C, *Runs of
+12-26*) is signed off whole at both levels: SIGNOFF PASS on the tile (28
+passed) and on the top (30 passed). Release 1.2 is signed off on commit
+2e12f4c: ``signoff run --release`` gives SIGNOFF PASS on the tile (29 passed)
+and on the top (31 passed), see *Release 1.2 runs of 12-25*; release 1.1 on
+commit b6802e6 (tile 28, top 31, *Release 1.1 runs of 12-25*). Two rows
+stand in signoff/pending: the early run's, which the whole and release runs
+do not count, and one of the project's own flow reports, which sign-off does
+not read:
 
 .. list-table::
    :header-rows: 1
@@ -443,13 +449,13 @@ read:
        on the routed top (the farthest cell 12.42 um from a tap).
      - None: the rows hold no cell and no well. A chip-level check of tap
        distance per row, rather than per cell, reports them too.
-   * - ``pfe_top_placed_setup``
-     - The top's placed report misses its own placement goal (-305.7 ps
-       against -37.0 ps) on a wire estimate that the place-and-route tool
-       learned in the report's session only; the placement's timing stage
-       read +115.7 ps on the same cells.
-     - None: the paths meet on the global routes and at sign-off (setup
-       +10.4 ps).
+   * - ``pfe_tile_final_utilization``
+     - The routed tile's cells fill 77.3% of its core, over the 75% that the
+       project's report allows; the tile starts placement at 71.4%, against
+       the specification's 64%. Its 16 candidate slots took synthesis from
+       41,743 to 45,323 cells, in the released outline.
+     - None for the abstract, which is release 1.1's. The tile routes with 0
+       markers and signs off, but a later change has less room in it.
 
 Run T's open rows are closed in run Z: the top's router markers at tile pins
 (0, by the tile's pin access regions), the placement check's missing verdict

@@ -314,7 +314,7 @@ is 1, from the cycle after the START write until OUTPUT ends.
      - A write is ignored and sets no error bit.
 
 The workload figure of the specification is PAIRS over CAND_CYCLES. The
-counters are 32 bits wide and do not saturate. A full step takes about 68,000
+counters are 32 bits wide and do not saturate. A full step takes about 55,000
 cycles, far below their range.
 
 Between steps every RW register may be written in any order. The feeder puts
@@ -487,7 +487,7 @@ entry i[3:0]: the entry's record and index are written, its valid bit is set
 and its accumulator cleared.
 
 A CAND record takes a free candidate slot. The feeder guarantees one with its
-slot credits (8 per tile); a CAND that finds no free slot is a protocol error,
+slot credits (16 per tile); a CAND that finds no free slot is a protocol error,
 which an assertion reports. The tile returns exactly one PARTIAL record for
 every CAND, in candidate order, with the sum of the negated forces of its
 pairs (zero included) and their count.

@@ -62,10 +62,16 @@ batch, the 384 and 512 case gave 13.56, since each candidate without pairs
 still took 4 cycles.
 
 In a normal step the coarse match passes far fewer than 16 entries per
-candidate, and the rate is set by the chain: one candidate every 4 cycles.
-A batch then takes about (home count + halo count) x 4 cycles plus 200 to 300
-cycles for the load, the drain and the unload, so a full step of 1,024 home and
-1,024 halo beads takes about 8 x 8,500 cycles, or 50 us.
+candidate, and the rate is set by the chain: one candidate every 4 cycles,
+which the candidate slots allow ("Candidate slots and slot credits"). Batch b
+streams (home count - 128b - 1) home and every halo candidate, and takes 4
+cycles a candidate plus 200 to 300 cycles for the load, the drain and the
+unload. A full step of 1,024 home and 1,024 halo beads streams 4,600 home and
+8,192 halo candidates in its 8 batches, about 53,000 cycles, and with CLEAR
+and OUTPUT the step takes about 55,000 cycles, or 41 us. The bench's
+full-stores run, whose 1,024 halo beads all pair with the same 16 home beads,
+keeps that tile's pipelines busy and takes 61,129 cycles (STALL_CYCLES 4,031,
+``make bench-full`` on the RTL of 54b4385).
 
 Data flow
 ---------
@@ -181,7 +187,7 @@ unit             module              function
 ===============  ==================  ====================================================
 chain stage      pfe_chain_stage     ch_in and ch_out registers, record decode, PARAM
                                      registers, tile number
-candidate slots  pfe_slots           8 slots in a circular queue in candidate order:
+candidate slots  pfe_slots           16 slots in a circular queue in candidate order:
                                      record and index, match mask, pairs in flight, pair
                                      count, partial force
 match stage      pfe_match_stage     4 match units, one home entry each per cycle, coarse
@@ -460,22 +466,30 @@ Candidate slots and slot credits
 --------------------------------
 
 The tile never refuses a CAND. Instead the feeder keeps one slot-credit count
-per tile, starting at the slot count (8). Each CAND issued takes one credit
+per tile, starting at the slot count (16, ``NUM_SLOTS``). Each CAND issued takes one credit
 from every count, each PARTIAL accepted from tile t into its return FIFO gives
 one back to count t, and a CAND is issued only while every count is above
 zero. The chain's flight time and the return FIFOs' depth are covered by this
 exactly, and no tile port is needed for flow control. A CAND that finds no
 free slot is a protocol error, and the tile's assertion reports it.
 
-The slot count must cover a slot's whole life at full rate. In tile 7, at a
-pipeline depth of 20, a slot is held for about 52 cycles: 15 of chain, 5 of
-match, 7 more until its last pair issues, 21 for that pair's pipeline and
-accumulate, and 4 through the return port, the far FIFO register and the
-credit wire. A tile finishes a full candidate in 8 cycles, so it needs 7
-slots to stay busy. The slot cycle model (*Slot cycle model*) finds
-that with 1,024 halo candidates 7 slots reach 15.0 up to depth 24 and 8 slots
-up to depth 32. With the pipeline at 15 stages, the package's 8 slots meet the
-goal with margin, and more slots change nothing.
+The slot count must cover a slot's whole life at the rate of the chain. A
+slot is held from its CAND until its PARTIAL is taken, and PARTIALs leave in
+candidate order, so a slot behind a busy one cannot be freed before it. In
+tile 7, at a pipeline depth of 20, a slot is held for about 52 cycles: 15 of
+chain, 5 of match, 7 more until its last pair issues, 21 for that pair's
+pipeline and accumulate, and 4 through the return port, the far FIFO register
+and the credit wire. In a normal step few candidates have a pair in a tile,
+but one with a single pair holds its slot about as long, and the candidates
+behind it keep coming, one every 4 cycles. The tile then needs about 52 / 4,
+or 13, slots, and the package has 16 (the feeder's credit counts are 5 bits
+wide). With 8 slots, which cover 32 cycles, the bench's rate_normal run took
+4.6 to 5.4 cycles a candidate (*Runs of 12-26*); with 16 it takes 4.03 to
+4.04, with no stall. In the workload run every candidate makes 16 pairs in
+every tile, and a tile finishes one in 8 cycles, so it needs only 7 slots:
+the slot cycle model (*Slot cycle model*) finds that with 1,024 halo
+candidates 7 slots reach 15.0 up to depth 24 and 8 slots up to depth 32, and
+more slots change nothing there.
 
 Register file
 -------------
@@ -742,7 +756,10 @@ form chain 8. The pieces come after the tiles so that every tile's scan input
 keeps the net that the RTL names. Chains never mix clocks, so every shift path is timed within one clock. No chain ends
 on a synchronizer's first stage, because that flop must feed only its second
 stage. In shift mode every clock runs at 100 MHz and ``scan_en`` opens every
-clock gate. In the tile the chains are stitched after the first global
+clock gate. The shift constraints leave ``scan_en`` free, with the scan ports'
+budget of a fifth of the period, so that its own paths into every scan flop
+and clock gate, the tiles' included, are timed against the test clock, and
+the functional paths with them. In the tile the chains are stitched after the first global
 placement, each running up and back down one of eight vertical strips, and
 regrouped by leaf clock net after the clock tree to spare hold buffers; a
 flush of all eight chains in the routed netlist checks them
@@ -752,7 +769,8 @@ regrouped by leaf clock net within windows of 64 flops after the clock tree,
 each piece keeping its last flop. A flush of all nine chains of the routed top
 with its eight routed tiles (``make scan-test-top``) checks them: the clk chains
 hold 12,272 to 12,280 flops, the cfg_clk chain 74 (release 1.1; with release
-1.2's spare flops 12,374 to 12,434 and 83).
+1.2's spare flops 12,374 to 12,434 and 83; in run 14C, with 16 slots in each
+tile, 14,194 to 14,354 and 82).
 
 Clock gating
 ------------
@@ -971,13 +989,16 @@ decap cells.
 =====  ===================================================  =====  ===========
 level  definition                                           start  measured
 =====  ===================================================  =====  ===========
-tile   standard cells over the core area                    64%    65.7%
+tile   standard cells over the core area                    64%    71.4%
 top    (top cells + SRAMs + tiles) over the core area       62%    62.9%
 =====  ===================================================  =====  ===========
 
 Both figures are those of the placed design after timing repair, the tile's in
-the run of 22:29 (*Tile placement at full size*) and the top's in run I
-(*Top placement at full size*). The tile's core is sized from its area after the
+run 14A (*Runs of 12-26*) and the top's in run I (*Top placement at full
+size*). The tile's outline was set at 64% from the RTL of 2a1f879, with 8
+candidate slots. With 16 slots its cells fill 71.4% of the same outline, which
+the die-area goals of both levels and the top's released abstract hold; the
+routed tile reaches 77.3%. The tile's core is sized from its area after the
 scan swap: the synthesized area, plus the difference between the scan flop and
 the plain flop for every flop, plus the clock gates. A core sized from the
 plain flops would start placement near 75%.
@@ -1151,6 +1172,30 @@ runs of 12-25*).
 
 The targets and what the release reached are in the README and *Elvan-PFE
 release notes*, "Release 1.2"; the runs in *Release 1.2 runs of 12-25*.
+
+Layout of 12-26
+---------------
+
+The layout of 12-26 (the tile of run 14A and the top of run 14C, *Runs of
+12-26*) changes the function in two places and lays out both levels again, in
+the released outlines, with the released pins, pin orders and ports.
+
+* The link receiver counts a reserved flit's credit and a remote force's
+  move in the same cycle as two freed entries, and it returns no credit for a
+  remote force that was out of the class 1 buffer while the link was down,
+  whose entry the link reset has already counted among the 8. It marks each
+  force as it is taken from the buffer, so that no signal of the link's state
+  crosses to the engine port on the south edge.
+* The tile holds 16 candidate slots ("Candidate slots and slot credits"), and
+  the feeder's credit counts are 5 bits wide.
+* The shift constraints of both levels leave ``scan_en`` free, with the scan
+  ports' budget, so that its paths into every scan flop and clock gate are
+  timed against the test clock, and the views carry its arcs ("Scan").
+* The top's floorplan check in CI (``flow/pfe_top/report_placed.tcl``) holds
+  each tile's orientation to its row, each SRAM pair's to the plan, and every
+  row and cell clear of the macros' halos.
+
+The figures are in the README; the runs in *Runs of 12-26*.
 
 Sizing and verification
 -----------------------

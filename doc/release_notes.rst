@@ -1,6 +1,62 @@
 Elvan-PFE release notes
 =======================
 
+After release 1.2
+-----------------
+
+The layout of 12-26 (*Runs of 12-26*) changes the function in three places
+and lays out both levels again: the tile of run 14A and the top of run 14C,
+from the RTL of commit 54b4385. It is not a release. Each level's outline,
+pins, pin order and ports stay as released (sign-off's frozen checks).
+
+What changed
+~~~~~~~~~~~~
+
+* The link receiver returns exactly one class 1 credit for every entry that
+  it frees. A reserved flit dropped in the cycle in which a remote force's
+  move was counted lost a credit, so a peer could run out of credits and stop
+  sending forces until a link reset. A remote force that waited in the
+  ``ie_out`` register across a link reset returned a ninth credit after it.
+* The tile holds 16 candidate slots (8 before), so that a normal step streams
+  one candidate every 4 cycles (4.6 to 5.4 before). The tile's synthesis grew
+  from 41,743 to 45,323 cells, and its cells fill 71.4% of the same outline at
+  the start (64% before).
+* The shift mode of both levels times ``scan_en`` against the test clock
+  with the scan ports' budget, and the timing models of both levels carry its
+  arcs (*Elvan-PFE integration notes*, "Timing models of the top").
+* The top's floorplan check in CI holds the tiles' and SRAMs' orientations
+  and the macros' keep-outs.
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+* New base layers at both levels, with the released outlines, pins, pin
+  orders and supply pins, and new timing models, netlists, parasitics and
+  GDS. The tile's models have ``scan_en`` arcs (hold about 137 to 183 ps at
+  SS, from the tile's clock pin); a chip holds ``scan_en`` at 0 in its
+  functional mode.
+* The block's figures: power 443.70 mW at TT in sign-off's split (release 1.2:
+  436.65 mW; 383.43 mW with the SRAMs' estimates alone), static drop 1.58%,
+  setup +10.0 ps at SS and hold +3.9 ps at FF (flat: +9.9 / +4.0 ps), and port
+  register skew 36.8 ps (README).
+* The metal-only ECO stage and its qualification changes were made for
+  release 1.2's layouts and run at commit 0264c6b; the layout of 12-26 does
+  not use them.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The tile starts placement at 71.4% and routes at 77.3%, over the project's
+  report window of 75% (pending row ``pfe_tile_final_utilization``); its
+  outline is held by the released abstract.
+* The top's port register skew is 36.8 ps at SS, 0.2 ps inside the limit of
+  37.0 ps (release 1.2: 18.3 ps): the engine port's output registers are
+  clocked late. Its hold at FF is +3.9 ps (release 1.2: +4.2 ps).
+* The bench's twelve runs take about 38 s on a quiet core by estimate, and
+  took 46.8 s on a busy one, against the bench's budget of 40 s.
+* The rate_normal run allows 12 cycles for the merge and the force-store
+  write beyond the plan's slot life, a figure that the documents do not give.
+
 Release 1.2
 -----------
 

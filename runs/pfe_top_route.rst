@@ -217,8 +217,9 @@ hold ends at -1.7 and -1.2 ps. It took 7 min 17 s from the clock tree: 57 s for 
 clock tree, 243 s for global routing with repair and 130 s for detailed routing. It
 has 44,453 cells without taps, 13.3% of them SLVT, 0 unrouted nets and no slew or
 capacitance violation on the extracted layout. The routed top's picture in runs/ is now that
-of release 1.2 (``runs/pfe_top_routed.png``, run 13G; its spare cells in magenta
-in ``runs/pfe_top_routed_1_2.png``), release 1.1's is
+of run 14C (``runs/pfe_top_routed.png``, *Runs of 12-26*); release 1.2's is
+``runs/pfe_top_routed_1_2_full.png`` (run 13G; its spare cells in magenta in
+``runs/pfe_top_routed_1_2.png``), release 1.1's is
 ``runs/pfe_top_routed_1_1.png`` and release 1.0's
 ``runs/pfe_top_routed_1_0.png`` (drawn by ``make reports-top``); in all, as in
 run G, the top's M7 buses run

@@ -259,6 +259,43 @@ date, time   level    stage reached       RTL         WNS     TNS     hold    ov
                       clean checkout of
                       2e12f4c, PASS
                       (tile 29, top 31)
+12-26 12:43  tile     final, run 14A,     0271c45     +12.8   0       +5.4    --        0      9,588.9
+                      first build                                                              (77.4%)
+12-26 12:56  tile     final, run 14A      449d8cb     +12.8   0       +5.6    --        0      9,577.5
+                                                                                               (77.3%)
+12-26 13:22  tile     sign-off subset     449d8cb     +14.6   --      +5.4    --        --     9,533.1
+                      (timing, layout,
+                      logic), run 14A,
+                      PASS
+12-26 13:23  top      final, run 14B      449d8cb     +9.4    0       +6.6    --        0      --
+12-26 14:05  tile     sign-off, whole,    449d8cb     +14.6   --      +5.4    --        0      9,533.1
+                      --record, run 14A,
+                      PASS
+12-26 14:11  top      sign-off subset     449d8cb     -2.4    --      --      --        --     --
+                      (crossings and
+                      slack), run 14B,
+                      FAIL
+12-26 14:23  top      final, run 14C      54b4385     +7.5    0       +6.6    822       0      6,681
+                                                                                               (63.0%)
+12-26 14:34  top      sign-off subset     54b4385     +10.0   --      +3.9    --        --     --
+                      (slack, clocks,
+                      electrical), run
+                      14C, PASS
+12-26 14:58  tile     sign-off, whole,    54b4385     +14.6   --      +5.4    --        0      9,533.1
+                      --record, run 14A,
+                      PASS
+12-26 15:10  top      sign-off, whole,    54b4385     +10.0   --      +3.9    --        --     --
+                      run 14C, stopped
+                      (design FAIL: 13
+                      bench runs)
+12-26 15:46  tile     sign-off, whole,    54b4385,    +14.6   --      +5.4    --        0      9,533.1
+                      --record, run 14A,  bench of
+                      PASS                f6bdcd5
+12-26 15:54  top      sign-off, whole,    54b4385,    +10.0   --      +3.9    --        0      6,412.3
+                      --record, run 14C,  bench of
+                      PASS                f6bdcd5
+12-26 16:05  both     flat timing, run    54b4385     +9.9    --      +4.0    --        --     --
+                      14C on 14A
 ===========  =======  ==================  ==========  ======  ======  ======  ========  =====  ================
 
 Notes on the rows:
@@ -328,3 +365,9 @@ Notes on the rows:
   subset row gives the slack of ``--only slack,clocks,electrical``. Run Z is
   the top's release layout, built by the committed flow at 4 threads
   (*Closure runs of 12-24*, "Final top run"); its whole sign-off row follows.
+* Runs of 12-26 (*Runs of 12-26*): the tile with 16 candidate slots (run
+  14A) and the top on its views (runs 14B and 14C). The final rows give the
+  flow's own report on its extracted wires; the top's area is that of its own
+  cells and taps, with the utilization of the core as the plan defines it.
+  The top's overflow is the global route's after its repair. The sign-off
+  subset rows of the top ran with the tile's views, without a tile report.

@@ -1,19 +1,19 @@
 name,figure,value
 pfe_tile,bench_cycles,33810
 pfe_tile,bench_pairs_per_cycle,15.222
-pfe_tile,bench_stall_cycles,15123
-pfe_tile,cell_area_um2,8366.53
+pfe_tile,bench_stall_cycles,14931
+pfe_tile,cell_area_um2,9533.12
 pfe_tile,core_area_um2,12386.8
 pfe_tile,die_area_um2,12386.8
 pfe_tile,excepted_endpoints,0
-pfe_tile,exceptions,2
-pfe_tile,hold_slack_ns,0.004694
+pfe_tile,exceptions,1
+pfe_tile,hold_slack_ns,0.005375
 pfe_tile,period_ns,0.7407
-pfe_tile,power_mw,35.4312
-pfe_tile,setup_slack_ns,0.012205
-pfe_tile,synth_cells,41743
-pfe_tile,timed_endpoints,45084
-pfe_tile,wire_length_um,281868
+pfe_tile,power_mw,36.6267
+pfe_tile,setup_slack_ns,0.014551
+pfe_tile,synth_cells,45323
+pfe_tile,timed_endpoints,65961
+pfe_tile,wire_length_um,308300
 pfe_tile_eco,bench_cycles,33810
 pfe_tile_eco,bench_pairs_per_cycle,15.222
 pfe_tile_eco,bench_stall_cycles,15123
@@ -31,20 +31,20 @@ pfe_tile_eco,timed_endpoints,45316
 pfe_tile_eco,wire_length_um,284163
 pfe_top,bench_cycles,33810
 pfe_top,bench_pairs_per_cycle,15.222
-pfe_top,bench_stall_cycles,15123
-pfe_top,cell_area_um2,6532.51
+pfe_top,bench_stall_cycles,14931
+pfe_top,cell_area_um2,6412.25
 pfe_top,core_area_um2,194628
 pfe_top,die_area_um2,196624
-pfe_top,excepted_endpoints,1428
-pfe_top,exceptions,26
-pfe_top,hold_slack_ns,0.004208
+pfe_top,excepted_endpoints,1432
+pfe_top,exceptions,25
+pfe_top,hold_slack_ns,0.003917
 pfe_top,max_delays_ns,0.7407
 pfe_top,period_ns,0.7407
-pfe_top,power_mw,436.648
-pfe_top,setup_slack_ns,0.010437
-pfe_top,synth_cells,20678
-pfe_top,timed_endpoints,44202
-pfe_top,wire_length_um,1.01332e+06
+pfe_top,power_mw,443.697
+pfe_top,setup_slack_ns,0.009994
+pfe_top,synth_cells,20572
+pfe_top,timed_endpoints,53824
+pfe_top,wire_length_um,1.00622e+06
 pfe_top_eco,bench_cycles,33810
 pfe_top_eco,bench_pairs_per_cycle,15.222
 pfe_top_eco,bench_stall_cycles,15123

@@ -9,13 +9,67 @@ force per home bead to the integration engine and one partial force per halo
 bead to the link. It is built on the ASAP7 kit for 1.35 GHz as eight copies of
 the tile `pfe_tile` and a top, `pfe_top`, with 16 SRAM macros.
 
-![The routed top of release 1.2 (run 13G): eight tiles in two rows around the band of bead-store and force-store SRAMs](runs/pfe_top_routed.png)
+![The routed top of run 14C (12-26): eight tiles in two rows around the band of bead-store and force-store SRAMs](runs/pfe_top_routed.png)
 
 ## Targets and results
 
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 25 ps of setup
 uncertainty and 5% derates, hold at the fast corner (FF) with 8 ps, as
-sign-off measured them on the routed layouts. Release 1.2 adds spare cells to
+sign-off measured them on the routed layouts.
+
+The present layout is the tile of run 14A and the top of run 14C (*Runs of
+12-26*), built by the committed flow: the RTL of commit 54b4385, in which the
+link receiver returns every class 1 credit exactly once and the tile holds 16
+candidate slots, so that a normal step streams one candidate every 4 cycles,
+with `scan_en` timed in the shift mode of both levels. Its outlines, pins, pin
+orders and ports are those of release 1.1's tile and release 1.0's top
+(sign-off's frozen checks).
+
+| target (specification) | pfe_tile (run 14A) | pfe_top (run 14C) | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | whole runs with `--record` (tile 12-26 15:10-15:41, top 15:10-15:54) |
+| clk 1.35 GHz (740.7 ps), setup at SS | +14.6 ps | +10.0 ps | the same |
+| hold at FF | +5.4 ps | +3.9 ps | the same |
+| flat timing across both levels, SS setup / FF hold | | +9.9 / +4.0 ps | `make flat-timing` |
+| scan shift at 100 MHz, setup at SS (`scan_en` and every functional path timed) | +7,506.8 ps | +114.2 ps | whole runs |
+| `scan_en` into every scan flop and clock gate: setup at SS / hold at FF | +7,506.8 / +20.6 ps | +6,237.3 / +42.0 ps (the tiles' `scan_en` pins +6,575.3 / +140.0 ps) | `report_checks -from scan_en` on sign-off's databases (*Runs of 12-26*) |
+| port budgets: links 400 ps, engine 300 ps, register port 2 ns | partition budgets met; port register skew 17.2 ps (limit 30.0) | port register skew 36.8 ps (limit 37.0) | whole runs |
+| pairs per cycle, at least 15.0 | 15.222 (PAIRS 466,752 / CAND_CYCLES 30,663) | (same RTL and bench) | bench `+test=workload` |
+| one candidate every 4 cycles in a normal step | 4.028 and 4.038 cycles a candidate, no stall | (same RTL and bench) | bench `+test=rate_normal` |
+| cells: tile about 38,000, top about 25,000 of its own | 45,323 synthesized, 55,332 in the final layout (819 of them spares) | 20,572 synthesized, 33,862 placed (975 of them spares) | whole runs, `make cells-top` |
+| SLVT at most 25% of cells | 1.7% | 3.0% | the flow's routed reports |
+| utilization at the start: tile 64%, top 62% | **71.4% placed** (77.3% routed) | 62.4% placed (63.0% routed) | the flow's placed and routed reports |
+| outline goal: tile at most 12,390 um2, top at most 196,630 um2 | 12,386.8 um2 (frozen: as release 1.1) | 196,624 um2 (frozen: as release 1.0) | whole runs |
+| tile channels at most 12 um | | 10.07 um | `make reports-top` |
+| floorplan: tile rows R0 and R180, SRAM pairs with the west one MY, rows a halo from each macro | | 4 + 4 tiles, 8 pairs, 0 rows and 0 cells in a halo | `make reports-top` (CI) |
+| layers: tile M1 to M6, top M1 to M7 | met | met | sign-off routing check |
+| static IR drop 3% per rail: tile 1%, top 2% | 0.88% | 1.58% | whole runs |
+| power of the workload at TT | 36.63 mW | 443.70 mW | whole runs |
+| DRC, router markers | 0, 0 | 0, 0 | whole runs, the flow's router check |
+| coverage 90% lines and branches | 99.7% / 99.5% | 99.8% / 99.8% | whole runs |
+| mutants: 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 | whole runs |
+
+The tile's cells now fill 71.4% of its core at the start, against the
+specification's 64%: the 16 slots took its synthesis from 41,743 cells
+(6,879.9 um2) to 45,323 (7,643.4 um2), and the outline stays, held by the
+die-area goals of both levels and the top's released abstract. The routed
+tile's 77.3% is over the project's report window of 75% and stands in the
+pending list. The top's port register skew is 36.8 ps at SS, 0.2 ps
+inside the specification's limit of 37.0 ps (release 1.2: 18.3 ps): the engine
+port's output registers are clocked late (`ie_out_valid` at 548.0 ps against
+the mean of 511.2 ps). Its hold at FF is +3.9 ps. Its spares are 75 clusters,
+1.94% of the area, the farthest logic cell 37.2 um from one (`make
+spares-report-top`). The power of 443.70 mW is the top's own cells' 10.41 mW,
+the tiles' 293.01 mW (8 x 36.63), the SRAM estimates' 80 mW and the SRAM
+models' 60.27 mW; with the estimates alone the block draws 383.43 mW. The
+metal-only ECO stage (`flow/eco.mk`, `eco/`, `signoff/pfe_tile_eco.toml`,
+`signoff/pfe_top_eco.toml`) was made for release 1.2's layouts and runs at
+commit 0264c6b; the present layout does not use it, and neither `make
+signoff` nor CI runs it.
+
+### Releases
+
+Release 1.2 adds spare cells to
 both levels (*Release 1.2 runs of 12-25*): its tile is run 12M (the tile's
 files of commit 9b94f7e, unchanged since) and its top run 13G of commit
 2e12f4c (the flow of 9ad5170). Release 1.1 (commit b6802e6) is the top's
@@ -104,6 +158,17 @@ The targets of release 1.1, against release 1.0, on the final database
 | `signoff run --release`, both levels | PASS | PASS | PASS (tile 28, top 31) | yes | release runs |
 
 ## Status
+
+The present layout (*Runs of 12-26*) was built by the committed flow and
+signed off whole at both levels with `--record`: SIGNOFF PASS pfe_tile, 28
+passed, and SIGNOFF PASS pfe_top, 30 passed (12-26, the top on the tile's
+views and its sign-off report). Flat timing, the views read back, the
+four-state reset checks of both levels, the scan flushes of both levels and
+the full-stores run passed (12-26 15:41-16:07: flat timing +9.9 ps setup at
+SS and +4.0 ps hold at FF, views read back 6 of 6 at each level, reset checks
+3 and 16 runs, scan flushes with 0 errors, the full-stores run done at cycle
+65,002). The run record gives each mend with the
+bench run that fails without it.
 
 Release 1.2 puts spare cells into the base layers of both levels
 (*Release 1.2 runs of 12-25*). Its tile, with 57 spare clusters, a timing
@@ -208,7 +273,9 @@ DEF once a limit of 1,800 s was reached (*Release 1.1 runs of 12-25*, "The
 top's layout on another machine"). The tile's route keeps a limit of 1,800 s,
 which it does not come near. `make reports-top` writes each stage's DEF md5
 and slack into `build/pfe_top/reports/stage_record.txt`, to compare a rebuild
-with the release's record stage by stage. Release 1.2's top is the final DEF
+with the release's record stage by stage. The present layout's top is the
+final DEF c3187b40 (run 14C), with the GDS b85fd415 of the project's build, and
+its tile the final DEF ad67e05f (run 14A), GDS 5aae8d33. Release 1.2's top is the final DEF
 8eb222f9 (run 13G), and its tile the final DEF c102bde4 (run 12M); the GDS of
 the top that `make gds-top` wrote from it in the project's build has md5
 7ff42734. Release 1.1's released GDS of the top is the one that `make
