@@ -193,4 +193,7 @@ f6bdcd5 with an empty HOME (``.ci/run``, 12-26 15:49-16:19, beside the
 sign-off runs) ended ``ci: 10 passed, 0 failed in 1826 s`` and rebuilt both
 final DEFs byte for byte (tile ad67e05f, top c3187b40); its placed report of
 the top met its goal as this build's did (+125.3 ps against -37.0 ps), so the
-pending row of that report, written for release 1.2's runs, is gone.
+pending row of that report, written for release 1.2's runs, is gone. The CI
+run of a clean clone of 992ae4a, which holds these records (12-26
+16:20-16:50, the machine otherwise idle), ended ``ci: 10 passed, 0 failed in
+1794 s``, with the same final DEFs.
